@@ -1,0 +1,247 @@
+Saponite-R2C interface
+======================
+
+Saponite-R2C takes row-format records from an AXI4-Stream slave port and
+writes each field of every record to its own column in memory through an
+AXI4 write master. You set up and start a job through an AXI4-Lite slave
+port on a clock of half the core frequency. This document gives what is
+seen at the ports and in the registers, in enough detail to verify the
+block from it. The record format, the error rules and the throughput rule
+are given in the specification, which this document follows.
+
+Ports
+-----
+
+Every port is synchronous to the clock in the third column. Inputs are
+sampled and outputs are launched by a register of that clock, except the
+clocks, the resets and ``scan_in``.
+
+============================  =====  =========  ==========================================
+Port                          Dir    Clock      Description
+============================  =====  =========  ==========================================
+``core_clk``                  in                Core clock, 1.125 GHz
+``lite_clk``                  in                Register port clock, ``core_clk`` divided
+                                                by two outside the block, rising edges on
+                                                every other ``core_clk`` rising edge
+``core_rst_n``                in     async      Core reset, active low, also ARESETn of
+                                                both AXI4 ports
+``lite_rst_n``                in     async      Register port reset, active low, ARESETn
+                                                of the AXI4-Lite port
+``s_axis_tdata[255:0]``       in     core       Stream data, byte 0 in bits 7:0
+``s_axis_tkeep[31:0]``        in     core       Byte qualifiers
+``s_axis_tlast``              in     core       Last beat of the job's stream
+``s_axis_tvalid``             in     core
+``s_axis_tready``             out    core
+``m_axi_awaddr[47:0]``        out    core       Burst address, 32-byte aligned
+``m_axi_awlen[7:0]``          out    core       Beats minus one, 0 to 15
+``m_axi_awvalid``             out    core
+``m_axi_awready``             in     core
+``m_axi_wdata[255:0]``        out    core
+``m_axi_wstrb[31:0]``         out    core
+``m_axi_wlast``               out    core
+``m_axi_wvalid``              out    core
+``m_axi_wready``              in     core
+``m_axi_bresp[1:0]``          in     core
+``m_axi_bvalid``              in     core
+``m_axi_bready``              out    core
+``s_axil_awaddr[11:0]``       in     lite
+``s_axil_awvalid``            in     lite
+``s_axil_awready``            out    lite
+``s_axil_wdata[31:0]``        in     lite
+``s_axil_wstrb[3:0]``         in     lite
+``s_axil_wvalid``             in     lite
+``s_axil_wready``             out    lite
+``s_axil_bresp[1:0]``         out    lite       OKAY (0) or SLVERR (2)
+``s_axil_bvalid``             out    lite
+``s_axil_bready``             in     lite
+``s_axil_araddr[11:0]``       in     lite
+``s_axil_arvalid``            in     lite
+``s_axil_arready``            out    lite
+``s_axil_rdata[31:0]``        out    lite
+``s_axil_rresp[1:0]``         out    lite       OKAY (0) or SLVERR (2)
+``s_axil_rvalid``             out    lite
+``s_axil_rready``             in     lite
+``irq``                       out    lite       Interrupt, level, active high
+``scan_en``                   in     core       Scan shift enable, 0 in functional mode
+``scan_in[15:0]``             in     core       Scan chain inputs (chain 15 is on
+                                                ``lite_clk``)
+``scan_out[15:0]``            out    core       Scan chain outputs
+============================  =====  =========  ==========================================
+
+The write master issues only INCR bursts of full 32-byte beats, so AWSIZE
+and AWBURST are not ports and take their AXI4 defaults. AWID, BID, AWPROT,
+AWCACHE, AWLOCK and the AXI4-Lite PROT signals are not used. The master
+never reads.
+
+Registers
+---------
+
+Addresses are byte addresses on the AXI4-Lite port. Address bits 1:0 are
+ignored. Every register is 32 bits wide, and a bit not listed reads as 0
+and ignores writes. A write sets the bytes whose WSTRB bit is 1. CONTROL
+and IRQ_STATUS act on a write only if WSTRB[0] is 1.
+
+=========  ==================  ======  ===========  =====================================
+Address    Name                Access  Reset        Description
+=========  ==================  ======  ===========  =====================================
+0x000      ID                  RO      0x52324301   Block identifier
+0x004      CONTROL             WO      0            Bit 0 START: writing 1 starts a job
+0x008      STATUS              RO      0            Bit 0 BUSY, bit 1 DONE, bit 2 ERROR,
+                                                    bits 11:8 ERROR_CODE
+0x00C      FIELDS              RW      8            Bits 3:0, fields per record (1 to 8)
+0x010      IRQ_ENABLE          RW      0            Bit 0 enables ``irq`` on DONE
+0x014      IRQ_STATUS          RW1C    0            Bit 0 set at the end of every job
+0x020      OFFSET_BASE_LO      RW      0            Bits 31:5 of the offsets base address
+0x024      OFFSET_BASE_HI      RW      0            Bits 15:0 are address bits 47:32
+0x040+8c   COLUMN_BASE_LO[c]   RW      0            Bits 31:5 of column c's base address,
+                                                    c = 0 to 7
+0x044+8c   COLUMN_BASE_HI[c]   RW      0            Bits 15:0 are address bits 47:32
+0x080      RECORDS             RO      0            Records completed in the job
+0x084      BEATS_IN            RO      0            Stream beats accepted in the job
+0x088      WRITE_BEATS         RO      0            W beats sent in the job
+0x08C      BURSTS              RO      0            AW transfers sent in the job
+0x090      STALL_CYCLES        RO      0            Core cycles of the job with TVALID
+                                                    high and TREADY low
+0x094      JOB_CYCLES          RO      0            Core cycles from START to DONE
+0x0C0+4c   COLUMN_BYTES[c]     RO      0            Bytes written to column c in the job,
+                                                    c = 0 to 7
+=========  ==================  ======  ===========  =====================================
+
+Bits 4:0 of the base address registers read as 0, so every base address
+is 32-byte aligned. The counters and COLUMN_BYTES are 32 bits, wrap
+around, are cleared when a job starts and keep their values after it
+ends. STATUS.ERROR is 1 exactly when ERROR_CODE is not 0.
+
+An access to an address that is not in the table is answered with SLVERR.
+A read then returns 0, and a write changes nothing. A write to a
+read-only register changes nothing and is answered with OKAY.
+
+Jobs
+----
+
+To run a job, you write FIELDS and the base addresses, then write 1 to
+CONTROL.START. The block clears its data path, the counters, DONE and
+ERROR_CODE, sets BUSY, and then accepts stream beats. The job ends when
+the beat with TLAST has been processed, every column's last row has been
+written and every write has its response. BUSY then falls and DONE and
+IRQ_STATUS bit 0 are set in the same cycle.
+
+``irq`` is IRQ_STATUS bit 0 AND IRQ_ENABLE bit 0, launched by a
+``lite_clk`` register. You clear it by writing 1 to IRQ_STATUS bit 0.
+
+``s_axis_tready`` is low whenever no job is running, and from the cycle
+after the TLAST beat's transfer to the end of the job. Beats sent before
+START wait.
+
+Error codes
+-----------
+
+An error ends the job's processing of records. The rest of the stream is
+accepted and dropped up to and including the TLAST beat, the data
+already accepted is written, and the job then ends with DONE and the
+code in STATUS.ERROR_CODE. Only the first error's code is kept.
+
+====  =================  =====================================================
+Code  Name               Cause
+====  =================  =====================================================
+0     NONE               No error
+1     RECORD_SHORT       A record length below 16 bytes
+2     RECORD_HEADER      A record length below the header length, 2 + 2 x FIELDS
+3     FIELD_SUM          Header plus field lengths differ from the record length
+4     KEEP               TKEEP not all ones on a beat without TLAST, or not a
+                         non-empty contiguous run from byte 0 on the TLAST beat
+5     LAST               TLAST before the end of a record, including inside a
+                         header
+6     WRITE_RESPONSE     A write response other than OKAY
+7     CONFIG             START with FIELDS equal to 0 or above 8
+====  =================  =====================================================
+
+After an error, the offsets rows of exactly the records that ended before
+the record with the error are written, and each column holds at least
+the bytes that those rows give. Bytes of the failing record can also be
+written, up to its last accepted byte. Code 7 is set at START, and no
+record is processed. After code 6 the block still completes every burst
+that it has started and waits for every response, and which later rows
+are written is not specified.
+
+Output layout
+-------------
+
+Column c receives the bytes of field c of every record, concatenated in
+record order, written from COLUMN_BASE[c]. Row k of column c, bytes 32k
+to 32k+31 of the column, goes to COLUMN_BASE[c] + 32k. Every row is
+written exactly once with all 32 strobes set, except the column's last
+row, whose strobes are set for its valid bytes only, starting at byte 0.
+A column with no bytes is not written.
+
+Record r writes one offsets row at OFFSET_BASE + 32r. Its 32-bit word c
+(bytes 4c to 4c+3, little-endian) is COLUMN_BYTES[c] after record r, and
+0 for c at or above FIELDS. Offsets rows are written with all strobes.
+
+Every burst is INCR, AWLEN 0 to 15, of consecutive rows of one column or
+of the offsets, and never crosses a 4 KB boundary. The order of bursts
+between columns and offsets is free. Within one column, and within the
+offsets, rows are written in ascending address order. Write responses may return in any timing, and BREADY is high whenever
+the block is out of reset.
+
+Resets
+------
+
+Both resets are asserted asynchronously at the pin and take effect
+inside the block synchronously, within three cycles of their own clock.
+Release is synchronous, four cycles of the reset's own clock after the
+pin rises. Each reset must be held low for at least 8 cycles of its own
+clock (8 ``core_clk`` cycles for ``core_rst_n``, 8 ``lite_clk`` cycles
+for ``lite_rst_n``). A shorter pulse has no specified effect.
+
+``core_rst_n`` alone aborts any job, returns every core register and
+counter to its reset value and clears the data path. It is the ARESETn
+of the AXI4-Stream and AXI4 ports, so a burst cut by it is abandoned on
+both sides and no response is owed after it. While the core reset is
+active inside the block, ``s_axis_tready``, ``m_axi_awvalid``,
+``m_axi_wvalid`` and ``m_axi_bready`` are low, and the AXI4-Lite port
+holds AWREADY, WREADY and ARREADY low. An AXI4-Lite access that the port
+accepted before the core reset and has not answered is answered with
+SLVERR (RDATA 0) and has no effect. The register port accepts a new
+access only after both the core reset has ended and no access is left
+to answer.
+
+``lite_rst_n`` alone returns the AXI4-Lite port and ``irq`` to reset
+(every READY and VALID output low while it is active) and cancels an
+access that has not reached the core registers. A running job goes on,
+and the core registers keep their values. An access whose write had
+already reached the core registers keeps its effect, and its response
+is not given.
+
+Both resets together act as ``core_rst_n`` alone plus ``lite_rst_n``
+alone.
+
+Requests that meet
+------------------
+
+=============================================  ==========================================
+Case                                           Outcome
+=============================================  ==========================================
+Write to FIELDS or a base register while BUSY  Ignored, answered with SLVERR
+START while BUSY                               Ignored, answered with SLVERR, the running
+                                               job is unchanged
+START with FIELDS 0 or above 8                 The job starts and ends with code 7
+Write of 1 to IRQ_STATUS in the cycle in       The job end wins, and bit 0 stays set
+which a job ends
+Read of a counter while BUSY                   The value at one core cycle during the
+                                               access, each register read on its own
+A write and a read both waiting on the         The write is carried out first
+AXI4-Lite port in the same ``lite_clk`` cycle
+AW and W of one write arrive in different      The write is carried out when both have
+cycles                                         arrived, and each channel takes at most
+                                               one transfer until the response
+A column write and an egress read of the same  The write takes the macro, because nothing
+staging macro in one cycle                     after the stream handshake may stall. The
+                                               read of another macro's row is done
+                                               instead, and the order of the W beats is
+                                               unchanged
+A record ends and the offsets pair is read in  As for a column macro
+one cycle
+An error while a previous error's job is       Only the first code is kept
+still draining
+=============================================  ==========================================
