@@ -14,7 +14,8 @@ Ports
 
 Every port is synchronous to the clock in the third column. Inputs are
 sampled and outputs are launched by a register of that clock, except the
-clocks, the resets and ``scan_in``.
+clocks and the resets. The scan ports are used only in scan shift mode,
+with both clocks at 10 ns.
 
 ============================  =====  =========  ==========================================
 Port                          Dir    Clock      Description
@@ -62,10 +63,10 @@ Port                          Dir    Clock      Description
 ``s_axil_rvalid``             out    lite
 ``s_axil_rready``             in     lite
 ``irq``                       out    lite       Interrupt, level, active high
-``scan_en``                   in     core       Scan shift enable, 0 in functional mode
-``scan_in[15:0]``             in     core       Scan chain inputs (chain 15 is on
-                                                ``lite_clk``)
-``scan_out[15:0]``            out    core       Scan chain outputs
+``scan_en``                   in     shift      Scan shift enable, 0 in functional mode
+``scan_in[15:0]``             in     shift      Scan chain inputs, chains 0 to 14 on
+                                                ``core_clk``, chain 15 on ``lite_clk``
+``scan_out[15:0]``            out    shift      Scan chain outputs
 ============================  =====  =========  ==========================================
 
 The write master issues only INCR bursts of full 32-byte beats, so AWSIZE
@@ -85,7 +86,8 @@ and IRQ_STATUS act on a write only if WSTRB[0] is 1.
 Address    Name                Access  Reset        Description
 =========  ==================  ======  ===========  =====================================
 0x000      ID                  RO      0x52324301   Block identifier
-0x004      CONTROL             WO      0            Bit 0 START: writing 1 starts a job
+0x004      CONTROL             WO      0            Bit 0 START: writing 1 starts a job,
+                                                    reads as 0
 0x008      STATUS              RO      0            Bit 0 BUSY, bit 1 DONE, bit 2 ERROR,
                                                     bits 11:8 ERROR_CODE
 0x00C      FIELDS              RW      8            Bits 3:0, fields per record (1 to 8)
@@ -139,7 +141,8 @@ Error codes
 An error ends the job's processing of records. The rest of the stream is
 accepted and dropped up to and including the TLAST beat, the data
 already accepted is written, and the job then ends with DONE and the
-code in STATUS.ERROR_CODE. Only the first error's code is kept.
+code in STATUS.ERROR_CODE. Only the first error's code is kept, and where one record or beat
+breaks several rules at once, the lowest code is kept.
 
 ====  =================  =====================================================
 Code  Name               Cause
@@ -172,7 +175,8 @@ record order, written from COLUMN_BASE[c]. Row k of column c, bytes 32k
 to 32k+31 of the column, goes to COLUMN_BASE[c] + 32k. Every row is
 written exactly once with all 32 strobes set, except the column's last
 row, whose strobes are set for its valid bytes only, starting at byte 0.
-A column with no bytes is not written.
+A column with no bytes is not written. A field length of 0 is legal and
+adds no bytes to its column.
 
 Record r writes one offsets row at OFFSET_BASE + 32r. Its 32-bit word c
 (bytes 4c to 4c+3, little-endian) is COLUMN_BYTES[c] after record r, and
@@ -181,7 +185,8 @@ Record r writes one offsets row at OFFSET_BASE + 32r. Its 32-bit word c
 Every burst is INCR, AWLEN 0 to 15, of consecutive rows of one column or
 of the offsets, and never crosses a 4 KB boundary. The order of bursts
 between columns and offsets is free. Within one column, and within the
-offsets, rows are written in ascending address order. Write responses may return in any timing, and BREADY is high whenever
+offsets, rows are written in ascending address order. Write responses
+may return in any timing, and BREADY is high whenever
 the block is out of reset.
 
 Resets
@@ -216,6 +221,11 @@ is not given.
 Both resets together act as ``core_rst_n`` alone plus ``lite_rst_n``
 alone.
 
+Because a reset takes effect at a clock edge, a VALID output can stay
+high for up to three cycles of its clock after the reset pin falls. The
+far end of the interface is in reset by then, since it shares the reset,
+and ignores it.
+
 Requests that meet
 ------------------
 
@@ -237,7 +247,7 @@ cycles                                         arrived, and each channel takes a
                                                one transfer until the response
 A column write and an egress read of the same  The write takes the macro, because nothing
 staging macro in one cycle                     after the stream handshake may stall. The
-                                               read of another macro's row is done
+                                               read of another macro's row can be done
                                                instead, and the order of the W beats is
                                                unchanged
 A record ends and the offsets pair is read in  As for a column macro

@@ -1,0 +1,192 @@
+Saponite-R2C design review
+==========================
+
+Before design work started, the plan was reviewed against the statement of
+work by reviewers who had no part in writing it. They worked concrete cases
+through it and reported only faults that they could show. Rows R1 to R14
+come from that review, and rows S1 to S3 from a second review of the plan.
+Every finding held, and the specification describes the design with each fix
+in place.
+
+The runs named in the last column are the testbench runs ``workload``,
+``idle``, ``partial``, ``backpressure``, ``multirecord``, ``offsets``,
+``maxlen``, ``longfield``, ``errors``, ``registers``, ``reset_core`` and
+``reset_lite``, together with the placed and routed timing, the scan flush
+simulation and the four-state simulation after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One-field records of 16 bytes behind a 17-byte first record, with
+       TVALID high, put three records in every beat. A beat accepted right
+       behind another such beat reached its buffer 11 cycles after its
+       handshake, and 13 if a second skid entry filled.
+     - high
+     - A one-record beat is budgeted at 6 cycles, plus 4 for the wait and
+       serialization. TREADY falls in the cycle after the record-start loop
+       sees a second record start in a beat, with one skid entry.
+     - Latency assertion (at most 10 cycles) in every run, and
+       ``multirecord`` with exactly this stream.
+   * - R2
+     - The statement of work allows a 14-byte record (two 4-byte fields).
+       A beat can then hold four records, and no design that serializes one
+       record a cycle meets the 10-cycle limit.
+     - medium
+     - The specification sets a 16-byte minimum record, states the reason
+       and treats a shorter record as error code 1.
+     - ``errors`` with a 15-byte record, ``multirecord`` at exactly 16
+       bytes.
+   * - R3
+     - Aligned one-field records of 16 bytes end a record in every cycle,
+       so an offsets row is written every cycle while column 0 never fills.
+       TREADY watched only the columns, so record 257 overwrote an offsets
+       row that was not yet sent.
+     - high
+     - TREADY also falls when the offsets pair has fewer than two free rows
+       per beat in flight, plus one.
+     - ``offsets``, held long enough to fill the pair and checked against
+       the model.
+   * - R4
+     - In idle every clock gate is closed, so a short reset gives the gated
+       registers no edge. Egress state, staging pointers and fill counts
+       keep their power-up values, and a column idle at a core reset
+       carries its partial row into the next job.
+     - high
+     - Every gate enable is forced on while its domain's synchronized reset
+       is asserted.
+     - ``reset_core`` and ``reset_lite`` from a random start state, on RTL
+       and netlist, and the four-state simulation after reset.
+   * - R5
+     - A core reset alone after 8 of 16 beats of a burst, with a response
+       owed. The slave, which is not reset, waits for the rest, the next
+       job's beats complete the old burst, and the responses are
+       miscounted.
+     - high
+     - ``core_rst_n`` is the ARESETn of both AXI4 ports, and the fabric
+       resets its ends with it (integration notes). Keeping protocol
+       counters through the reset was not taken, because a block in reset
+       must not drive a transfer.
+     - ``reset_core`` in mid-burst, with the bench's fabric models reset by
+       ``core_rst_n``, then a whole job checked against the model.
+   * - R6
+     - One field, a 33-byte record and then a 65,535-byte record. The next
+       header lies 65,536 bytes from the start of its beat, which a 16-bit
+       sum wraps to 0, so data is parsed as a header.
+     - high
+     - The record-start sum is 17 bits wide, and its upper bits count the
+       beats to skip.
+     - ``maxlen``, with 65,535-byte records at every start lane from 0 to
+       31.
+   * - R7
+     - A register write arrives while ``core_rst_n`` is low. The lite
+       slave, which is not in reset, completes it with SLVERR and so accepts
+       a transfer while the register file is in reset, and a request held
+       over the reset could start a job on cleared registers.
+     - medium
+     - AWREADY, WREADY and ARREADY stay low while the core's synchronized
+       reset is asserted, and a request in flight is dropped.
+     - ``reset_core``, with an access in every cycle of the reset and in
+       the first cycle after it.
+   * - R8
+     - At full load a column macro is written about one cycle in ten, and
+       each write takes egress's read of that macro. That costs about 0.9
+       write beats a record against 0.53 cycles of slack (9.44 beats in
+       9.97 ingress cycles), and one read-ahead row cannot absorb two
+       conflicts in one burst.
+     - medium
+     - Egress reads one row every cycle. When the current burst's macro is
+       written, it reads a row of the next burst from another macro into a
+       reorder slot of an eight-row read-ahead.
+     - ``workload``, with ``throughput_permille`` at least 950.
+   * - R9
+     - One-field records of 512 bytes at full rate need 31.9 accesses of
+       column 0's single port in 17 cycles, so the throughput figure would
+       read about 535.
+     - medium
+     - The specification states the single-port limit, and the figure
+       applies to the full-load workload with its field split fixed (seven
+       uniform cut points).
+     - ``workload`` as defined, and ``offsets`` for the single-column case,
+       data only.
+   * - R10
+     - After the TLAST beat the parser is idle, so enables driven by the
+       parser alone keep the column gates closed and egress can never read
+       the last rows. In partial load a burst stalls in the parser's gaps.
+     - high
+     - A column's enable is the parser's write look-ahead or egress's read
+       request, both registers, and egress keeps its own enable until the
+       job's last response.
+     - ``partial`` and the end of every job, on RTL and netlist.
+   * - R11
+     - The plan gave about 500 ps from the egress output register to the
+       pin, but the clock to output (about 95 ps at SS) and the port
+       registers' skew come off that. The review also took off the tree's
+       insertion delay, which does not apply, because port budgets count
+       from the mean clock arrival at the port registers.
+     - medium
+     - Corrected to about 400 ps, with the output registers at the pins.
+     - Placed and routed timing in ``func`` at SS.
+   * - R12
+     - Sixteen chains that each stay in one clock domain cannot be balanced
+       within 1%, because the lite domain holds only about 150 flops, far
+       fewer than a core chain.
+     - medium
+     - Fifteen core chains balanced within 1%, and one lite chain that is
+       not held to the balance.
+     - Scan flush simulation through every chain, and the floorplan and
+       scan check in CI.
+   * - R13
+     - The macros have typical-only Liberty with a 10% derate (240 ps), but
+       the kit's SS cells are about 1.47 times slower than TT, so the real
+       read clock to output is about 323 ps.
+     - medium
+     - The read path is designed for 330 ps, the read data is registered
+       beside each macro, and figures that rest on the macro model are
+       marked as estimates.
+     - Placed and routed timing at SS with the read path reported.
+   * - R14
+     - The register port budget left out the uncertainty (861 ps, not
+       888), and the 256x128 pins were given at a 48 nm pitch instead of
+       288 nm.
+     - low
+     - Figures corrected.
+     - None needed.
+   * - S1
+     - Rows read ahead for the next burst can fill the egress read-ahead
+       and hang the block. Egress sends a 16-row burst of column 0, the
+       next burst is 16 rows of column 1, and a 400-byte field 0 writes
+       macro 0 in about 12 consecutive cycles. Every slot fills with column
+       1 rows, which cannot leave before the column 0 burst ends.
+     - high
+     - A read for the next burst never takes a slot that the current burst
+       needs, counting the reads in flight. Egress asserts that the current
+       burst's next beat always has a slot.
+     - ``longfield``.
+   * - S2
+     - The synchronizer's output asserted asynchronously, so its edge
+       reached the D pins of synchronously reset registers at any time.
+       Some registers of a handshake could take the reset and others not,
+       a core register could be written with a wrong value while a job
+       runs, and AWREADY could change near a lite edge.
+     - high
+     - Each reset passes through two more flops before it reaches any
+       register, so it asserts and releases at a clock edge. The minimum
+       reset length covers the delay.
+     - ``reset_core``, ``reset_lite`` and the crossings check.
+   * - S3
+     - A core reset while the register port holds an accepted access loses
+       its response, because the acknowledge never comes. If the lite side
+       keeps its request instead, the core carries out the old access after
+       the reset.
+     - medium
+     - A core reset cancels the request on both sides, the lite side answers
+       every accepted access with SLVERR, and the port opens again only when
+       both halves are idle (the interface document, Resets).
+     - ``reset_core``.
