@@ -1,0 +1,68 @@
+# Saponite-R2C scan shift mode
+
+# Shift clocks
+# The tester drives both clock ports at 100 MHz in step, so the two are
+# timed as related clocks of one period.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name lite_clk -period 10000 [get_ports lite_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the macros by 10% because their Liberty has a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+
+# Tester drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk lite_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports -filter "direction == input" {s_* m_* core_rst_n lite_rst_n scan_*}]
+set_load 4 [all_outputs]
+
+# Hold scan_en high because this mode only shifts the chains
+set_case_analysis 1 [get_ports scan_en]
+
+# Count port delays from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set lite_outside [at_mean_arrival lite_clk]
+
+# Core clock ports
+set core_inputs [get_ports -filter "direction == input" {s_axis_* m_axi_* scan_en}]
+set core_outputs [get_ports -filter "direction == output" {s_axis_* m_axi_*}]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 2000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_input_delay {*}$core_outside -max 2000 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_outside -max 2000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set_output_delay {*}$core_outside -max 2000 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_outputs]
+
+# Register port clock ports
+set lite_inputs [get_ports -filter "direction == input" {s_axil_* scan_in[15]}]
+set lite_outputs [get_ports -filter "direction == output" {s_axil_* irq scan_out[15]}]
+set_input_delay {*}$lite_outside -max 2000 $lite_inputs
+set_input_delay {*}$lite_outside -min 0 $lite_inputs
+set_output_delay {*}$lite_outside -max 2000 $lite_outputs
+set_output_delay {*}$lite_outside -min 0 $lite_outputs
+
+# Asynchronous resets
+# Each reset pin only clears the first two flops of its synchronizer, which
+# assert asynchronously and release on the clock, so the pin has no clock
+# of its own. Bound the wire from the west edge to those flops as in the
+# functional mode.
+set_max_delay 444 -ignore_clock_latency -from [get_ports {core_rst_n lite_rst_n}]
+
+# Skip the reset pins' hold check because no clock edge launches them
+set_false_path -hold -from [get_ports {core_rst_n lite_rst_n}]

@@ -1,0 +1,171 @@
+# Outline and macro placement
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# Sum cell and macro areas of the netlist
+set cell_area 0.0
+set macro_area 0.0
+set column_macros {}
+set offset_macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master getType] ne "BLOCK"} {
+    set cell_area [expr {$cell_area + $area}]
+    continue
+  }
+  set macro_area [expr {$macro_area + $area}]
+  set name [$inst getName]
+  if {[$master getName] eq "fakeram7_64x256" && [regexp {g_column\\?\[(\d+)\\?\]} $name -> column]} {
+    lappend column_macros [list $column $inst]
+  } elseif {[$master getName] eq "fakeram_256x128" && [regexp {u_offsets_(low|high)} $name -> half]} {
+    lappend offset_macros [list [expr {$half eq "low" ? 0 : 1}] $inst]
+  } else {
+    utl::error FLW 701 "Macro $name ([$master getName]) has no place in the floorplan."
+  }
+}
+set column_macros [lsort -integer -index 0 $column_macros]
+set offset_macros [lsort -integer -index 0 $offset_macros]
+if {[llength $column_macros] != 8 || [llength $offset_macros] != 2} {
+  utl::error FLW 702 "Expected 8 column and 2 offsets macros, found [llength $column_macros] and [llength $offset_macros]."
+}
+
+# Size the core from the utilization and the aspect ratio
+# The height is a whole number of 8 rows (2.16 um), which is also a
+# multiple of the M4 track pitch (48 nm). A macro flush with the north
+# edge then has its M4 pins on track, in both rows, since 46.8 um and
+# 84 um are multiples of 48 nm too. Of the two heights next to the ideal
+# one, the one whose width (within 0.6% of the ratio) comes closer to the
+# utilization is taken.
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set aspect [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set height_step [expr {8 * $row_height}]
+set ideal_height [expr {sqrt($core_area / $aspect)}]
+set best_error inf
+foreach core_height [list [expr {floor($ideal_height / $height_step) * $height_step}] \
+    [expr {ceil($ideal_height / $height_step) * $height_step}]] {
+  set width [expr {min(max($core_area / $core_height, 0.994 * $aspect * $core_height), 1.006 * $aspect * $core_height)}]
+  set width [snap $width $site_width]
+  set error [expr {abs($width * $core_height - $core_area)}]
+  if {$error < $best_error} {
+    set best_error $error
+    set best [list $width $core_height]
+  }
+}
+lassign $best core_width core_height
+set margin $::env(CORE_MARGIN)
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $margin}]
+set die_y1 [expr {$core_y1 + $margin}]
+
+initialize_floorplan -die_area [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+  -site [$site getName]
+source $::env(MAKE_TRACKS)
+
+utl::info FLW 703 [format "Cells %.1f um2, macros %.1f um2, starting utilization %.2f%%." \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+utl::info FLW 704 [format "Die %.3f x %.3f um, core %.3f x %.3f um, ratio %.4f." \
+  $die_x1 $die_y1 $core_width $core_height [expr {$core_width / $core_height}]]
+
+# Derive the channels
+# A 64x256 takes 264 inputs and needs about five hold buffers on each,
+# 1,320 buffers of 0.073 um2 or 96 um2. A soft blockage of 5 um along its
+# 46.8 um pin edge keeps the placer out and leaves 234 um2 for them and
+# for later repair, at most 41% full. The 256x128 needs 50 um2 along
+# 84 um and takes the same band.
+set hold_band 5.0
+# Each vertical channel holds two columns' rotators, write-combining rows
+# and read registers (about 7,000 instances, 900 um2) over the 93.6 um of
+# both macro rows. At a local density of 60% that is 16 um, plus the two
+# hold bands and their 1 um row cut, so a channel needs at least 30 um.
+set column_channel_min 30.0
+# The offsets channel holds the offsets rows and read registers (about
+# 3,000 instances, 380 um2) over 84 um, 8 um at 60%, plus two bands.
+set offsets_channel 20.0
+
+set column_width [microns [[[lindex $column_macros 0 1] getMaster] getWidth]]
+set column_height [microns [[[lindex $column_macros 0 1] getMaster] getHeight]]
+set offsets_width [microns [[[lindex $offset_macros 0 1] getMaster] getWidth]]
+set offsets_height [microns [[[lindex $offset_macros 0 1] getMaster] getHeight]]
+
+# Give the column channels the width that the macros and the offsets
+# channel leave, in whole sites
+set column_sites [expr {int(ceil($column_width / $site_width - 1e-9))}]
+set offsets_sites [expr {int(ceil($offsets_width / $site_width - 1e-9))}]
+set core_sites [expr {int(round($core_width / $site_width))}]
+set channel_sites [expr {int(floor(($core_sites - 4 * $column_sites - 2 * $offsets_sites - $offsets_channel / $site_width) / 2))}]
+set column_channel [expr {$channel_sites * $site_width}]
+if {$column_channel < $column_channel_min} {
+  utl::error FLW 705 [format "Column channels of %.2f um are under %.1f um." $column_channel $column_channel_min]
+}
+
+# Place the column macros
+# Row A (columns 0 to 3) is flush with the north edge and row B
+# (columns 4 to 7) sits right below it. The pins of a 64x256 are on its
+# west edge, so the left macro of each pair is mirrored (MY) and both pin
+# edges face the channel between them. Backs of neighbouring pairs abut.
+set row_y [list [expr {$core_y1 - $column_height}] [expr {$core_y1 - 2 * $column_height}]]
+set column_sites_x [list 0 \
+  [expr {$column_sites + $channel_sites}] \
+  [expr {2 * $column_sites + $channel_sites}] \
+  [expr {3 * $column_sites + 2 * $channel_sites}]]
+foreach entry $column_macros {
+  lassign $entry column inst
+  set position [expr {$column % 4}]
+  set orient [expr {$position % 2 == 0 ? "MY" : "R0"}]
+  set x [expr {$core_x0 + [lindex $column_sites_x $position] * $site_width}]
+  place_macro -macro_name [$inst getName] \
+    -location [list $x [lindex $row_y [expr {$column / 4}]]] -orientation $orient
+}
+
+# Place the offsets macros
+# The pair stands at the north-east above egress, facing its own channel.
+# The low half abuts the back of column 3 and the high half is flush with
+# the east edge, within a site, so the offsets channel takes the rounding.
+set low_sites [expr {4 * $column_sites + 2 * $channel_sites}]
+set high_sites [expr {int(floor(($core_width - $offsets_width) / $site_width + 1e-9))}]
+set offsets_channel [expr {($high_sites - $low_sites - $offsets_sites) * $site_width}]
+set offsets_y [expr {$core_y1 - $offsets_height}]
+place_macro -macro_name [[lindex $offset_macros 0 1] getName] \
+  -location [list [expr {$core_x0 + $low_sites * $site_width}] $offsets_y] -orientation MY
+place_macro -macro_name [[lindex $offset_macros 1 1] getName] \
+  -location [list [expr {$core_x0 + $high_sites * $site_width}] $offsets_y] -orientation R0
+utl::info FLW 706 [format "Column channels %.3f um, offsets channel %.3f um." $column_channel $offsets_channel]
+
+# Keep room for hold buffers at the pins
+# The band runs on past the macro's lower corner, where the wires of the
+# lowest pins turn into the channel's mouth.
+foreach entry [concat $column_macros $offset_macros] {
+  set inst [lindex $entry 1]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set x0 [microns [$box xMin]]
+  set y0 [microns [$box yMin]]
+  set x1 [microns [$box xMax]]
+  set y1 [microns [$box yMax]]
+  set band_y0 [expr {$y0 - $hold_band}]
+  if {[$inst getOrient] eq "MY"} {
+    create_blockage -region [list $x1 $band_y0 [expr {$x1 + $hold_band}] $y1] -soft
+  } else {
+    create_blockage -region [list [expr {$x0 - $hold_band}] $band_y0 $x0 $y1] -soft
+  }
+  utl::info FLW 707 [format "%s %s at %.3f %.3f." [$inst getName] [$inst getOrient] $x0 $y0]
+}

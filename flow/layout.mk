@@ -1,0 +1,50 @@
+# Layout settings
+
+LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Floorplan
+# The outline script reads the utilization (cells and macros over the
+# core), the ratio (height over width) and the margin, sizes the core from
+# the netlist and places the macros.
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 2.16
+export FOOTPRINT_TCL = $(LAYOUT_DIR)/floorplan.tcl
+
+# Scan flops
+export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_replace.tcl
+
+# Pins
+# Every pin is fixed from the order file, so the flow's own pin placer
+# finds nothing left to place.
+export PIN_ORDER_FILE = $(LAYOUT_DIR)/../constraints/saponite_r2c_pins.txt
+export IO_CONSTRAINTS = $(LAYOUT_DIR)/pins.tcl
+
+# Macros
+# The floorplan fixes every macro, so the macro placer leaves them alone.
+# Rows stop 1 um short of a macro, which keeps its pin edge clear.
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# Power grid
+export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LAYOUT_DIR)/bumps.tcl
+export BUMP_SOURCES_FILE = $(RESULTS_DIR)/bump_sources.toml
+
+# Routing layers
+# Signals stay on M2 to M7, and M8 and M9 carry only the supplies.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# With the pins fixed the flow skips its first placement, so the stitch
+# script places the cells once itself and orders the chains by location.
+# Cells fill about a third of the core left free by the macros, so a target
+# density of 0.55 keeps the channels' logic together and leaves room for
+# the clock tree, hold buffers and repair.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.55
