@@ -162,7 +162,6 @@ module r2c_egress #(
   logic [255:0]           wdata_q;
   logic [31:0]            wstrb_q;
   logic                   wlast_q;
-  logic                   bready_q;
   logic                   aw_load;
   logic                   b_response_q;
   logic                   b_error_q;
@@ -589,12 +588,10 @@ module r2c_egress #(
   // B channel, with BREADY held high out of reset
   always_ff @(posedge clk) begin
     if (reset) begin
-      bready_q      <= 1'b0;
       b_response_q  <= 1'b0;
       b_error_q     <= 1'b0;
       write_error_q <= 1'b0;
     end else begin
-      bready_q      <= 1'b1;
       b_response_q  <= m_axi_bvalid && m_axi_bready;
       b_error_q     <= m_axi_bvalid && m_axi_bready && m_axi_bresp != 2'b00;
       write_error_q <= b_error_q && !error_seen;
@@ -655,7 +652,9 @@ module r2c_egress #(
   assign m_axi_wstrb   = wstrb_q;
   assign m_axi_wlast   = wlast_q;
   assign m_axi_wvalid  = wvalid_q && !reset;
-  assign m_axi_bready  = bready_q && !reset;
+  // BREADY comes from the reset register, not from a gated one, so that it
+  // stays high out of reset while the egress clock is stopped.
+  assign m_axi_bready  = !reset;
   assign write_beat    = write_beat_q;
   assign burst_issued  = burst_issued_q;
   assign write_error   = write_error_q;

@@ -1,0 +1,53 @@
+# Saponite-R2C sign-off configuration
+
+include = "signoff/saponite_r2c.limits.toml"
+design = "design.json"
+
+# The AXI4-Lite clock is the core clock divided by two outside the block,
+# with its rising edges on every other core edge, so paths between the two
+# are ordinary synchronous paths.
+related_clocks = [["core_clk", "lite_clk"]]
+
+[files]
+synth = "build/synth/saponite_r2c.v"
+def = "build/flow/results/asap7/saponite_r2c/base/6_final.def"
+gds = "build/flow/results/asap7/saponite_r2c/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/saponite_r2c_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/saponite_r2c_scan_shift.sdc"]
+
+# The kit ships no model of the 64x256 and one that ORs writes for the 256x128
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lite_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each into its own two-flop synchronizer with asynchronous assertion"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "register addresses are word aligned, so the two low address bits are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the port answers only OKAY or SLVERR, whose low bit is 0"
