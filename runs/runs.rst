@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow from a commit. Slack is at SS in mode
+``func`` (ps). Area is the core area with the utilization of cells and
+macros in brackets. A record of each run follows the table.
+
+===  =======  ==================  ========  ========  ==========  ===========  ====  ==========================
+Run  Commit   Stage reached       WNS       TNS       Hold        Overflow     DRC   Area (um2)
+===  =======  ==================  ========  ========  ==========  ===========  ====  ==========================
+1    861c424  synthesis           -202 (a)  -64,636                                  24,046 of cells and macros
+2    861c424  detailed placement  +5.8      0         -10.8 (b)   0.099 (c)          46,312 (56.4%)
+===  =======  ==================  ========  ========  ==========  ===========  ====  ==========================
+
+(a) Ideal clocks and no wire load; placement repair closes it.
+(b) Before the clock tree and hold repair.
+(c) Density overflow at the end of global placement; not routed.
+
+Each run has its record in this folder under its number and title.
