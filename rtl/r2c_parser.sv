@@ -323,14 +323,22 @@ module r2c_parser #(
         shadow_write <= shadow_write + 3'd1;
       end
       if (beat_end) begin
+        shadow_read <= shadow_read + 3'd1;
+      end
+      shadow_count <= shadow_count + {3'd0, beat_accepted} - {3'd0, beat_end};
+    end
+  end
+
+  // Judge only once reset has acted, since the shadow record is unknown before
+  always @(posedge clk) begin
+    if (!reset && !clear) begin
+      if (beat_end) begin
         assert (shadow_count != 4'd0)
           else $error("parser: beat end without a handshake");
         assert (16'(cycle_count + 16'd1 - handshake_cycle[shadow_read]) <= 16'(LATENCY_LIMIT))
           else $error("parser: beat merged %0d cycles after its handshake",
                       16'(cycle_count + 16'd1 - handshake_cycle[shadow_read]));
-        shadow_read <= shadow_read + 3'd1;
       end
-      shadow_count <= shadow_count + {3'd0, beat_accepted} - {3'd0, beat_end};
       assert (shadow_count <= 4'd7)
         else $error("parser: more beats in flight than the check holds");
     end
