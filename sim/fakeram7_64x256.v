@@ -11,13 +11,16 @@ module fakeram7_64x256 (
 
   reg [255:0] mem [0:63];
 
-  // Read the old word before a write
+  // Leave the read data unknown after a write, since the macro's views do
+  // not say what it drives then; only a read gives defined data
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
+        rd_out <= 'x;
+      end else begin
+        rd_out <= mem[addr_in];
       end
-      rd_out <= mem[addr_in];
     end
   end
 
