@@ -163,7 +163,9 @@ After an error, the offsets rows of exactly the records that ended before
 the record with the error are written, and each column holds at least
 the bytes that those rows give. Bytes of the failing record can also be
 written, up to its last accepted byte. Code 7 is set at START, and no
-record is processed. After code 6 the block still completes every burst
+record is processed. With code 4, the failing record is the one in
+progress at the bad beat's first byte, so no record that ends in that
+beat is counted. After code 6 the block still completes every burst
 that it has started and waits for every response, and which later rows
 are written is not specified.
 
@@ -204,8 +206,9 @@ counter to its reset value and clears the data path. It is the ARESETn
 of the AXI4-Stream and AXI4 ports, so a burst cut by it is abandoned on
 both sides and no response is owed after it. While the core reset is
 active inside the block, ``s_axis_tready``, ``m_axi_awvalid``,
-``m_axi_wvalid`` and ``m_axi_bready`` are low, and the AXI4-Lite port
-holds AWREADY, WREADY and ARREADY low. An AXI4-Lite access that the port
+``m_axi_wvalid`` and ``m_axi_bready`` are low, and from the first
+``lite_clk`` edge after it takes effect the AXI4-Lite port holds
+AWREADY, WREADY and ARREADY low. An AXI4-Lite access that the port
 accepted before the core reset and has not answered is answered with
 SLVERR (RDATA 0) and has no effect. The register port accepts a new
 access only after both the core reset has ended and no access is left
