@@ -51,3 +51,8 @@ reason = "register addresses are word aligned, so the two low address bits are i
 what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the port answers only OKAY or SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "bursts start on 32-byte rows and hold at most 16 beats, so the five low address bits and the four high length bits are 0"
