@@ -362,7 +362,14 @@ module r2c_egress #(
   always_ff @(posedge clk) begin
     if (aw_load) begin
       awaddr_q <= choice_base + 43'(choice_row);
-      awlen_q  <= choice_length;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      awlen_q <= 4'd0;
+    end else if (aw_load) begin
+      awlen_q <= choice_length;
     end
   end
 
@@ -581,6 +588,13 @@ module r2c_egress #(
     if (w_take) begin
       wdata_q <= beat_data;
       wstrb_q <= send_strobe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wlast_q <= 1'b0;
+    end else if (w_take) begin
       wlast_q <= send_last;
     end
   end
