@@ -127,5 +127,190 @@ floorplan: synth
 place: floorplan
 	@$(call run_stage,place,$(FLOW_DIR)/place.key,$(RESULTS_DIR)/3_place.odb,$(FLOW_RUN) do-place,--after $(FLOW_DIR)/floorplan.key --settings)
 
+# Stage reports and pictures
+# $(1) saved stage. Paths, slack at both corners, clock skew and slew go
+# to REPORT_DIR/STAGE.timing.rpt, the layout and its congestion to PNGs.
+REPORT_DIR := $(FLOW_DIR)/reports/asap7/saponite_r2c/base
+PICTURE_DIR := $(FLOW_DIR)/objects/asap7/saponite_r2c/base
+define report_stage
+REPORT_STAGE=$(1) $(call flow_script,$(DESIGN_HOME)/flow/stage_report.tcl); \
+PICTURE_DEF=$(PICTURE_DIR)/$(1).def \
+PICTURE_IMAGE=$(REPORT_DIR)/saponite_r2c_$(1).png \
+PICTURE_CONGESTION=$(REPORT_DIR)/saponite_r2c_$(1)_congestion.png \
+$(flow_picture)
+endef
+
+.PHONY: cts groute route final gds
+BACKEND_SETTINGS := $(DESIGN_HOME)/flow/backend.mk
+
+# Clock tree, with timing repaired on the built tree
+CTS_HOOKS := $(DESIGN_HOME)/flow/cts_roots.tcl $(DESIGN_HOME)/flow/cts_repair.tcl
+cts: place
+	@$(call run_stage,cts,$(FLOW_DIR)/cts.key,$(RESULTS_DIR)/4_cts.odb,$(FLOW_RUN) do-cts; $(call report_stage,4_cts),--after $(FLOW_DIR)/place.key --settings $(BACKEND_SETTINGS) $(CTS_HOOKS) $(FUNC_SDC))
+
+# Global route, with timing repaired on its parasitics
+groute: cts
+	@$(call run_stage,grt,$(FLOW_DIR)/groute.key,$(RESULTS_DIR)/5_1_grt.odb,$(FLOW_RUN) do-5_1_grt; $(call report_stage,5_1_grt),--after $(FLOW_DIR)/cts.key --settings $(BACKEND_SETTINGS))
+
+# Detailed route, antenna repair and filler cells
+route: groute
+	@$(call run_stage,route,$(FLOW_DIR)/route.key,$(RESULTS_DIR)/5_route.odb,$(FLOW_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; $(call report_stage,5_route),--after $(FLOW_DIR)/groute.key --settings $(BACKEND_SETTINGS) $(DESIGN_HOME)/tools/route_repair.tcl)
+
+# Final database, netlist, DEF and parasitics
+final: route
+	@$(call run_stage,final,$(FLOW_DIR)/final.key,$(RESULTS_DIR)/6_final.def,$(FLOW_RUN) do-finish; $(call report_stage,6_final),--after $(FLOW_DIR)/route.key --settings $(BACKEND_SETTINGS))
+
+# GDS, merged with the cells' layouts by the platform's layer map
+gds: final
+	@$(call run_stage,gds,$(FLOW_DIR)/gds.key,$(RESULTS_DIR)/6_final.gds,$(FLOW_RUN) do-gds,--after $(FLOW_DIR)/final.key --settings $(BACKEND_SETTINGS))
+
+# Placed design checks
+.PHONY: check_place check_floorplan place_views equiv signoff_function signoff_early ci
+
+# Check constraints, macros and supplies of the placed design
+check_place: place
+	$(call flow_script,$(DESIGN_HOME)/flow/check_place.tcl)
+
+# Hold the placed design and the settings to the floorplan and scan targets
+check_floorplan: place
+	$(call flow_script,$(DESIGN_HOME)/flow/check_floorplan.tcl)
+
+# Write the placed DEF, the netlist and its copy for the equivalence check
+place_views: place
+	@$(call run_stage,place_views,$(FLOW_DIR)/place_views.key,$(RESULTS_DIR)/3_place_equiv.v,$(call flow_script,$(DESIGN_HOME)/flow/write_place.tcl),$(RESULTS_DIR)/3_place.odb $(DESIGN_HOME)/flow/write_place.tcl)
+
+# Prove the placed netlist equal to the RTL
+equiv: place_views
+	@$(call equiv_run,$(RESULTS_DIR)/3_place_equiv.v,$(BUILD_DIR)/equiv)
+
+# Sign-off
+SIGNOFF_CONFIG := signoff/saponite_r2c.toml
+
+# Run the testbench and the mutants
+signoff_function:
+	cd $(DESIGN_HOME) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci-function
+
+# Judge the constraints and taps of the placed design
+signoff_early: place_views
+	cd $(DESIGN_HOME) && signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def --out $(BUILD_DIR)/signoff/ci-early
+
+# Continuous integration
+# Every step runs after a failed one too, but those that read the placed
+# design are counted as failed without running when placement failed.
+CI_STEPS := signoff_function check_place equiv signoff_early check_floorplan
+ci:
+	@passed=0; failed=0; placed=yes; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "ci: $$step"; \
+	  if [ $$step = check_place ] && ! $(MAKE) --no-print-directory place; then \
+	    placed=no; \
+	    result=failed; \
+	  elif [ $$placed = no ] && [ $$step != signoff_function ]; then \
+	    echo "ci: $$step needs the placed design"; \
+	    result=failed; \
+	  elif $(MAKE) --no-print-directory $$step; then \
+	    result=passed; \
+	  else \
+	    result=failed; \
+	  fi; \
+	  echo "ci: $$step $$result after $$(( $$(date +%s) - start )) s"; \
+	  if [ $$result = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+# Simulation checks
+.PHONY: scan_flush four_state
+FINAL_NETLIST      := $(RESULTS_DIR)/6_final.v
+CELL_MODEL_DIR     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_NETLIST       ?= $(FINAL_NETLIST)
+SCAN_CHAINS        ?= $(RESULTS_DIR)/scan_chains.txt
+SCAN_FLUSH_DIR     ?= $(BUILD_DIR)/scan_flush
+FOUR_STATE_NETLIST ?= $(FINAL_NETLIST)
+FOUR_STATE_RTL_DIR ?= $(DESIGN_HOME)/rtl
+FOUR_STATE_DIR     ?= $(BUILD_DIR)/four_state
+
+# Write the routed netlist only when it is missing
+define final_netlist
+if [ "$(1)" = "$(FINAL_NETLIST)" ] && [ ! -f $(1) ]; then $(MAKE) --no-print-directory final; fi
+endef
+
+# Shift a pattern through every scan chain of the routed netlist
+scan_flush:
+	@$(call final_netlist,$(SCAN_NETLIST))
+	SIM_COMMAND="$(call sim_gate,$(SCAN_FLUSH_DIR)/files.f,scan_flush_tb)" \
+	  $(DESIGN_HOME)/scripts/scan_flush/scan_flush.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODEL_DIR) $(SCAN_FLUSH_DIR)
+
+# Reset the routed netlist and the RTL from an unknown state
+four_state:
+	@$(call final_netlist,$(FOUR_STATE_NETLIST))
+	NETLIST_SIM_COMMAND="$(call sim_gate,$(FOUR_STATE_DIR)/netlist/files.f,four_state_tb)" \
+	RTL_SIM_COMMAND="$(call sim_rtl,$(FOUR_STATE_DIR)/rtl/files.f,four_state_tb)" \
+	  $(DESIGN_HOME)/scripts/four_state/four_state.sh $(FOUR_STATE_NETLIST) $(FOUR_STATE_RTL_DIR) $(CELL_MODEL_DIR) $(FOUR_STATE_DIR)
+
+# Power, IR drop, SRAM selects and SLVT share
+.PHONY: activity power_analysis power ir sram_selects slvt
+POWER_DIR           ?= $(BUILD_DIR)/power
+POWER_FINAL_DIR     ?= $(RESULTS_DIR)
+POWER_NETLIST       ?= $(POWER_FINAL_DIR)/6_final.v
+POWER_WORKLOADS     := workload partial idle
+POWER_LIMITS        := $(DESIGN_HOME)/signoff/saponite_r2c.limits.toml
+
+# Limits in percent
+# The power budgets, the share of simulated pins and the SLVT share are the
+# specification's. The IR limit comes from the sign-off limits unless
+# IR_LIMIT_PCT is given.
+IDLE_POWER_LIMIT    ?= 15
+PARTIAL_POWER_LIMIT ?= 45
+POWER_ACTIVITY_MIN  ?= 95
+IR_LIMIT_PCT        ?=
+SLVT_LIMIT          ?= 28
+
+POWER_SCRIPTS       := $(DESIGN_HOME)/scripts/power
+POWER_ENV = POWER_DIR=$(POWER_DIR) POWER_FINAL_DIR=$(POWER_FINAL_DIR) POWER_NETLIST=$(POWER_NETLIST) \
+            POWER_WORKLOADS="$(POWER_WORKLOADS)" POWER_FULL_LOAD=workload POWER_LIMITS=$(POWER_LIMITS) \
+            POWER_SDC=$(FUNC_SDC)
+
+# Simulate the routed netlist under each power workload
+# Each workload runs twice, once whole with the testbench's checks and the
+# SRAM select counts, and once more up to the end of its steady window,
+# recording the window's activity.
+ACTIVITY_INPUTS = $(POWER_NETLIST) $(DESIGN_HOME)/design.json $(wildcard $(DESIGN_HOME)/sim/*.v) \
+                  $(wildcard $(DESIGN_HOME)/tb/*.sv $(DESIGN_HOME)/model/*.sv) \
+                  $(POWER_SCRIPTS)/activity.tcl $(POWER_SCRIPTS)/power_monitor.sv
+activity:
+	@$(call final_netlist,$(POWER_NETLIST))
+	@test -f $(POWER_NETLIST) || { echo "activity: FAIL $(POWER_NETLIST) is missing"; exit 1; }
+	@$(call run_stage,activity,$(POWER_DIR)/activity.key,$(POWER_DIR)/idle/activity.saif,$(POWER_ENV) POWER_SIM_RUN='$(POWER_SIM_RUN)' POWER_SIM_RECORD='$(POWER_SIM_RECORD)' tclsh $(POWER_SCRIPTS)/activity.tcl,--text "$$($(POWER_SIM_VERSION)) $(POWER_SIM_RUN) $(POWER_SIM_RECORD) $(POWER_WORKLOADS)" $(ACTIVITY_INPUTS))
+
+# Read each workload's activity into the routed design at TT
+power_analysis: activity
+	@for workload in $(POWER_WORKLOADS); do \
+	  POWER_WORKLOAD=$$workload $(POWER_ENV) $(call flow_script,$(POWER_SCRIPTS)/power.tcl) || exit 1; \
+	done
+
+# Standard-cell power, and the idle and partial-load budgets
+power: power_analysis
+	@$(POWER_ENV) POWER_BUDGETS="partial $(PARTIAL_POWER_LIMIT) idle $(IDLE_POWER_LIMIT)" \
+	  POWER_ACTIVITY_MIN=$(POWER_ACTIVITY_MIN) tclsh $(POWER_SCRIPTS)/power_check.tcl
+
+# Static IR drop of each workload from the bump points
+ir: power_analysis
+	@for workload in $(POWER_WORKLOADS); do \
+	  POWER_WORKLOAD=$$workload $(POWER_ENV) $(call flow_script,$(POWER_SCRIPTS)/ir.tcl) || exit 1; \
+	done
+	@$(POWER_ENV) IR_LIMIT_PCT=$(IR_LIMIT_PCT) tclsh $(POWER_SCRIPTS)/ir_check.tcl
+
+# No staging or offsets macro selected in a cycle without an access
+sram_selects: activity
+	@$(POWER_ENV) tclsh $(POWER_SCRIPTS)/sram_selects.tcl
+
+# SLVT share of the cells of the final netlist
+slvt:
+	@$(call final_netlist,$(POWER_NETLIST))
+	@$(POWER_ENV) SLVT_LIMIT=$(SLVT_LIMIT) POWER_MACROS="fakeram7_64x256 fakeram_256x128" \
+	  tclsh $(POWER_SCRIPTS)/slvt.tcl
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -108,7 +108,11 @@ set offsets_height [microns [[[lindex $offset_macros 0 1] getMaster] getHeight]]
 
 # Give the column channels the width that the macros and the offsets
 # channel leave, in whole sites
-set column_sites [expr {int(ceil($column_width / $site_width - 1e-9))}]
+# Each column macro takes two sites more than its width, so that the
+# backs of neighbouring pairs stand 122 nm apart. The macros' obstructions
+# are wide metal on M1 to M4, which must keep 72 nm from other metal, and
+# at 14 nm apart they broke the spacing rules in detailed routing.
+set column_sites [expr {int(ceil($column_width / $site_width - 1e-9)) + 2}]
 set offsets_sites [expr {int(ceil($offsets_width / $site_width - 1e-9))}]
 set core_sites [expr {int(round($core_width / $site_width))}]
 set channel_sites [expr {int(floor(($core_sites - 4 * $column_sites - 2 * $offsets_sites - $offsets_channel / $site_width) / 2))}]
@@ -119,10 +123,14 @@ if {$column_channel < $column_channel_min} {
 
 # Place the column macros
 # Row A (columns 0 to 3) is flush with the north edge and row B
-# (columns 4 to 7) sits right below it. The pins of a 64x256 are on its
-# west edge, so the left macro of each pair is mirrored (MY) and both pin
-# edges face the channel between them. Backs of neighbouring pairs abut.
-set row_y [list [expr {$core_y1 - $column_height}] [expr {$core_y1 - 2 * $column_height}]]
+# (columns 4 to 7) sits 8 rows (2.16 um, a whole number of M4 pitches)
+# below it. Stacked edge to edge, the lowest pin of each row A macro
+# could only be reached over row B's obstruction. The pins of a 64x256
+# are on its west edge, so the left macro of each pair is mirrored (MY)
+# and both pin edges face the channel between them. Backs of neighbouring
+# pairs stand two sites apart.
+set row_gap [expr {8 * $row_height}]
+set row_y [list [expr {$core_y1 - $column_height}] [expr {$core_y1 - 2 * $column_height - $row_gap}]]
 set column_sites_x [list 0 \
   [expr {$column_sites + $channel_sites}] \
   [expr {2 * $column_sites + $channel_sites}] \

@@ -48,3 +48,6 @@ export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.55
+
+# Clock tree, routing and finishing
+include $(LAYOUT_DIR)/backend.mk

@@ -56,3 +56,12 @@ reason = "the port answers only OKAY or SLVERR, whose low bit is 0"
 what = "constant_output"
 names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
 reason = "bursts start on 32-byte rows and hold at most 16 beats, so the five low address bits and the four high length bits are 0"
+
+# The chains shift only in scan shift mode. The functional constraints give
+# the scan ports half their clock's period, so that no path stays untimed,
+# and this entry states that budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]

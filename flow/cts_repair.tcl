@@ -1,0 +1,115 @@
+# Macro clock pins and timing repair after the tree
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Find the cell that drives a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Follow a net back through buffers and inverters to the cell that drives it
+proc driving_cell {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL" && $net ne ""} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Follow a clock net back to the clock gate above it
+proc clock_gate_of {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL" && $net ne ""} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Give each macro clock pin a branch of the register tree
+# The leaf buffer that clocks most of the registers driving the macro's
+# inputs is found, and a copy of it is driven from the net above that
+# leaf's own driver. The macro so sees the clock one buffer ahead of its
+# registers, which is taken off the hold buffers at its inputs and given
+# to its read path. Its 25 fF pin gets a driver of its own. The branch
+# must lie below the gate that clocked the macro before the tree.
+dict for {macro_name gate} $::macro_clock_gates {
+  set macro [$block findInst $macro_name]
+  set leaves {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set register [driving_cell [$iterm getNet]]
+    if {$register eq "" || [$register findITerm CLK] eq "NULL"} {
+      continue
+    }
+    dict incr leaves [[[$register findITerm CLK] getNet] getName]
+  }
+  set best ""
+  set best_count 0
+  dict for {net_name count} $leaves {
+    if {$count > $best_count && [clock_gate_of [$block findNet $net_name]] eq $gate} {
+      set best $net_name
+      set best_count $count
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 753 "No leaf net below $gate clocks the input registers of $macro_name."
+  }
+
+  set leaf_buffer [driver_of [$block findNet $best]]
+  set source [[$leaf_buffer findITerm A] getNet]
+  set parent [driver_of $source]
+  if {$parent ne "" && [$parent findITerm A] ne "NULL"
+      && [clock_gate_of [[$parent findITerm A] getNet]] eq $gate} {
+    set source [[$parent findITerm A] getNet]
+  }
+  set clock_pin [$macro findITerm clk]
+  $clock_pin connect $source
+
+  # Put the copy beside the macro's clock pin
+  # Sign-off reads the macros' clock pins as registers', so the long wire
+  # is left on the copy's input. There it reaches about 130 ps of slew at
+  # the slow corner, against 48 ps at the worst register or macro pin.
+  # Halfway along, the copy cost 600 more hold buffers and 7 ps of setup.
+  set pin_box [$clock_pin getBBox]
+  set side [expr {[$macro getOrient] eq "MY" ? 1.0 : -1.0}]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu + 2.0 * $side}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
+    -load_pins [list $clock_pin] -location [list $x $y] \
+    -buffer_name macro_clock -net_name macro_clock
+  utl::info FLW 754 [format "Clocked %s from %s by a copy of %s (%s), whose leaf clocks %d of its input registers." \
+    $macro_name [$source getName] [$leaf_buffer getName] [[$leaf_buffer getMaster] getName] $best_count]
+}
+
+# Read the constraints again on the built tree
+# Port delays then count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+# Hold repair may use the kit's delay cells, which the platform bars with
+# every other cell of under unit drive. They take a third of the buffers
+# that a macro input needs at the fast corner.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,168 @@
+# Gate-level activity of the power workloads
+
+package require json
+
+set design_home $::env(DESIGN_HOME)
+set folder $::env(POWER_DIR)
+set netlist $::env(POWER_NETLIST)
+set workloads $::env(POWER_WORKLOADS)
+set macros 10
+
+# Report a failure and stop
+proc fail {message} {
+  puts "activity: FAIL $message"
+  exit 1
+}
+
+# Read a whole file
+proc read_file {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+# Write a whole file
+proc write_file {path text} {
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+}
+
+# Fill in a command line from the make include
+proc command_line {template values} {
+  set line [string map $values $template]
+  if {[regexp {@[A-Z]+@} $line word]} {
+    fail "no value for $word in the simulator's command line"
+  }
+  return $line
+}
+
+# Run the simulator, keeping its output and the way it ended
+# A run that hangs is stopped after a quarter of an hour and then fails.
+proc simulate {name line log status} {
+  file delete -force $status
+  set start [clock seconds]
+  set code [catch {exec timeout 900 sh -c "$line > $log 2>&1"}]
+  set seconds [expr {[clock seconds] - $start}]
+  if {![file exists $status]} {
+    fail "$name: the simulator left no status (exit $code), see $log"
+  }
+  set ended [lindex [split [string trim [read_file $status]] \n] end]
+  puts "activity: $name ran $seconds s, ended '$ended'"
+  return [list $code $ended]
+}
+
+foreach path [list $netlist $design_home/design.json] {
+  if {![file exists $path]} {
+    fail "$path is missing"
+  }
+}
+file mkdir $folder
+
+# Give the LVT and SLVT cells models of their own
+# The kit models only the RVT cells, and the three flavours share their
+# function, so each copy renames the modules. The tables of the kit's
+# primitives stay guarded by its own defines and are read once.
+set model_folder $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
+set kit_models [lsort [glob -nocomplain $model_folder/asap7sc7p5t_*_RVT_*.v]]
+if {[llength $kit_models] == 0} {
+  fail "no cell models in $model_folder"
+}
+set text ""
+foreach flavour {R L SL} {
+  foreach path $kit_models {
+    append text [regsub -all {_ASAP7_75t_R\M} [read_file $path] "_ASAP7_75t_$flavour"] \n
+  }
+}
+write_file $folder/cells.v $text
+
+# List the sources
+set design [json::json2dict [read_file $design_home/design.json]]
+set sources [lsort [glob $design_home/sim/*.v]]
+lappend sources $netlist
+foreach path [dict get $design bench files] {
+  lappend sources [file join $design_home $path]
+}
+lappend sources $design_home/scripts/power/power_monitor.sv
+write_file $folder/gate.f "[join $sources \n]\n"
+puts "activity: netlist $netlist"
+
+foreach workload $workloads {
+  set run_folder $folder/$workload
+  file mkdir $run_folder
+  foreach name {checked.log record.log window.txt selects.txt activity.saif} {
+    file delete -force $run_folder/$name
+  }
+
+  # Run the whole test once, with the bench's own checks
+  set values [list @CELLS@ $folder/cells.v @FILES@ $folder/gate.f @TEST@ $workload @STATUS@ $run_folder/checked.status]
+  set line [command_line $::env(POWER_SIM_RUN) $values]
+  lassign [simulate "$workload checked run" $line $run_folder/checked.log $run_folder/checked.status] code ended
+  set log [read_file $run_folder/checked.log]
+  if {$code != 0 || ![string match "finish *" $ended] || ![regexp -line {^BENCH PASS$} $log]} {
+    puts [join [lrange [split [string trim $log] \n] end-15 end] \n]
+    fail "$workload: the gate-level run did not pass, see $run_folder/checked.log"
+  }
+
+  # Keep the select counts
+  set selects [regexp -all -inline -line {^MONITOR select .*$} $log]
+  if {[llength $selects] != $macros} {
+    fail "$workload: [llength $selects] select counts in the log, expected $macros"
+  }
+  write_file $run_folder/selects.txt "[join $selects \n]\n"
+
+  # Choose the steady window
+  # A job is steady while beats enter and write beats leave, and idle
+  # while the register port polls. Both ends lie on falling core edges,
+  # an even number of core cycles apart, so that lite_clk has whole cycles.
+  set pattern {^MONITOR window stream (-?\d+) (-?\d+) (\d+) write (-?\d+) (-?\d+) (\d+) read (-?\d+) (-?\d+) (\d+) edges (\d+) (\d+) (\d+)$}
+  if {![regexp -line $pattern $log -> stream_first stream_last stream_beats write_first write_last write_beats \
+          read_first read_last reads edge_first edge_last edges]} {
+    fail "$workload: no window line in the log"
+  }
+  set period [expr {($edge_last - $edge_first) / ($edges - 1)}]
+  if {$stream_beats > 0} {
+    if {$write_beats == 0} {
+      fail "$workload: beats entered but no write beat left"
+    }
+    set from [expr {max($stream_first, $write_first)}]
+    set until [expr {min($stream_last, $write_last)}]
+    set kind "beats in and write beats out"
+  } else {
+    if {$reads == 0} {
+      fail "$workload: neither beats nor register reads to set a window"
+    }
+    set from $read_first
+    set until $read_last
+    set kind "register reads"
+  }
+  set cycles [expr {($until - $from) / $period}]
+  set cycles [expr {$cycles - $cycles % 2}]
+  set until [expr {$from + $cycles * $period}]
+  if {$cycles < 100} {
+    fail "$workload: steady window of $cycles cycles"
+  }
+  write_file $run_folder/window.txt "from_ps $from\nuntil_ps $until\ncycles $cycles\nperiod_ps $period\n"
+  puts [format "activity: %s steady from %.1f to %.1f ns, %d core cycles of %s" $workload \
+          [expr {$from / 1000.0}] [expr {$until / 1000.0}] $cycles $kind]
+
+  # Record the window's activity in a second run that stops at its end
+  set values [list @CELLS@ $folder/cells.v @FILES@ $folder/gate.f @TEST@ $workload @STATUS@ $run_folder/record.status \
+                @SAIF@ $run_folder/activity.saif @FROM@ $from @UNTIL@ [expr {$until + 1}]]
+  set line [command_line "$::env(POWER_SIM_RUN) $::env(POWER_SIM_RECORD)" $values]
+  lassign [simulate "$workload recording run" $line $run_folder/record.log $run_folder/record.status] code ended
+  if {$ended ne "timeout $until"} {
+    fail "$workload: the recording run ended '$ended' instead of at $until ps, see $run_folder/record.log"
+  }
+  if {![file exists $run_folder/activity.saif]} {
+    fail "$workload: no activity file written"
+  }
+  set file [open $run_folder/activity.saif]
+  set head [read $file 400]
+  close $file
+  if {![regexp {\(DURATION (\d+)\)} $head -> duration] || $duration != $until - $from} {
+    fail "$workload: the activity file does not span the window of [expr {$until - $from}] ps"
+  }
+  puts "activity: $workload activity in $run_folder/activity.saif"
+}
