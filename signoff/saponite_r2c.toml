@@ -1,6 +1,8 @@
 # Saponite-R2C sign-off configuration
 
-include = "signoff/saponite_r2c.limits.toml"
+# The bump feed points are written by the power grid stage (flow/bumps.tcl)
+# and committed as they come out; the rebuilt check holds the copy to them.
+include = ["signoff/saponite_r2c.limits.toml", "signoff/saponite_r2c.bumps.toml"]
 design = "design.json"
 
 # The AXI4-Lite clock is the core clock divided by two outside the block,
@@ -65,3 +67,7 @@ name = "scan_*"
 modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+[[rebuilt]]
+committed = "signoff/saponite_r2c.bumps.toml"
+built = "build/flow/results/asap7/saponite_r2c/base/bump_sources.toml"
