@@ -188,7 +188,7 @@ SIGNOFF_CONFIG := signoff/saponite_r2c.toml
 
 # Run the testbench and the mutants
 signoff_function:
-	cd $(DESIGN_HOME) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci-function
+	cd $(DESIGN_HOME) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
 
 # Judge the constraints and taps of the placed design
 signoff_early: place_views
@@ -311,6 +311,38 @@ slvt:
 	@$(call final_netlist,$(POWER_NETLIST))
 	@$(POWER_ENV) SLVT_LIMIT=$(SLVT_LIMIT) POWER_MACROS="fakeram7_64x256 fakeram_256x128" \
 	  tclsh $(POWER_SCRIPTS)/slvt.tcl
+
+# Whole sign-off
+# The sign-off command judges the GDS and everything before it, then the
+# project's own checks run. A check whose failure has its key in
+# signoff/pending is reported as open; check_floorplan reads that list
+# itself, item by item.
+OWN_CHECKS := scan_flush four_state check_floorplan power ir sram_selects slvt
+OPEN_KEYS := power=partial_power
+.PHONY: signoff
+signoff: gds
+	@passed=0; failed=0; open=0; \
+	cd $(DESIGN_HOME); \
+	if signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/saponite_r2c -j $(THREADS); then \
+	  echo "signoff: the sign-off command ended without FAIL or ERROR"; passed=$$((passed + 1)); \
+	else \
+	  echo "signoff: the sign-off command failed"; failed=$$((failed + 1)); \
+	fi; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    key=; for pair in $(OPEN_KEYS); do [ "$${pair%%=*}" = $$check ] && key=$${pair#*=}; done; \
+	    if [ -n "$$key" ] && grep -q "^$$key " signoff/pending; then \
+	      echo "signoff: $$check open, listed as $$key"; open=$$((open + 1)); \
+	    else \
+	      echo "signoff: $$check failed"; failed=$$((failed + 1)); \
+	    fi; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$open open, $$failed failed"; \
+	[ $$failed = 0 ]
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
