@@ -10,10 +10,14 @@ Run  Commit   Stage reached       WNS       TNS       Hold        Overflow     D
 ===  =======  ==================  ========  ========  ==========  ===========  ====  ==========================
 1    861c424  synthesis           -202 (a)  -64,636                                  24,046 of cells and macros
 2    861c424  detailed placement  +5.8      0         -10.8 (b)   0.099 (c)          46,312 (56.4%)
+3    e3ed7ef  GDS, sign-off       +22.4 (d) 0         +10.2 (d)   608 (e)      0     46,312 (57%)
 ===  =======  ==================  ========  ========  ==========  ===========  ====  ==========================
 
 (a) Ideal clocks and no wire load; placement repair closes it.
 (b) Before the clock tree and hold repair.
 (c) Density overflow at the end of global placement; not routed.
+(d) The sign-off command's figures, extracted, at SS for setup and FF for hold.
+(e) Global-route cell edges over the router's 25% reserve, none over the
+    real track count.
 
 Each run has its record in this folder under its number and title.
