@@ -5,13 +5,13 @@ Each row is one run of the flow from a commit. Slack is at SS in mode
 ``func`` (ps). Area is the core area with the utilization of cells and
 macros in brackets. A record of each run follows the table.
 
-===  =======  ==================  ========  ========  ==========  ===========  ====  ==========================
-Run  Commit   Stage reached       WNS       TNS       Hold        Overflow     DRC   Area (um2)
-===  =======  ==================  ========  ========  ==========  ===========  ====  ==========================
-1    861c424  synthesis           -202 (a)  -64,636                                  24,046 of cells and macros
-2    861c424  detailed placement  +5.8      0         -10.8 (b)   0.099 (c)          46,312 (56.4%)
-3    e3ed7ef  GDS, sign-off       +22.4 (d) 0         +10.2 (d)   608 (e)      0     46,312 (57%)
-===  =======  ==================  ========  ========  ==========  ===========  ====  ==========================
+===  =======  ==================  =========  =======  =========  =========  ===  ==========================
+Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC  Area (um2)
+===  =======  ==================  =========  =======  =========  =========  ===  ==========================
+1    861c424  synthesis           -202 (a)   -64,636                             24,046 of cells and macros
+2    861c424  detailed placement  +5.8       0        -10.8 (b)  0.099 (c)       46,312 (56.4%)
+3    e3ed7ef  GDS, sign-off       +22.4 (d)  0        +10.2 (d)  608 (e)    0    46,312 (57%)
+===  =======  ==================  =========  =======  =========  =========  ===  ==========================
 
 (a) Ideal clocks and no wire load; placement repair closes it.
 (b) Before the clock tree and hold repair.
