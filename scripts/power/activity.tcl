@@ -61,19 +61,15 @@ foreach path [list $netlist $design_home/design.json] {
 file mkdir $folder
 
 # Give the LVT and SLVT cells models of their own
-# The kit models only the RVT cells, and the three flavours share their
-# function, so each copy renames the modules. The tables of the kit's
-# primitives stay guarded by its own defines and are read once.
+# The kit models only the RVT cells; the shared script writes renamed
+# copies and lists every model, which go into one file here.
 set model_folder $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
-set kit_models [lsort [glob -nocomplain $model_folder/asap7sc7p5t_*_RVT_*.v]]
-if {[llength $kit_models] == 0} {
-  fail "no cell models in $model_folder"
+if {[catch {exec bash $design_home/scripts/cell_models.sh $model_folder $folder/cells} listing]} {
+  fail "no cell models: $listing"
 }
 set text ""
-foreach flavour {R L SL} {
-  foreach path $kit_models {
-    append text [regsub -all {_ASAP7_75t_R\M} [read_file $path] "_ASAP7_75t_$flavour"] \n
-  }
+foreach path [split [string trim $listing] \n] {
+  append text [read_file $path] \n
 }
 write_file $folder/cells.v $text
 
