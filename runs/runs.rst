@@ -11,6 +11,7 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 1    861c424  synthesis           -202 (a)   -64,636                             24,046 of cells and macros
 2    861c424  detailed placement  +5.8       0        -10.8 (b)  0.099 (c)       46,312 (56.4%)
 3    e3ed7ef  GDS, sign-off       +22.4 (d)  0        +10.2 (d)  608 (e)    0    46,312 (57%)
+4    a8ad48c  GDS, trial (f)      +21.5      0        +12.8                      46,312 (59%)
 ===  =======  ==================  =========  =======  =========  =========  ===  ==========================
 
 (a) Ideal clocks and no wire load; placement repair closes it.
@@ -19,5 +20,7 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 (d) The sign-off command's figures, extracted, at SS for setup and FF for hold.
 (e) Global-route cell edges over the router's 25% reserve, none over the
     real track count.
+(f) Inferred clock gates in a separate checkout, stage reports only, not
+    adopted.
 
 Each run has its record in this folder under its number and title.
