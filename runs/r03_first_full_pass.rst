@@ -8,7 +8,11 @@ checks. The layout is unchanged from commit e3ed7ef to a8ad48c, which
 only add checks. This run reached SIGNOFF FAIL on one item, the missing
 record of the figures (``record``: the first run has no row in the
 figures file to compare with), and passed every other check of the
-sign-off command, so its figures were recorded by a second whole run.
+sign-off command. A second whole run with ``--record`` on the same
+layout wrote the figures file and ended with SIGNOFF PASS (29 checks
+passed; frozen, antenna, levels, faults and record not applicable).
+The sign-off command's IR check read 0.96% (6.7 mV) at the full-load
+workload's 96.6 mW, of which 59.9 mW are the macros' estimates.
 
 What the back end needed
 ------------------------
