@@ -5,7 +5,7 @@ BUILD_DIR   := $(DESIGN_HOME)/build
 SYNTH_DIR   := $(BUILD_DIR)/synth
 FLOW_DIR    := $(BUILD_DIR)/flow
 RESULTS_DIR := $(FLOW_DIR)/results/asap7/saponite_r2c/base
-THREADS     ?= 4
+THREADS     ?= 8
 PYTHON      ?= python3
 
 include $(DESIGN_HOME)/tools/tools.mk

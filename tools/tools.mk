@@ -1,7 +1,7 @@
 # Tool calls
 
 # Threads for every tool
-THREADS ?= 4
+THREADS ?= 8
 
 GATESYN ?= gatesyn
 LAYPNR  ?= $(shell command -v laypnr)
