@@ -2,9 +2,9 @@ Saponite-R2C design review
 ==========================
 
 Before design work started, the plan was reviewed against the statement of
-work by reviewers who had no part in writing it. They worked concrete cases
-through it and reported only faults that they could show. Rows R1 to R14
-come from that review, and rows S1 to S3 from a second review of the plan.
+work by working concrete cases through it, and only faults that a case
+could show were kept. Rows R1 to R14 come from that review, and rows S1 to
+S3 from a second review of the plan.
 Every finding held, and the specification describes the design with each fix
 in place.
 
