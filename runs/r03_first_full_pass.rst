@@ -14,6 +14,15 @@ passed; frozen, antenna, levels, faults and record not applicable).
 The sign-off command's IR check read 0.96% (6.7 mV) at the full-load
 workload's 96.6 mW, of which 59.9 mW are the macros' estimates.
 
+``make signoff`` from a clean checkout of commit 56be8b2 (empty build
+folder, 8 threads, 25.7 minutes) rebuilt the same layout to the last
+digit of the stage reports (setup +14.0 ps at SS, hold +10.8 ps at FF),
+and ended::
+
+  SIGNOFF PASS saponite_r2c: 30 passed; not applicable: frozen, antenna, levels, faults
+  signoff: power open, listed as partial_power
+  signoff: 7 passed, 1 open, 0 failed
+
 What the back end needed
 ------------------------
 
