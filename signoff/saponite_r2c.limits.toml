@@ -97,3 +97,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_throughput_permille"
 min = 950
+
+# outline fixed at RTL freeze: 53% starting utilization on a 1.6:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 48241
