@@ -8,6 +8,16 @@ create_clock -name lite_clk -period 10000 [get_ports lite_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Allow 30 ps of skew between the two clock ports
+# The two ports keep their own branches from the chip's clock network in
+# shift too, so their edges can reach the ports up to 30 ps apart, as in
+# functional mode. Paths between the two clocks take the allowance on top
+# of the ordinary uncertainty, in both directions.
+foreach {launch capture} {core_clk lite_clk lite_clk core_clk} {
+  set_clock_uncertainty -setup 57 -from $launch -to $capture
+  set_clock_uncertainty -hold 38 -from $launch -to $capture
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
