@@ -11,10 +11,6 @@ proc microns {value} {
   return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
 
-proc snap {value step} {
-  return [expr {round($value / $step) * $step}]
-}
-
 # Sum cell and macro areas of the netlist
 set cell_area 0.0
 set macro_area 0.0
@@ -43,47 +39,22 @@ if {[llength $column_macros] != 8 || [llength $offset_macros] != 2} {
   utl::error FLW 702 "Expected 8 column and 2 offsets macros, found [llength $column_macros] and [llength $offset_macros]."
 }
 
-# Size the core from the utilization and the aspect ratio
-# The height is a whole number of 8 rows (2.16 um), which is also a
-# multiple of the M4 track pitch (48 nm). A macro flush with the north
-# edge then has its M4 pins on track, in both rows, since 46.8 um and
-# 84 um are multiples of 48 nm too. Of the two heights next to the ideal
-# one, the one whose width (within 0.6% of the ratio) comes closer to the
-# utilization is taken.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height_step [expr {8 * $row_height}]
-set ideal_height [expr {sqrt($core_area / $aspect)}]
-set best_error inf
-foreach core_height [list [expr {floor($ideal_height / $height_step) * $height_step}] \
-    [expr {ceil($ideal_height / $height_step) * $height_step}]] {
-  set width [expr {min(max($core_area / $core_height, 0.994 * $aspect * $core_height), 1.006 * $aspect * $core_height)}]
-  set width [snap $width $site_width]
-  set error [expr {abs($width * $core_height - $core_area)}]
-  if {$error < $best_error} {
-    set best_error $error
-    set best [list $width $core_height]
-  }
-}
-lassign $best core_width core_height
-set margin $::env(CORE_MARGIN)
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $margin}]
-set die_y1 [expr {$core_y1 + $margin}]
-
-initialize_floorplan -die_area [list 0 0 $die_x1 $die_y1] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
-  -site [$site getName]
-source $::env(MAKE_TRACKS)
+# Read the frozen outline
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set die_x1 [microns [$die xMax]]
+set die_y1 [microns [$die yMax]]
 
 utl::info FLW 703 [format "Cells %.1f um2, macros %.1f um2, starting utilization %.2f%%." \
   $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-utl::info FLW 704 [format "Die %.3f x %.3f um, core %.3f x %.3f um, ratio %.4f." \
-  $die_x1 $die_y1 $core_width $core_height [expr {$core_width / $core_height}]]
+utl::info FLW 704 [format "Die %.3f x %.3f um, ratio %.4f, core %.3f x %.3f um." \
+  $die_x1 $die_y1 [expr {$die_x1 / $die_y1}] $core_width $core_height]
 
 # Derive the channels
 # A 64x256 takes 264 inputs and needs about five hold buffers on each,

@@ -3,13 +3,16 @@
 LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # Floorplan
-# The outline script reads the utilization (cells and macros over the
-# core), the ratio (height over width) and the margin, sizes the core from
-# the netlist and places the macros.
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 2.16
+# The outline was frozen with the RTL: a 1.6:1 die around a core of 624
+# rows and 5,040 sites, with a 2.16 um margin. The floorplan check holds it
+# to the ratio, the die area goal and the starting utilization of the
+# netlist at the freeze (cells and macros over the core).
+export DIE_AREA = 0 0 276.48 172.8
+export CORE_AREA = 2.16 2.16 274.32 170.64
 export FOOTPRINT_TCL = $(LAYOUT_DIR)/floorplan.tcl
+export OUTLINE_RATIO = 1.6
+export FREEZE_UTILIZATION = 53
+export FREEZE_CELL_AREA = 9155
 
 # Scan flops
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_replace.tcl
