@@ -4,9 +4,11 @@ Saponite-R2C design review
 Before design work started, the plan was reviewed against the statement of
 work by working concrete cases through it, and only faults that a case
 could show were kept. Rows R1 to R14 come from that review, and rows S1 to
-S3 from a second review of the plan.
-Every finding held, and the specification describes the design with each fix
-in place.
+S5 from a second review of the plan. After the first full pass missed the
+partial-load power budget, the change to two-level clock gating was reviewed
+the same way before its RTL was written, and rows P1 to P4 come from that
+review. Every finding held, and the specification describes the design with
+each fix in place.
 
 The runs named in the last column are the testbench runs ``workload``,
 ``idle``, ``partial``, ``backpressure``, ``multirecord``, ``offsets``,
@@ -190,3 +192,82 @@ simulation and the four-state simulation after reset.
        every accepted access with SLVERR, and the port opens again only when
        both halves are idle (the interface document, Resets).
      - ``reset_core``.
+   * - S4
+     - ``lite_clk`` is divided outside the block and enters on its own port.
+       With external branches of about 200 ps after the divider, 5% OCV
+       lets the two ports see edges 20 ps apart. A lite-to-core request
+       path repaired to zero hold slack then fails by 20 ps when
+       ``core_clk`` arrives late, and the opposite skew breaks core-to-lite
+       paths. Block sign-off sees ideal ports, and the timing model does
+       not show these paths to the chip.
+     - high
+     - Paths between the two clocks take a 30 ps allowance on their setup
+       and hold uncertainty, in both directions and both modes, and the
+       integration notes require the two clocks to reach their ports
+       within 30 ps of each other.
+     - Routed timing at SS and FF in ``func`` and ``scan_shift`` with the
+       allowance in the SDC.
+   * - S5
+     - One gate per unit cannot bring partial load to 45% of full load.
+       Partial load accepts about half the beats of full load, but egress
+       stays enabled until the job's last response and ingress whenever a
+       beat may arrive, so their clocks do not fall. Even with no clock
+       power elsewhere, the columns would need about 70% of full-load power
+       to reach 45%.
+     - high
+     - Two-level clock gating, designed under P1 to P3: unit gates enabled
+       by pending work, bank gates on every wide bank that loads on a
+       condition, and fewer wide registers per beat.
+     - Power at placement and on the routed design for ``workload``,
+       ``partial`` and ``idle``.
+   * - P1
+     - Bank gates and isolation alone leave partial load near 49%. About
+       2.9 mW runs whatever the load, the rest follows the beat ratio of
+       0.55, and only the columns (0.38) pull below it, so 45% needs the
+       column share at 0.75 of the variable power against about 0.5.
+     - high
+     - The fixed power is cut first: job-control counters are clocked on
+       their events, and the gates of columns at or above ``FIELDS`` stay
+       closed for the job. Each beat is written once into a window slot
+       instead of through every front-end stage, and the read-ahead rows
+       are bypassed when empty. A budget per unit is set from the measured
+       split before the RTL changes.
+     - Per-unit power of ``workload``, ``partial`` and ``idle``, before and
+       after, at placement and on the routed design.
+   * - P2
+     - Egress enabled by its own pending work, with the state that forms
+       the enable under its own gate, never wakes. At the start of a job
+       its gate is closed, the written-row count never moves, no row is
+       read, TREADY falls after 53 rows and the job hangs. The same happens
+       after any input pause long enough for egress to drain.
+     - high
+     - Each unit gate's enable register, and the state that forms it
+       (written-row counts, responses owed, free-row counts, valid bits),
+       runs on the ungated clock beside the gates.
+     - A job started after a long idle period, and a partial-load job with
+       input gaps longer than egress takes to drain.
+   * - P3
+     - A stage gated by its own valid bit keeps its old beat while the valid
+       rises, so the old beat is processed twice and the new one lost.
+       Gated by the feeding stage's valid with its own valid inside the
+       bank, a beat is taken twice by the next stage. A column that keeps a
+       held non-zero mask rewrites 22 bytes, and its count and offset come
+       out high.
+     - high
+     - Each stage's bank is gated by the feeding stage's valid. Valid and
+       receive bits stay outside the banks, clocked in every cycle of a job,
+       and merges and counts are qualified by the receive bit, never by a
+       held mask.
+     - ``partial``, a one-beat job, and an assertion that each column's
+       byte count equals the sum of its field lengths.
+   * - P4
+     - The outline still gave a 255 x 159 um core from 0.125 um2 a cell,
+       which starts at 56% with the measured cells, and the unit split added
+       to 62,100 against 59,500 flat. Isolation registers (up to 2,344
+       flops) would raise the utilization of the frozen core further.
+     - medium
+     - Core and die are stated from the measured 9,155 um2 of cells, module
+       and flat counts are both given, and every RTL change counts its area
+       against the frozen core before it is made.
+     - Floorplan check of the die ratio, the die area and the utilization
+       on the changed RTL.
