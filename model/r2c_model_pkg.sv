@@ -197,6 +197,8 @@ package r2c_model_pkg;
     logic [255:0] offsets[$];
     // bytes of the failing record that the block may still have written, per column at most
     int unsigned  failing_bytes;
+    // sum of each column's field lengths over the records that ended without error
+    int unsigned  field_bytes[COLUMNS];
     int unsigned  ingress_cycles;
     int unsigned  write_beats;
 
@@ -258,7 +260,6 @@ package r2c_model_pkg;
       int unsigned header = 2 + 2 * job.fields;
       int unsigned available = 0;
       int unsigned start = 0;
-      int unsigned running[COLUMNS];
       int unsigned total = 0;
       int unsigned starts[$];
       bit stopped = 0;
@@ -268,7 +269,7 @@ package r2c_model_pkg;
       result.records = 0;
       result.beats_in = stream.beats.size();
       result.failing_bytes = 0;
-      foreach (running[c]) running[c] = 0;
+      foreach (result.field_bytes[c]) result.field_bytes[c] = 0;
 
       // stream bytes as the beats give them, a bad TKEEP counting all 32
       foreach (stream.beats[b]) begin
@@ -326,9 +327,9 @@ package r2c_model_pkg;
               int unsigned size = u16_at(stream, start + 2 + 2 * f);
               for (int unsigned i = 0; i < size; i++) result.column[f].push_back(byte_at(stream, position + i));
               position += size;
-              running[f] += size;
+              result.field_bytes[f] += size;
             end
-            for (int c = 0; c < COLUMNS; c++) row[32 * c +: 32] = running[c];
+            for (int c = 0; c < COLUMNS; c++) row[32 * c +: 32] = result.field_bytes[c];
             result.offsets.push_back(row);
           end
           starts.push_back(start);
@@ -346,22 +347,18 @@ package r2c_model_pkg;
 
       if (stopped) result.failing_bytes = total - start;
 
-      // one cycle per record that has bytes in a beat, at least one per beat
+      // one cycle per beat, and one more for each header that starts after the beat's first byte and ends in it
       result.ingress_cycles = 0;
       begin
         int unsigned next = 0;
         foreach (stream.beats[b]) begin
           int unsigned first = b * BEAT_BYTES;
-          int unsigned count = 0;
-          bit continued = 1;
+          int unsigned count = 1;
           while (next < starts.size() && starts[next] < first + BEAT_BYTES) begin
-            if (starts[next] == first) continued = 0;
-            if (starts[next] >= first) count++;
+            if (starts[next] > first && starts[next] + header <= first + BEAT_BYTES) count++;
             next++;
           end
-          if (first == 0) continued = 0;
-          count += continued;
-          result.ingress_cycles += count > 0 ? count : 1;
+          result.ingress_cycles += count;
         end
       end
 

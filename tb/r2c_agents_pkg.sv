@@ -12,6 +12,12 @@ package r2c_agents_pkg;
     int unsigned     gap_mode = GAP_NONE;
     int unsigned     gap_percent = 0;
 
+    // input gaps of pause_cycles with TVALID low after every pause_every beats, none while 0
+    int unsigned     pause_every = 0;
+    int unsigned     pause_cycles = 0;
+    int unsigned     pause_left = 0;
+    int unsigned     pauses = 0;
+
     // TREADY may be high only from START to the TLAST transfer
     bit              ready_allowed = 0;
     bit              sending = 0;
@@ -38,6 +44,8 @@ package r2c_agents_pkg;
       accepted = 0;
       first_cycle = 0;
       last_cycle = 0;
+      pause_left = 0;
+      pauses = 0;
     endfunction
 
     function void load(r2c_stream beats);
@@ -57,6 +65,7 @@ package r2c_agents_pkg;
         sending = 0;
         fire = 0;
         ready_allowed = 0;
+        pause_left = 0;
         if (low_cycles < 1000) low_cycles++;
         if (low_cycles > 3 && tready !== 1'b0) fail("TREADY high during the core reset");
         return;
@@ -73,8 +82,16 @@ package r2c_agents_pkg;
         end
       end
 
+      // start an input gap
+      if (fire && pause_every > 0 && accepted % pause_every == 0 && sending && next_beat < stream.beats.size()) begin
+        pause_left = pause_cycles;
+        pauses++;
+      end
+
       // offer the next beat
-      if (!tvalid && sending && next_beat < stream.beats.size()) begin
+      if (pause_left > 0) begin
+        pause_left--;
+      end else if (!tvalid && sending && next_beat < stream.beats.size()) begin
         bit offer = 1;
         if (gap_mode == GAP_ALTERNATE) offer = !fire;
         else if (gap_mode == GAP_RANDOM) offer = !random.chance(gap_percent);
@@ -131,6 +148,7 @@ package r2c_agents_pkg;
     int unsigned     write_beats = 0;
     int unsigned     responses = 0;
     longint unsigned last_response_cycle = 0;
+    longint unsigned last_write_cycle = 0;
 
     burst_t          open_bursts[$];
     write_t          open_writes[$];
@@ -251,6 +269,7 @@ package r2c_agents_pkg;
         beat.last = held_wlast;
         open_writes.push_back(beat);
         write_beats++;
+        last_write_cycle = cycle;
       end
       if (b_fire) begin
         void'(due_responses.pop_front());

@@ -250,6 +250,24 @@ package r2c_tests_pkg;
       end
     endtask
 
+    // Hold a column's bytes to the sum of its field lengths over the good records. Bytes of a failing
+    // record may follow them, and after a write response error any row may be missing.
+    task check_column_total(int c, logic [31:0] column_bytes, r2c_result result, check_mode_e mode);
+      int unsigned sum = result.field_bytes[c];
+      int unsigned written = board.written_bytes[c];
+      bit wrong;
+      case (mode)
+        CHECK_EXACT: wrong = column_bytes != sum || written != sum;
+        CHECK_PREFIX: wrong = written < sum || written > sum + result.failing_bytes;
+        CHECK_LOOSE: wrong = written > sum;
+        default: wrong = column_bytes != 0 || written != 0;
+      endcase
+      if (wrong) begin
+        fail($sformatf("column %0d total: COLUMN_BYTES %0d and %0d bytes written, against field lengths of %0d", c,
+                       column_bytes, written, sum));
+      end
+    endtask
+
     // Check STATUS, counters and rows once a job has ended
     task check_job(r2c_job job, r2c_result result, int unsigned code, check_mode_e mode,
                    job_trace_t trace, input bit irq_enabled = 0);
@@ -313,6 +331,7 @@ package r2c_tests_pkg;
           end
           default: ;
         endcase
+        check_column_total(c, value, result, mode);
       end
 
       // IRQ_STATUS is set by every job end, then cleared for the next one
@@ -410,10 +429,93 @@ package r2c_tests_pkg;
       return list;
     endfunction
 
+    // Byte positions at which the stream's records start, read from their length fields
+    function length_queue_t record_starts(r2c_stream stream);
+      length_queue_t starts;
+      int unsigned position = 0;
+      while (position + 1 < stream.bytes.size()) begin
+        int unsigned length = {stream.bytes[position + 1], stream.bytes[position]};
+        starts.push_back(position);
+        if (length < 2) break;
+        position += length;
+      end
+      return starts;
+    endfunction
+
+    // Records that end before a byte position
+    function int unsigned records_before(r2c_stream stream, int unsigned position);
+      length_queue_t starts = record_starts(stream);
+      int unsigned count = 0;
+      for (int i = 0; i + 1 < starts.size(); i++) if (starts[i + 1] <= position) count++;
+      return count;
+    endfunction
+
+    // First beat from a given one in which a record starts after byte 0
+    function int boundary_beat(r2c_stream stream, int unsigned from_beat);
+      length_queue_t starts = record_starts(stream);
+      foreach (starts[i]) begin
+        if (starts[i] / BEAT_BYTES >= from_beat && starts[i] % BEAT_BYTES != 0) return starts[i] / BEAT_BYTES;
+      end
+      return -1;
+    endfunction
+
+    // Byte of a beat at which its first record after byte 0 starts, -1 if none does
+    function int boundary_lane(r2c_stream stream, int unsigned beat);
+      length_queue_t starts = record_starts(stream);
+      foreach (starts[i]) begin
+        if (starts[i] / BEAT_BYTES == beat && starts[i] % BEAT_BYTES != 0) return starts[i] % BEAT_BYTES;
+      end
+      return -1;
+    endfunction
+
+    // Read STATUS back to back for a number of cycles with no job running
+    task poll_status(int unsigned cycles, logic [31:0] wanted, string when);
+      logic [31:0] status;
+      longint unsigned stop_cycle = vif.cycle + cycles;
+      $display("[%0d] polling STATUS for %0d cycles %s", vif.cycle, cycles, when);
+      while (vif.cycle < stop_cycle) begin
+        reg_read(REG_STATUS, status);
+        if (status !== wanted) fail($sformatf("STATUS reads %08h %s, expected %08h", status, when, wanted));
+      end
+    endtask
+
+    // Egress has finished with the rows it was given when the W channel has been quiet for a while
+    function bit egress_quiet(int unsigned cycles);
+      return slave.idle() && (slave.write_beats == 0 || vif.cycle >= slave.last_write_cycle + cycles);
+    endfunction
+
+    // Check at the end of every input gap that egress was quiet before it
+    bit gap_watch_on = 0;
+    int unsigned gaps_checked = 0;
+
+    task watch_gaps();
+      int unsigned seen = source.pauses;
+      int unsigned beats_at_start = 0;
+      bit in_gap = 0;
+      gaps_checked = 0;
+      while (gap_watch_on) begin
+        @(negedge vif.core_clk);
+        if (source.pauses != seen) begin
+          seen = source.pauses;
+          in_gap = 1;
+          beats_at_start = slave.write_beats;
+        end else if (in_gap && source.pause_left == 0) begin
+          in_gap = 0;
+          gaps_checked++;
+          $display("[%0d]   input gap %0d ends after %0d beats, %0d write beats in it, W quiet for %0d cycles",
+                   vif.cycle, gaps_checked, source.accepted, slave.write_beats - beats_at_start,
+                   vif.cycle - slave.last_write_cycle);
+          if (!egress_quiet(100)) fail("egress still busy at the end of an input gap, so the gap is too short");
+        end
+      end
+    endtask
+
     task set_traffic(int unsigned gap_mode, int unsigned gap_percent, int unsigned ready_percent,
                      int unsigned response_delay);
       source.gap_mode = gap_mode;
       source.gap_percent = gap_percent;
+      source.pause_every = 0;
+      source.pause_cycles = 0;
       slave.aw_ready_percent = ready_percent;
       slave.w_ready_percent = ready_percent;
       slave.response_delay_max = response_delay;
@@ -441,6 +543,9 @@ package r2c_tests_pkg;
                result.write_beats, result.ideal_cycles(), measured);
       $display("FIGURE throughput_permille %0d", permille);
       if (permille < 950) fail($sformatf("throughput %0d permille, below 950", permille));
+
+      // the ideal count is a lower bound, so a figure above 1000 means the rule does not fit the front end
+      if (permille > 1000) fail($sformatf("throughput %0d permille, above 1000", permille));
     endtask
 
     task run_idle();
@@ -454,6 +559,7 @@ package r2c_tests_pkg;
       end
       if (slave.write_beats != 0 || slave.bursts != 0) fail("writes while idle");
       if (source.accepted != 0) fail("beats taken while idle");
+      for (int c = 0; c < COLUMNS; c++) reg_expect(REG_COLUMN_BYTES + 12'(4 * c), 32'h0, "COLUMN_BYTES in idle");
       irq_must_be_low = 0;
     endtask
 
@@ -475,6 +581,28 @@ package r2c_tests_pkg;
         stream.pack();
         set_traffic(GAP_RANDOM, 10 * (j % 8), 100 - 12 * (j % 8), 6 * (j % 8));
         run_job(job, stream, $sformatf("back-pressure %0d", j), j == 5 || j == 12, j % 3 == 1);
+      end
+
+      // partial load whose input stops for longer than egress needs to write out what it holds
+      begin
+        r2c_job job = new_job(3);
+        r2c_stream stream = new;
+        add_uniform(stream, 120, 3, 64, 512, random);
+        stream.pack();
+        set_traffic(GAP_ALTERNATE, 0, 100, 0);
+        source.pause_every = 200;
+        source.pause_cycles = 400;
+        gap_watch_on = 1;
+        fork
+          watch_gaps();
+        join_none
+        run_job(job, stream, "partial load with long input gaps");
+        gap_watch_on = 0;
+        @(negedge vif.core_clk);
+        if (source.pauses < 3 || gaps_checked != source.pauses) begin
+          fail($sformatf("%0d input gaps checked of %0d, expected at least 3", gaps_checked, source.pauses));
+        end
+        set_traffic(GAP_NONE, 0, 100, 0);
       end
     endtask
 
@@ -512,6 +640,21 @@ package r2c_tests_pkg;
       stream.pack();
       set_traffic(GAP_NONE, 0, 80, 3);
       run_job(job, stream, "16 to 26-byte records");
+
+      // jobs of a single TLAST beat
+      set_traffic(GAP_NONE, 0, 100, 0);
+      for (int k = 0; k < 3; k++) begin
+        job = new_job(k == 0 ? 1 : k == 1 ? 2 : 8);
+        stream = new;
+        case (k)
+          0: stream.add_record(lengths(16), random);
+          1: repeat (2) stream.add_record(lengths(4, 6), random);
+          default: stream.add_record('{1, 2, 3, 0, 4, 1, 2, 1}, random);
+        endcase
+        stream.pack();
+        if (stream.beats.size() != 1) fail($sformatf("one-beat job %0d packed into %0d beats", k, stream.beats.size()));
+        run_job(job, stream, $sformatf("one beat of %0d bytes, %0d records", stream.bytes.size(), stream.records));
+      end
     endtask
 
     task run_offsets();
@@ -690,6 +833,51 @@ package r2c_tests_pkg;
       end
       run_job(job, stream, "TKEEP hole on the TLAST beat");
       clean_job("after code 4 on TLAST");
+
+      // code 4 on beats that hold a record boundary: a hole at the next record's first byte, a short
+      // TKEEP on a beat of three records, and a hole in a TLAST beat that ends one record and holds another
+      for (int k = 0; k < 3; k++) begin
+        int bad;
+        int lane;
+        job = new_job(k == 0 ? 2 : k == 1 ? 1 : 3);
+        stream = new;
+        case (k)
+          0: add_uniform(stream, 8, 2, 40, 100, random);
+          1: begin
+            stream.add_record(lengths(13), random);
+            repeat (40) stream.add_record(lengths(12), random);
+          end
+          default: begin
+            // end this record at byte 8 of a beat, so that the last record fills bytes 8 to 23 of the TLAST beat
+            add_uniform(stream, 5, 3, 40, 100, random);
+            stream.add_record(split_body(32 + (64 - stream.bytes.size() % 32) % 32, 3, random), random);
+            stream.add_record(lengths(3, 3, 2), random);
+          end
+        endcase
+        stream.pack();
+        bad = k == 2 ? stream.beats.size() - 1 : boundary_beat(stream, k == 0 ? 4 : 6);
+        lane = bad < 0 ? -1 : boundary_lane(stream, bad);
+        if (lane < 0) begin
+          fail($sformatf("no record boundary in the bad beat %0d of job %0d", bad, k));
+          continue;
+        end
+        case (k)
+          0: stream.beats[bad].keep[lane] = 1'b0;
+          1: stream.beats[bad].keep = 32'h0000_ffff;
+          default: stream.beats[bad].keep[12] = 1'b0;
+        endcase
+        begin
+          r2c_result result = r2c_model::run(job, stream);
+          int unsigned ended = records_before(stream, bad * BEAT_BYTES);
+          if (result.error_code != ERROR_KEEP || result.records != ended) begin
+            fail($sformatf("model gives code %0d and %0d records for a bad TKEEP on beat %0d, expected code 4 and %0d",
+                           result.error_code, result.records, bad, ended));
+          end
+        end
+        run_job(job, stream, $sformatf("TKEEP %08h on beat %0d of %0d, a record starting at byte %0d",
+                                       stream.beats[bad].keep, bad, stream.beats.size(), lane));
+        clean_job("after code 4 at a record boundary");
+      end
 
       // code 5 from TLAST inside a record body
       job = new_job(4);
@@ -1068,6 +1256,8 @@ package r2c_tests_pkg;
       job_trace_t trace;
       int unsigned access_cycles;
       longint unsigned waited;
+      int unsigned gap_cycles[2] = '{20, 400};
+      int unsigned reset_delay[2] = '{3, 300};
 
       // core reset in mid-burst, with register accesses through it
       job = new_job(8);
@@ -1182,6 +1372,58 @@ package r2c_tests_pkg;
       add_uniform(stream, 40, 5, 16, 300, random);
       stream.pack();
       run_job(job, stream, "after the core reset sweep");
+
+      // a job after a long idle period
+      poll_status(4000, status_value(0), "after a job");
+      set_traffic(GAP_NONE, 0, 100, 0);
+      job = new_job(8);
+      stream = new;
+      add_full_load(stream, 40, random);
+      stream.pack();
+      run_job(job, stream, "after a long idle period");
+
+      // core reset after a long idle period, at the minimum length
+      poll_status(4000, status_value(0), "before a core reset in idle");
+      lite_edge();
+      $display("[%0d] core reset in idle", vif.cycle);
+      pulse_core_reset();
+      repeat (4) @(negedge vif.core_clk);
+      check_reset_values("after a core reset in idle");
+      if (vif.tready !== 1'b0) fail("TREADY high after a core reset in idle");
+      job = new_job(8);
+      stream = new;
+      add_full_load(stream, 40, random);
+      stream.pack();
+      run_job(job, stream, "after a core reset in idle");
+
+      // core reset in partial load between beats, in a short input gap and in one that egress outlasts
+      foreach (gap_cycles[g]) begin
+        job = new_job(3);
+        stream = new;
+        add_uniform(stream, 60, 3, 64, 512, random);
+        stream.pack();
+        set_traffic(GAP_ALTERNATE, 0, 100, 0);
+        source.pause_every = 40;
+        source.pause_cycles = gap_cycles[g];
+        start_background_job(job, stream, trace);
+        waited = vif.cycle + 20000;
+        while (!(source.pauses >= 2 && source.pause_left > 0) && vif.cycle < waited) @(negedge vif.core_clk);
+        repeat (reset_delay[g]) @(negedge vif.core_clk);
+        if (source.pause_left == 0) fail($sformatf("no input gap of %0d cycles open for the core reset", gap_cycles[g]));
+        if (g == 1 && !egress_quiet(100)) fail("egress still busy late in a long input gap");
+        $display("[%0d] core reset %0d cycles into an input gap of %0d, %0d of %0d beats in, %0d write beats out",
+                 vif.cycle, reset_delay[g], gap_cycles[g], source.accepted, stream.beats.size(), slave.write_beats);
+        pulse_core_reset();
+        repeat (4) @(negedge vif.core_clk);
+        check_reset_values($sformatf("after a core reset in an input gap of %0d cycles", gap_cycles[g]));
+        if (vif.tready !== 1'b0) fail("TREADY high after a core reset in partial load");
+        job = new_job(3);
+        stream = new;
+        add_uniform(stream, 60, 3, 64, 512, random);
+        stream.pack();
+        set_traffic(GAP_ALTERNATE, 0, 100, 0);
+        run_job(job, stream, $sformatf("after a core reset in an input gap of %0d cycles", gap_cycles[g]));
+      end
     endtask
 
     task run_reset_lite();
