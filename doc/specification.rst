@@ -8,8 +8,8 @@ AXI4-Stream from the memory-side fabric. The block writes the bytes of each
 field to a column of its own in memory, and one row of field end offsets for
 each record to an offsets table, through a 256-bit AXI4 write master. You set
 up and start a job through an AXI4-Lite register port. The block is built
-flat in ASAP7 at 1.125 GHz (889 ps at SS, 0.63 V, 100 C), with about 50,000
-instances and ten SRAM macros.
+flat in ASAP7 at 1.125 GHz (889 ps at SS, 0.63 V, 100 C), with about 60,000
+cells (50,000 planned) and ten SRAM macros.
 
 The ports, registers, jobs, error codes, output layout, resets and the
 outcome of requests that meet are given in the interface document. This
@@ -82,13 +82,24 @@ Throughput
 ----------
 
 Egress sends one write beat in every cycle. Ingress accepts one beat in every
-cycle while egress keeps up, and a beat that holds bytes of several records
-takes one cycle for each record. The ideal cycle count of a stream is the
-larger of two counts:
+cycle while egress keeps up. The record-start loop takes one step for each
+beat, and one more for each record header that starts after the beat's
+byte 0 and ends in the same beat. A header that runs past the end of its
+beat is read in the first step of the next beat, together with that beat's
+bytes, so it costs no cycle of its own. The ideal cycle count of a stream is
+the larger of two counts:
 
-- the ingress cycles, which are the sum over all beats of the number of
-  records with bytes in the beat,
+- the ingress cycles, which are the sum over all beats of one plus the
+  number of record headers that start after the beat's byte 0 and end in
+  the beat,
 - the write beats, which are every column row and offsets row written.
+
+Both counts are lower bounds of the measured count. The loop takes at most
+one step in a cycle and the W channel carries at most one beat, and every
+step and every W beat falls between the first accepted beat and the last
+write response. The throughput figure (N below) therefore cannot exceed
+1000, and the ``workload`` run fails if it does, because the rule would then
+not describe the front end.
 
 The throughput figure is measured on the full-load workload only. It holds
 FIELDS = 8, record lengths drawn uniformly from 64 to 512 bytes, and each
@@ -101,13 +112,13 @@ ideal / measured. The specification's limit is N of at least 950. The run
 holds enough records that the pipeline fill and the final drain cost less
 than 2% of the count.
 
-At full load the mean record is 288 bytes, which is 9 beats, and a record
-boundary falls inside a beat in 31 cases out of 32, which adds a cycle. A
-record therefore costs 9.97 ingress cycles. Its body of 270 bytes gives each
-column 33.75 bytes, or 1.05 rows, so the eight columns and the offsets take
-9.44 write beats a record. Ingress sets the ideal, and egress has 0.53 cycles
-a record to spare. The limit of 950 allows 9.97 / 0.95 = 10.49 cycles a
-record, or 0.52 cycles of loss.
+At full load the mean record is 288 bytes, which is 9 beats. Its header of
+18 bytes adds a cycle when it starts at byte 1 to 14 of a beat, in 14 cases
+out of 32, so a record costs 9.44 ingress cycles. Its body of 270 bytes gives
+each column 33.75 bytes, or 1.05 rows, so the eight columns and the offsets
+also take 9.44 write beats a record. Ingress and egress are balanced, and the
+drawn records decide which of the two sets the ideal. The limit of 950 allows
+9.44 / 0.95 = 9.93 cycles a record, or 0.50 cycles of loss.
 
 Single-port limit
 ~~~~~~~~~~~~~~~~~
@@ -121,7 +132,7 @@ bytes at full rate, for example, need 31.9 accesses of column 0 in 17 cycles,
 and would give a throughput figure of about 535. The offsets pair has the
 same limit per record: each record costs a write and a read of the pair, so
 records shorter than 32 bytes are held to about one record per two cycles.
-At full load each column's share is about 0.12 and each record has 9.97
+At full load each column's share is about 0.12 and each record has 9.44
 cycles for its two offsets accesses, so neither limit applies.
 
 Power workloads
@@ -152,8 +163,8 @@ Cycle  Work                                             Unit
 2      record-start loop                                ingress
 3      header capture and prefix sum                    parser
 4      byte ranges, rotate amounts, fills and counts    parser
-5      rotator                                          column
-6      merge into the write-combining row               column
+5      capture of the beat, rotate amount and fill      column
+6      rotator and merge into the write-combining row   column
 =====  ===============================================  ========
 
 The worst beat adds 4 cycles. With 16-byte one-field records, a first record
@@ -277,7 +288,7 @@ Mode            Clocks                                      Case analysis
 ==============  ==========================================  =============
 
 Scan chains stay within one clock domain. The core domain has 15 chains
-balanced within 1% and at most 800 flops each, and the lite domain has one
+balanced within 1%, and the lite domain has one
 chain (``scan_in[15]`` to ``scan_out[15]``) that is not held to the balance.
 The clock gates take ``scan_en`` on their test enable. The chains are
 stitched in the layout, and the RTL ties ``scan_out`` low.
@@ -287,58 +298,69 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 12 48
+   :widths: 16 20 11 12 41
 
    * - Unit
      - Module
      - Planned cells
+     - Cells in run 1
      - Function
-   * - Ingress
-     - ``r2c_ingress``
-     - 4,000
-     - Pin registers, skid entry, two-beat carry window, record-start loop
-   * - Header parser
-     - ``r2c_parser``
-     - 4,000
-     - Header capture, prefix sum of the field lengths, byte ranges, rotate
-       amounts, record checks
+   * - Front end
+     - ``r2c_ingress``, ``r2c_parser``
+     - 8,000
+     - 12,100
+     - Pin registers, window slots, record-start loop, header capture,
+       prefix sum of the field lengths, byte ranges, rotate amounts, record
+       checks
    * - Column (x8)
      - ``r2c_column``
      - 28,000
-     - 32-byte rotator, write-combining row, staging macro and its read path
+     - 29,800
+     - Capture bank, 32-byte rotator, write-combining row, staging macro
+       and its read path
    * - Offsets
      - ``r2c_offsets``
      - 3,000
+     - 1,700
      - Offsets row writer and read path over two macros
    * - Egress
      - ``r2c_egress``
      - 6,000
+     - 15,000
      - Nine-source burst scheduler, read-ahead, AW, W and B channels
    * - Registers and control
      - ``r2c_regs``, ``r2c_control``
      - 5,000
+     - 3,500
      - AXI4-Lite slave, register file, counters, job state, interrupt
    * - Wrappers
      - ``r2c_sram_64x256``, ``r2c_sram_256x128``, ``r2c_clock_gate``,
        ``r2c_reset_sync``
      -
+     -
      - One module for each macro kind, the ICG cell and the synchronizer
 
-The planned total is 50,000 cells. The statement of work accepts 6 to 9
-columns after trial synthesis, but the full-load workload has eight fields
-and the offsets row of the two 256x128 macros holds exactly eight 32-bit
-offsets. ``COLUMNS`` therefore stays at 8, and trial synthesis records the
-cell count against the estimate instead of moving it.
+The planned total is 50,000 cells. Trial synthesis (run 1) gave 59,500
+cells for the flat design. Its unit counts come from a synthesis that keeps
+the units as modules, where they add up to 62,100, because logic is not
+shared across module boundaries. Both counts are of the RTL before the
+clock gating change.
+
+The statement of work accepts 6 to 9 columns after trial synthesis, but the
+full-load workload has eight fields and the offsets row of the two 256x128
+macros holds exactly eight 32-bit offsets. ``COLUMNS`` therefore stays at 8.
 
 Front end
 ~~~~~~~~~
 
-The front end is ingress and the header parser, clocked by one gate. Ingress
-registers every ``s_axis_*`` input at the pins, holds one skid entry for the
-beat that can arrive after TREADY is decided low, and keeps the previous beat
-beside the current one in a two-beat carry window, so that a header that
-straddles a beat boundary, or a record length that starts at lane 31, can be
-read.
+The front end is ingress and the header parser, clocked by one unit gate.
+Ingress writes every accepted beat once into one of four window slots at the
+pins. The slots hold the skid entry for the beat that can arrive after
+TREADY is decided low, and they give the record-start loop the previous beat
+beside the current one, so that a header that straddles a beat boundary, or
+a record length that starts at lane 31, can be read. The later stages carry
+a slot number instead of the beat (see Clock gating and power, Window
+slots).
 
 The record-start loop is one cycle. The next start is the current start lane
 plus the record length, a 17-bit sum because 31 + 65,535 needs the carry. Its
@@ -361,13 +383,14 @@ open row if it is not empty.
 Columns and offsets
 ~~~~~~~~~~~~~~~~~~~
 
-With the parser's outputs valid in cycle t, a column rotates the slice into
-its lane order and registers it at the end of t. In cycle t + 1 it merges the
-new bytes into its open row. A completed row, or a non-empty open row at the
-flush, is loaded into the macro's input registers at the end of t + 1, and
-the macro writes it at the end of t + 2. The staging macro is a ring of 64
-rows. Each column counts its stored rows (rows written and not yet requested
-by egress) and raises its almost-full flag from that count.
+With the parser's outputs valid in cycle t and bytes for the column, a
+column captures the beat with its rotate amount, fill and count at the end
+of t. In cycle t + 1 it rotates the captured beat into its lane order and
+merges the new bytes into its open row. A completed row, or a non-empty open
+row at the flush, is loaded into the macro's input registers at the end of
+t + 1, and the macro writes it at the end of t + 2. The staging macro is a
+ring of 64 rows. Each column counts its stored rows (rows written and not
+yet requested by egress) and raises its almost-full flag from that count.
 
 The offsets unit has the same shape. A record's row is registered at the end
 of cycle t, loaded into both macros' input registers at the end of t + 1
@@ -381,10 +404,13 @@ Registers and control
 a time to ``r2c_control`` through the handshake, and the core carries out the
 access in one cycle. ``r2c_control`` runs on the free ``core_clk`` and holds
 the register file, the counters, the job state and the interrupt level,
-which ``r2c_regs`` registers again to drive ``irq``. At START, control
-sends a one-cycle clear that resets the job state of every unit (pointers,
-fill counts and flags), then holds the job running until egress reports
-that every row is written and every response received.
+which ``r2c_regs`` registers again to drive ``irq``. The register file and
+each counter have a bank gate of their own, and only the job state runs in
+every cycle. At START, control sends a one-cycle clear that resets the job
+state of every unit (pointers, fill counts and flags), then holds the job
+running until egress reports that every row is written and every response
+received. The START decode also goes out as ``clear_next``, one cycle
+ahead of the clear, so that every unit gate is open for it.
 
 Instance names
 ~~~~~~~~~~~~~~
@@ -412,7 +438,37 @@ The layout scripts find units and macros by these names.
      - Egress
    * - ``u_gate_front``, ``g_column[c].u_gate_column``, ``u_gate_offsets``,
        ``u_gate_egress``
-     - Clock gates, each holding the ICG cell ``u_icg``
+     - Unit gates near the root, each holding the ICG cell ``u_icg``
+   * - ``u_ingress.g_window[s].u_gate_window`` (s = 0 to 3),
+       ``u_ingress.u_gate_step``, ``u_ingress.u_gate_header``
+     - Bank gates of ingress: window slots, step bank, header bank
+   * - ``u_parser.u_gate_stage``, ``u_parser.u_gate_prefix``,
+       ``u_parser.u_gate_slice``, ``u_parser.g_output[c].u_gate_output``,
+       ``u_parser.u_gate_record``
+     - Bank gates of the parser: stage bank, prefix bank, slice data,
+       column c's outputs, offsets row
+   * - ``g_column[c].u_column.u_gate_capture``,
+       ``g_column[c].u_column.u_gate_open_row``,
+       ``g_column[c].u_column.u_gate_write_data``
+     - Bank gates of column c: capture bank, open row, macro write data
+   * - ``u_offsets.u_gate_record``, ``u_offsets.u_gate_write_data``,
+       ``u_offsets.u_gate_read_data``
+     - Bank gates of the offsets unit: row register, macro write data, read
+       data
+   * - ``u_egress.g_channel[p].u_gate_channel`` (p = 0 to 1),
+       ``u_egress.u_gate_arrival``, ``u_egress.g_slot[i].u_gate_slot``
+       (i = 0 to 7), ``u_egress.u_gate_w``, ``u_egress.u_gate_aw``,
+       ``u_egress.u_gate_choice``, ``u_egress.g_source[s].u_gate_row_count``
+       (s = 0 to 8)
+     - Bank gates of egress: channel read data, arrival register,
+       read-ahead slots, W and AW registers, burst choice and queue, row
+       counts
+   * - ``u_control.u_gate_config``, ``u_control.u_gate_records``,
+       ``u_control.u_gate_beats_in``, ``u_control.u_gate_write_beats``,
+       ``u_control.u_gate_bursts``, ``u_control.u_gate_stall_cycles``,
+       ``u_control.u_gate_job_cycles_low``,
+       ``u_control.u_gate_job_cycles_high``, ``u_regs.u_gate_result``
+     - Bank gates on the free clock: register file, counters, access result
 
 Memories and the read path
 --------------------------
@@ -443,14 +499,20 @@ pitch. Their Liberty is typical only (TT, 0.7 V, 25 C), with 218 ps from
 clock to output and 50 ps of setup and of hold. Sign-off derates the macros
 by 10%, which gives 240 ps, but the kit's SS cells are about 1.5 times slower
 than TT. The read path is therefore designed for 330 ps from clock to output
-at SS (an estimate), and each macro's read data is registered beside its
-output pins. That register has 889 - 330 - 27 = 532 ps, about 500 ps after
-its setup, for a short wire (estimate). The long path to egress starts from
-the register and has a whole cycle.
+at SS (an estimate), and the read data is registered in the macro's
+channel. The four column macros that face one channel (columns 0, 1, 4
+and 5, or 2, 3, 6 and 7) share one channel register, because egress reads
+one row a cycle. Each macro's output is masked with its own read bit and
+the four are ORed into the register, so 256 wires, not 1,024, leave each
+channel for egress. The offsets pair has its own register. A channel
+register has 889 - 330 - 27 = 532 ps, about 500 ps after its setup, for
+the mask, the OR and a wire of up to about 100 um from the farthest macro
+(estimate). The long path to egress starts from the register and has a
+whole cycle.
 
 A read takes three cycles. With egress's read request in cycle k, the
 macro's input registers load the read at the end of k, the macro reads at
-the end of k + 1, the register beside it loads the data at the end of k + 2,
+the end of k + 1, the channel register loads the data at the end of k + 2,
 and the data is valid with its valid flag in cycle k + 3.
 
 A macro is selected (``ce_in``) only in a cycle with a write or with a read
@@ -490,8 +552,9 @@ Read-ahead
 
 At full load each column macro is written in about one cycle in ten. If each
 write took egress's read of the macro that the current burst needs, it would
-cost about 0.9 write beats a record, more than the 0.53 cycles that egress
-has to spare. Egress therefore reads one row in every cycle into a read-ahead
+cost about 0.9 write beats a record, and egress has no cycle to spare at
+full load, where ingress and egress both need 9.44 cycles a record (see
+Throughput). Egress therefore reads one row in every cycle into a read-ahead
 of eight rows with reorder slots in front of the W channel. In a cycle in
 which the current burst's macro is written, egress reads a row of the next
 burst from another macro into the slot of its place in the W order, so the W
@@ -510,26 +573,491 @@ Egress asserts that the current burst's next beat always has a slot, and the
 Clock gating and power
 ----------------------
 
-There are eleven clock gates near the root: one for the front end, one for
-each column, one for the offsets and one for egress. The register port, job
-control and the reset synchronizers run on the free clocks. Each gated unit
-drives its gate's enable as the OR of register outputs only:
+The core clock is gated at two levels. Eleven unit gates stand near the
+root, one for the front end (ingress and parser), one for each column, one
+for the offsets unit and one for egress. Below them, a bank gate stands
+beside every wide bank that loads on a condition, and it is open only in
+the cycles in which its bank loads. The window slots at the stream pins and
+the counters and configuration registers of job control have bank gates
+that hang straight from the root. Every gate is an instance of
+``r2c_clock_gate`` in the RTL, never a gate inferred by synthesis, and takes
+``scan_en`` on its test enable.
 
-- the internal reset and the clear at START,
-- the upstream registers that hand it work at the end of the current cycle
-  (for a column the parser's slice and flush and egress's read request),
-- its own registers that show its pipeline still holds work (for egress a
-  pending-work register, set from the job's start until done).
+Only the root trunk, the reset synchronizers, the lite domain and the
+enable registers with the state that forms them run in every cycle. This
+ungated core clock is called the free clock, and a unit that holds enable
+state takes it on a port ``free_clk`` beside its gated ``clk``.
 
-The gate therefore opens in the cycle in which the unit's registers must
-capture, and stays open until the unit is empty. The enable must come
-straight from registers, because the gate sits near the root and sees the
-early clock there, while its enable is launched by a register at the end of
-the tree. An enable from logic late in the cycle would miss the gate's
-setup.
+Load rates
+~~~~~~~~~~
 
-In idle only the root trunk, the reset synchronizers, job control and the
-lite domain toggle. The budgets are these:
+A full-load record of 288 bytes took about 9.8 cycles in run 3's
+``workload`` run, and a partial-load record takes 18 (9 beats at one beat
+in two cycles). Both loads make about 9.4 loop steps, 8.44 column rows and
+one offsets row a record. A field of L bytes reaches its column in
+(L + 31) / 32 beats on average, so a record gives 8 x 2.02 = 16.2 column
+captures at full load (fields of 33.75 bytes) and 3 x 3.78 = 11.3 at
+partial load (fields of 90 bytes).
+
+=================================  =========  ============  =====
+Event, per cycle                   Full load  Partial load  Ratio
+=================================  =========  ============  =====
+Beats accepted                     0.92       0.50          0.55
+Loop steps (slices)                0.96       0.52          0.55
+Headers and offsets rows           0.10       0.056         0.55
+Column captures, all columns       1.65       0.63          0.38
+Column captures, each column used  0.21       0.21          1.0
+Column rows written, all columns   0.86       0.47          0.55
+Column rows read, W beats          0.96       0.52          0.55
+=================================  =========  ============  =====
+
+Partial load therefore does 0.55 of full load's work for each beat and
+0.38 for each column capture. Power that runs at any load counts in full at
+both loads. Take shares f (any load), b (beat rate) and c (column captures)
+of full-load standard-cell power. Partial load then draws
+f + 0.55 b + 0.38 c, and 45% needs c of at least 0.59 + 2.6 f. A watt that
+runs at any load uses as much of the budget as (1 - 0.45) / (0.55 - 0.45),
+about five, watts at the beat rate. Run 4 left about 2.9 mW of 37 mW
+running at any load, which asks for c near 0.8. The fixed power is
+therefore cut first, and the column captures are kept apart from the beat
+rate.
+
+Gates
+~~~~~
+
+A unit gate takes its enable from a register, and a bank gate from logic
+beside its bank (see Enable timing). Every enable includes the internal
+reset of ``core_clk``, so each gated register sees the edges that reset it.
+A unit gate's enable register takes reset on its input and is 1 from the
+edge after reset rises. A bank gate ORs reset into its enable. The clear at
+START needs the same edge, so each unit enable register also takes
+``clear_next``, the START decode of ``r2c_control`` that loads ``clear``.
+
+The last column gives the rule that the testbench asserts for each gate
+outside reset. A bank gate is open exactly in the cycles in which its bank
+loads. Every unit gate is open in the clear. Otherwise a column or offsets
+gate is closed in exactly the cycles in which none of the listed bits is
+set, because its enable register loads the next value of each. The front end and egress enable registers load present
+values instead, to keep the enable off the record-start loop and egress's
+long paths, so their gates stay open for one cycle after the work ends.
+
+.. list-table:: Unit gates
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Instance
+     - Registers clocked directly
+     - Enable register and its input (free clock)
+     - Closed in every cycle in which
+   * - ``u_gate_front``
+     - Record-start loop, header sizing, ``window_current``, the parser's
+       field enables and error code (61 flops), and the front-end bank
+       gates
+     - ``u_parser.clock_enable``, set by reset, ``clear_next``, a
+       handshake, a beat in the window (``window_count`` not zero) or any
+       of ``step_valid``, ``step_flush``, ``step_beat_end``,
+       ``flush_pending``, ``stage_valid``, ``stage_flush``,
+       ``stage_beat_end``
+     - the cycle before had no reset, handshake, beat in the window or any
+       of those bits, and ``clear`` is low
+   * - ``g_column[c].u_gate_column``
+     - Macro inputs, pointers and ``flushed`` (21 flops), the clock of
+       ``u_staging.u_macro``, and the column's bank gates
+     - ``g_column[c].u_column.clock_enable``, set by reset,
+       ``clear_next``, the parser's ``active[c]``, egress's
+       ``read_request_next[c]``, ``column_valid[c]``, ``read_request[c]``,
+       ``c0_write``, a read in ``macro_ce`` (without ``macro_we``),
+       ``read_returning``, and ``stage_flush`` or ``slice_flush`` when c is
+       below FIELDS
+     - none of ``column_valid[c]``, ``read_request[c]``, ``c0_valid``,
+       ``c0_flush``, ``c0_write``, ``macro_ce``, ``read_returning``,
+       ``read_valid`` is set, nor ``slice_flush`` when c is below FIELDS.
+       For c at or above FIELDS, every cycle from the one after the clear
+       to the end of the job.
+   * - ``u_gate_offsets``
+     - Macro inputs, pointers and ``flushed`` (27 flops), the clock of both
+       macros, and the unit's bank gates
+     - ``u_offsets.clock_enable``, set by reset, ``clear_next``, the
+       parser's ``record_done`` and ``stage_flush``,
+       ``read_request_next[8]``, ``record_valid``, ``slice_flush``,
+       ``o0_valid``, ``read_request[8]``, a read in ``macro_ce`` and
+       ``read_returning``
+     - none of ``record_valid``, ``slice_flush``, ``read_request[8]``,
+       ``o0_valid``, ``o0_flush``, ``macro_ce``, ``read_returning``,
+       ``read_valid`` is set
+   * - ``u_gate_egress``
+     - Burst choice of each source (``claimed``, ``page_row``,
+       ``eligible_q`` and the rest), read side (``head_pointer``, rows
+       read, ``read_request_q``, ``read_request_delayed``,
+       ``request_tag``, ``read_select``), W counters, ``awlen_q``,
+       ``wlast_q`` (284 flops), and egress's bank gates
+     - ``u_egress.clock_enable``, set by reset, ``clear_next`` or
+       ``pending``
+     - the cycle before had no reset and no pending work, and ``clear`` is
+       low
+
+.. list-table:: Bank gates
+   :header-rows: 1
+   :widths: 26 30 26 18
+
+   * - Instance
+     - Bank (flops)
+     - Enable, on the clock of the unit
+     - Closed in every cycle without
+   * - ``u_ingress.g_window[s].u_gate_window``, s = 0 to 3, on the free
+       clock
+     - ``window_data[s]``, ``window_keep[s]``, ``window_last[s]`` (289
+       each)
+     - ``window_load[s]``, the handshake (``s_axis_tvalid`` and
+       ``ready``) with ``window_write`` equal to s
+     - a handshake into slot s
+   * - ``u_ingress.u_gate_step``
+     - ``step_start``, ``step_header``, ``step_record_end``,
+       ``step_error``, ``step_cut``, ``step_slot``, ``step_beat_start``
+       (15)
+     - ``step_go``
+     - a loop step
+   * - ``u_ingress.u_gate_header``
+     - ``step_length``, ``step_fields`` (144)
+     - ``step_go`` and ``header_due``
+     - a header step
+   * - ``u_parser.u_gate_stage``
+     - ``stage_base``, ``stage_header``, ``stage_record_end``,
+       ``stage_code``, ``stage_cut``, ``stage_slot``,
+       ``stage_beat_start`` (27)
+     - ``step_valid``
+     - a step
+   * - ``u_parser.u_gate_prefix``
+     - ``stage_prefix``, ``stage_body_length``, ``stage_overflow`` (145)
+     - ``step_valid`` and ``step_header``
+     - a header step
+   * - ``u_parser.u_gate_slice``
+     - ``slice_data`` (256)
+     - ``slice_live`` and ``stage_beat_start``
+     - a beat's first live slice
+   * - ``u_parser.g_output[c].u_gate_output``
+     - ``column_bytes[c]``, ``column_rotate[c]``, ``column_fill[c]``,
+       ``column_count[c]`` (48 each)
+     - ``clear`` or ``active[c]``
+     - the clear or bytes for column c
+   * - ``u_parser.u_gate_record``
+     - ``record_row`` (256)
+     - ``record_done``
+     - a record's end
+   * - ``g_column[c].u_column.u_gate_capture``
+     - ``c0_data``, ``c0_rotate``, ``c0_fill``, ``c0_count`` (272)
+     - ``column_valid[c]``
+     - bytes for column c
+   * - ``g_column[c].u_column.u_gate_open_row``
+     - ``open_row`` (256), with its lane masks inside
+     - ``c0_valid``
+     - a merge
+   * - ``g_column[c].u_column.u_gate_write_data``
+     - ``macro_write_data`` (256)
+     - ``c0_write``
+     - a row write
+   * - ``u_offsets.u_gate_record``
+     - ``o0_row`` (256)
+     - ``record_valid``
+     - a record's row
+   * - ``u_offsets.u_gate_write_data``
+     - ``macro_write_data`` (256)
+     - ``o0_valid``
+     - a row write
+   * - ``u_offsets.u_gate_read_data``
+     - ``read_data`` (256)
+     - ``read_returning``
+     - read data at the macros
+   * - ``u_egress.g_channel[p].u_gate_channel``, p = 0 to 1
+     - ``channel_data[p]`` (256 each)
+     - ``read_returning`` of any of the channel's four columns
+     - read data at one of the channel's macros
+   * - ``u_egress.u_gate_arrival``
+     - ``arrival_data``, ``arrival_tag`` (261)
+     - ``request_valid[3]``
+     - a row arriving
+   * - ``u_egress.g_slot[i].u_gate_slot``, i = 0 to 7
+     - ``slot_data[i]``, ``slot_tag[i]`` (261 each)
+     - ``arrival_valid``, not ``arrival_bypass``, and
+       ``slot_free_select[i]``
+     - a row parked in slot i
+   * - ``u_egress.u_gate_w``
+     - ``wdata_q``, ``wstrb_q`` (288)
+     - ``w_take``
+     - a W beat taken
+   * - ``u_egress.u_gate_aw``
+     - ``awaddr_q`` (43)
+     - ``aw_load``
+     - an AW load
+   * - ``u_egress.u_gate_choice``
+     - ``choice_select``, ``choice_length``, ``choice_row``,
+       ``choice_base`` and the four queue entries (160)
+     - ``fire``
+     - a grant
+   * - ``u_egress.g_source[s].u_gate_row_count``, s = 0 to 8
+     - ``row_count`` (27, or 32 for the offsets)
+     - ``clear``, or ``choice_new`` and ``choice_select[s]``
+     - the clear or a burst of source s
+   * - ``u_control.u_gate_config``, on the free clock
+     - ``fields_value``, ``irq_enable``, ``offset_base_value``,
+       ``column_base_value`` (392)
+     - ``write_enable``
+     - a register write
+   * - ``u_control.u_gate_records``, ``u_gate_beats_in``,
+       ``u_gate_write_beats``, ``u_gate_bursts``, ``u_gate_stall_cycles``,
+       on the free clock
+     - ``records``, ``beats_in``, ``write_beats``, ``bursts``,
+       ``stall_cycles`` (32 each)
+     - ``clear`` or the counter's event (``record_valid``,
+       ``beat_accepted``, ``write_beat``, ``burst_issued``,
+       ``stall_cycle``)
+     - the clear or the event
+   * - ``u_control.u_gate_job_cycles_low``, on the free clock
+     - ``job_cycles_low`` (4)
+     - ``clear`` or ``job_running``
+     - the clear or a job cycle
+   * - ``u_control.u_gate_job_cycles_high``, on the free clock
+     - ``job_cycles_high`` (28)
+     - ``clear``, or ``job_running`` with ``job_cycles_low`` at 15
+     - the clear or a carry
+   * - ``u_regs.u_gate_result``, on the free clock
+     - ``core_read_data``, ``core_error`` (33)
+     - ``access_valid``
+     - a register access
+
+There are 77 bank gates over 13,640 flops. ``JOB_CYCLES`` reads as
+``job_cycles_high`` above ``job_cycles_low``, so that the upper 28 bits are
+clocked once in 16 job cycles. A bank's registers load on every edge of
+their gated clock, with no enable of their own in the RTL, so that synthesis
+puts no hold multiplexer before them. The one exception is the open row,
+whose lane masks choose the lanes that a merge writes.
+
+Enable state
+~~~~~~~~~~~~
+
+A unit whose clock has stopped cannot see the work that would wake it. Each
+enable register therefore runs on the free clock beside its gate, and so
+does every register that forms it or that changes while the gate is closed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 70 14
+
+   * - Unit
+     - Registers on the free clock
+     - Flops
+   * - Front end
+     - ``ready``, ``stream_closed``, ``beat_accepted``, ``stall_cycle``,
+       ``window_write``, ``window_count``, the step and stage valid bits
+       (``step_valid``, ``step_beat_end``, ``step_flush``,
+       ``flush_pending``, ``stage_valid``, ``stage_flush``,
+       ``stage_beat_end``), the parser's output valid bits
+       (``column_valid``, ``column_row_done``, ``record_valid``,
+       ``slice_flush``, ``record_error``) and ``clock_enable``
+     - 36
+   * - Column, each
+     - ``c0_valid``, ``c0_flush``, ``c0_write``, ``read_returning``,
+       ``read_valid``, the stored-row count ``stored_rows`` and
+       ``almost_full``, and ``clock_enable``
+     - 14
+   * - Offsets
+     - ``o0_valid``, ``o0_flush``, ``read_returning``, ``read_valid``,
+       ``stored_rows``, ``almost_full`` and ``clock_enable``
+     - 15
+   * - Egress
+     - Each source's written-row count ``stored_q`` and ``flushed_delayed``,
+       ``outstanding``, ``reserved_rows``, ``push_pointer``,
+       ``send_pointer``, ``choice_valid``, ``awvalid_q``, ``wvalid_q``,
+       ``request_valid``, ``arrival_valid``, ``slot_valid``, the B and
+       counter pulses (``b_response_q``, ``b_error_q``, ``write_error_q``,
+       ``error_seen``, ``write_beat_q``, ``burst_issued_q``), ``active``,
+       ``done_q`` and ``clock_enable``
+     - 115
+   * - Job control, register port
+     - ``clear``, ``job_running``, ``done``, ``error_code``,
+       ``drop_stream``, ``irq_status``, ``irq_level``, ``access_valid``,
+       ``acknowledge``
+     - 12
+   * - Reset
+     - The core reset synchronizer
+     - 4
+
+These 294 flops, the 24 gate clock pins on the free clock and the root
+trunk are the core's whole fixed clock load.
+
+Egress is enabled by its pending work, never by the job. ``pending`` is set
+in a cycle with any of these:
+
+- a row to read, which is a source whose ``stored_q`` is not zero. Each
+  source keeps its written rows less the rows that egress has read as
+  ``stored_rows``, and ``stored_q`` is egress's registered copy of it.
+- a beat to send, which is a burst in the queue, ``choice_valid``,
+  ``reserved_rows`` not zero (rows requested and not yet in the W
+  register), ``awvalid_q`` or ``wvalid_q``.
+- a response owed, which is ``outstanding`` not zero or ``b_response_q``.
+- the done to report, which is ``active`` without ``done_q`` once every
+  source that the job uses is flushed.
+
+At the start of a job egress is closed, and it opens a few cycles after
+the first row is written, because ``stored_q`` counts on the free clock. A
+pause in the stream long enough for egress to drain closes it again. If
+the written-row count ran on egress's own clock, it would never move while
+egress is closed, no row would be read, TREADY would fall after 53 rows and
+the job would hang.
+
+Logic on a gated clock that loads a free-clock register must be zero while
+its gate is closed, and each unit asserts this. For egress that is
+``fire``, ``read_any``, ``w_take`` and ``aw_load``, and ``outstanding``
+counts ``fire`` only with the gate open.
+
+The gate of a column at or above FIELDS stays closed for the whole job,
+after the clear. Its flush input is masked with its field enable, so it
+never sets ``flushed``, and egress takes it as flushed and empty. Egress
+therefore takes FIELDS from job control.
+
+Window slots
+~~~~~~~~~~~~
+
+Ingress writes each accepted beat once, at the handshake, into one of four
+window slots at the pins. Beat n of the job goes to slot n mod 4
+(``window_write``), and no later stage copies the beat. The stages carry a
+slot number instead:
+
+=======================  ==================================================
+Register                 Selects from the slots
+=======================  ==================================================
+Record-start loop        The current beat (``window_current``), the
+                         previous beat for a header that began there, and
+                         byte 0 of the next slot for a length at lane 31
+``step_slot``            The step's beat, carried to the stage
+``stage_slot``           The stage's beat, which ``slice_data`` loads in
+                         the first live slice of each beat
+=======================  ==================================================
+
+Four slots are enough. The loop advances at most one beat a cycle, and the
+stage is two cycles behind it, so a cycle refers to at most three beats in
+the loop, the step and the stage. A fourth beat can wait behind a beat of
+several records, and TREADY is low while it waits. A slot is written again
+four beats later, at the earliest in the cycle in which ``slice_data``
+takes the last slice of its old beat. The front end asserts that no slot is
+written while the loop, the step or the stage refers to it.
+
+The slot selection lies on the data leg of the record-start loop. Its
+selects are registers, decoded one cycle ahead, so the loop path from
+``record_start`` through the lane selection and the 17-bit sum gains no
+logic level. That loop had +23 ps at SS in run 3, and it must be checked in
+synthesis before the rest of the change is built.
+
+``step_fields`` and ``step_length`` load only with a header step, and the
+stage's prefix bank only with a header. The prefix-sum adders therefore hold
+their inputs between headers.
+
+Read path
+~~~~~~~~~
+
+A row that arrives as the next W beat, while the W register can take it,
+goes from the arrival register straight to the W register and loads no
+read-ahead slot. The read-ahead slots then load only when a row arrives out
+of its W order (a reorder) or when WREADY is low.
+
+The two channel registers (``u_egress.channel_data[p]``, p = 0 for
+columns 0, 1, 4 and 5, p = 1 for columns 2, 3, 6 and 7) and the offsets
+read data register load only when one of their macros returns a read
+(``read_returning``). Each column's macro output leaves the column
+unregistered, masked with its ``read_returning``. The read multiplexer is
+then three-way (the two channels and the offsets), and its select
+``read_select`` (3 flops, one-hot) loads with ``request_valid[2]`` and holds
+between reads, so the multiplexer's output changes only when a new row
+arrives. The channel registers replace the eight column read data
+registers of the first full pass, whose nets from each macro to its
+register ran across the strip below the macros to egress and were the
+most crowded edges of its global route.
+
+Column receive rules
+~~~~~~~~~~~~~~~~~~~~
+
+``column_valid[c]`` is column c's receive bit. The column captures the beat
+(``slice_data``), its rotate amount, fill and count in the capture bank only
+in a cycle in which the bit is set, and it rotates from the capture bank in
+the next cycle. A column that receives nothing therefore holds its rotator
+still. The parser's per-column outputs load only with ``active[c]`` and
+otherwise keep their last values.
+
+Because the capture bank and the parser's outputs hold old values, every
+merge, byte count and offset is qualified by that cycle's receive bit
+(``c0_valid`` in the column, ``active[c]`` in the parser), never by a held
+fill, count or lane mask. A column that merged from a held non-zero mask
+would rewrite up to 22 bytes of its open row, and its count and offset
+would come out high.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A unit gate stands near the root and sees the early clock, about 100 ps
+after the port, while the registers see it at about 370 ps (run 3, SS). Its
+enable therefore comes straight from its enable register, which stands
+beside the gate, and all the logic lies before that register. A bank gate
+stands beside its bank and sees the clock one leaf level before the bank's
+registers, so its enable may come from logic that meets the gate's setup
+at that clock. Enables that start at a stream or write pin
+(``s_axis_tvalid`` for the window slots, ``m_axi_wready`` through
+``w_take`` and ``arrival_bypass``) must also fit within the input delay.
+The front end's enable register takes the handshake, so ``s_axis_tvalid``
+must also reach that register within the input budget. Timing budgets
+gives the budgets.
+
+Idle and partial load
+~~~~~~~~~~~~~~~~~~~~~
+
+In idle every unit gate and every bank gate is closed, except the result
+bank for one cycle at each register access. What toggles is the root trunk,
+the free clock to the 294 flops and 24 gate clock pins above, the reset
+synchronizers, the lite domain and the register handshake.
+
+At partial load the gates of columns 3 to 7 stay closed. The front-end gate
+is open in most cycles of the job, because a beat every second cycle keeps
+its pipeline busy, and egress's gate too, because a row or a response is
+pending nearly always. Columns 0 to 2 are open in roughly three cycles of
+four (estimate). Below the unit gates, each bank loads at the rate of its
+event in the load rate table: the window slots, step, stage and slice banks
+at the beat rate, the header, prefix and record banks once a record, the
+capture and open-row banks at the column capture rate, the write-data,
+read-data, arrival and W banks at the row rate, and the read-ahead slots
+only on a reorder.
+
+Area
+~~~~
+
+The change is counted before it is made, against the frozen core of
+45,853 um2 (see Floorplan). Cells are counted at the kit's areas
+(ICGx1 0.262 um2, DFFHQNx1 0.292 um2, AO32x1 0.117 um2). A slot selection
+bit is taken as AO22x1 and AO221x1 (0.277 um2). The removed hold
+multiplexers are those that synthesis of the frozen RTL put before these
+banks, counted in its netlist. Where a multiplexer was merged with other
+logic, or is expected to leave logic behind, half its area is counted.
+
+===========================================================  ===========
+Item                                                         Area (um2)
+===========================================================  ===========
+77 bank gates                                                +20.2
+11 enable registers and their logic, less two busy flags     +6.2
+Window slots, 1,156 flops, less 1,090 flops of beat copies   +19.2
+Slot numbers and beat-start bits (13 flops)                  +5.1
+Slot selection, 801 bits of 4 to 1, with select buffers      +231.5
+Rotate amount in each capture bank (40 flops)                +11.7
+Two channel read registers, masks and ORs, three-way select  +300
+Eight column read data registers (2,048 flops), 9-way mux    -700
+Hold multiplexers of the gated banks                         -430.9
+Hold multiplexers of the removed copies                      -118.9
+Net                                                          about -650
+===========================================================  ===========
+
+The change removes about 650 um2 of cells (estimate) and about 1,400 core
+flops. Its scan flops add 10 um2 more after the floorplan, and the
+clock tree below the new gates comes on top.
+
+Budgets
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -550,30 +1078,76 @@ Power is measured at TT on the routed design, with the activity of the
 ``workload``, ``partial`` and ``idle`` runs. The macro figures in every power
 report rest on the typical-only model and are estimates.
 
+Each unit has a partial-load budget, set from run 3's measured split, which
+the changed design is held to:
+
+.. list-table:: Power budget by unit, partial load, cells at TT
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Run 3 (mW)
+     - Budget (mW)
+   * - Front end
+     - ..
+     - ..
+   * - Columns
+     - ..
+     - ..
+   * - Offsets
+     - ..
+     - ..
+   * - Egress
+     - ..
+     - ..
+   * - Registers and control
+     - ..
+     - ..
+   * - Clock root and free clock
+     - ..
+     - ..
+   * - Total
+     - ..
+     - ..
+
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle at 53% starting utilization, which counts
-the cells and macros over the core area. For a cell area A\ :sub:`c` and a
-macro area A\ :sub:`m`, the core area is A = (A\ :sub:`c` + A\ :sub:`m`) /
-0.53, its width sqrt(1.6 A) and its height sqrt(A / 1.6).
+The outline handed to the chip is the die, so the die is the 1.6:1
+rectangle. It was frozen with the RTL at 53% starting utilization, which
+counts the cells and macros of the freeze netlist over the core area.
 
-=====================================  ==============
+The core height is a whole number of 8-row groups, which is also a whole
+number of 48 nm M4 pitches, so a macro flush with the north edge has its M4
+pins on track in both rows (46.8 um and 84 um are multiples of 48 nm too).
+The die height is the core height and two margins of 2.16 um, the die width
+is 1.6 times the die height, and the core width is the die width less the
+two margins, a whole number of 0.054 um sites. On this grid, 78 groups come
+nearest to 53%. 77 groups give 54.6%, and 79 groups give 51.9% with a die
+of 48,978 um2, above the goal of 48,241 um2 frozen with the RTL.
+
+=====================================  ==================================
 Quantity                               Value
-=====================================  ==============
-Cells, 50,000 at 0.125 um2             6,250 um2
+=====================================  ==================================
+Cells at the freeze (run 3)            9,155 um2
 Eight 64x256 macros                    12,449 um2
 Two 256x128 macros                     2,809 um2
-Core area at 53%                       40,580 um2
-Core, width x height                   about 255 x 159 um
-=====================================  ==============
+Core height                            168.48 um, 624 rows of 0.27 um
+                                       (78 groups of 8)
+Core width                             272.16 um, 5,040 sites of 0.054 um
+Core area                              45,853 um2
+Die, width x height                    276.480 x 172.800 um
+Die area                               47,776 um2, goal at most 48,241
+Starting utilization at the freeze     53.2%
+=====================================  ==================================
 
-Trial synthesis replaces the cell area, the floorplan script computes the
-outline from the synthesized netlist, and the outline is frozen with the
-RTL. Utilization then grows. The scan swap adds 0.073 um2 a flop (SDFHx1
-against DFFHQNx1), 2.2 points for 12,000 flops, and the hold buffers at the
-macro inputs may add about as much (estimate). Taps, the clock tree and
-timing repair come on top.
+Cells added after the freeze raise the utilization inside the frozen core,
+because the outline does not move. The clock gating change removes about
+650 um2 of cells (estimate, see Clock gating and power), which takes the
+starting utilization to about 51.8%. The scan swap then adds 0.073 um2 a
+flop (SDFHx1 against DFFHQNx1), 2.3 points for about 14,500 core flops, and
+the hold buffers at the macro inputs may add about as much (estimate).
+Taps, the clock tree and timing repair come on top.
 
 ::
 
@@ -597,15 +1171,16 @@ in the same way. The beat, its byte ranges and rotate amounts go north up
 the channels, and the read data comes south down them to the nine-way read
 multiplexer, which is reduced in the channels before it reaches egress.
 
-The macros fill 166.4 um of the 255 um width, which leaves about 88.6 um for
-the three channels. Beside each row of macros, a column channel holds two
-columns (about 7,000 instances, 875 um2) and the hold buffers of two macros
-(about 170 um2, estimate) over 46.8 um, so at 60% density it needs about 37
-um. The offsets channel needs about 9 um. That is 83 um of the 88.6, so the
-channels are tight, and the column logic may spill into the strip below the
-macros. Routing is the scarcer resource in the channels. Below the macros a
-strip of about 65 um holds the register port, ingress, parser and egress, at
-about 14% cell density. Macros lie on the placement grid and flush with the
+The macros fill 166.4 um of the 272.16 um width, which leaves about 105.7 um
+for the three channels. Beside each row of macros, a column channel holds
+two columns (3,730 cells and about 550 um2 each in run 1, units kept as
+modules) and the hold buffers of two macros (about 170 um2, estimate) over
+46.8 um, so at 60% density it needs about 45 um. The offsets channel needs
+about 7 um. That is about 97 um of the 105.7, so the channels are tight, and
+the column logic may spill into the strip below the macros. Routing is the
+scarcer resource in the channels. Below the macros a strip of about 72 um
+holds the register port, ingress, parser and egress, at about 20% cell
+density. Macros lie on the placement grid and flush with the
 core edge where they touch it, because rows narrower than 14 um beside a
 macro get no tap. They are placed by script from instance queries.
 
@@ -668,6 +1243,8 @@ off them.
      - about 480 ps
      - 889 - 355 input delay - 27 = 507 ps, less the register's setup and
        the skew of the port registers. The first register sits at the pins.
+       ``s_axis_tvalid`` also reaches the front end's enable register near
+       the root within this budget.
    * - Write and TREADY outputs, register to pin
      - about 400 ps
      - 507 ps less about 95 ps of clock to output at SS and the port
@@ -676,17 +1253,30 @@ off them.
      - 861 ps
      - 1778 - 890 - 27 ps on each side of the ``lite_clk`` registers.
    * - Between the two clocks
-     - 889 ps
+     - 832 ps, hold 38 ps
      - One core period, the worst case, for a path launched on a core edge
-       that is not a lite edge.
+       that is not a lite edge, less 57 ps. Paths between the two clocks
+       take 57 ps of setup and 38 ps of hold uncertainty, in both
+       directions and both modes, which is the ordinary 27 and 8 ps and
+       30 ps for the skew between the two clock ports.
    * - Macro read to the register beside it
      - about 500 ps (estimate)
      - 889 - 330 - 27 = 532 ps, less setup.
-   * - Clock gate enable
-     - from a register
-     - 889 - 27 ps, less the gate's setup and the difference between the
-       leaf and gate clock arrivals. The clock tree run gives the
-       difference.
+   * - Clock gate enable, unit gate
+     - about 470 ps from its register
+     - 889 + 100 - 370 - 27 - 65 = 527 ps from the enable register's clock
+       to the gate, with the gate's clock about 100 ps and the register's
+       about 370 ps after the port (run 3, SS) and 65 ps of ICGx1 setup at
+       SS. About 60 ps of clock to output leaves 470 ps, and the register
+       stands beside the gate, so all logic lies before the register.
+   * - Clock gate enable, bank gate
+     - about 640 ps of logic (estimate), 340 ps from a pin
+     - 889 - 27 - 65 - 100 = 697 ps from the clock of the register that
+       launches the enable, with the gate's clock about 100 ps (one gate
+       and one leaf buffer, estimate) ahead of that register's. About 60
+       ps of clock to output leaves 640 ps. An enable from
+       ``s_axis_tvalid`` or ``m_axi_wready`` has 697 - 355 = 342 ps after
+       the input delay. The clock tree run gives the arrivals.
    * - Scan shift
      - 2 ns in and out
      - Of the 10 ns shift period, on every port.
@@ -698,13 +1288,21 @@ whose select lines each drive 256 loads.
 Flop and scan budget
 ~~~~~~~~~~~~~~~~~~~~
 
-The 15 core chains of at most 800 flops hold at most 12,000 core flops. The
-registers that the data path needs take most of that: four 256-bit registers
-in each column (rotated data, open row, macro write data, read data) make
-8,192 flops, the offsets unit's three 256-bit registers 768, and the eight
-rows of the read-ahead 2,048. That is 11,008 before the ingress pin
-registers, skid entry and carry window, the parser's pipeline, the egress
-output registers and the register file. Trial synthesis gives the count. If
-it is above 12,000, either the chains grow beyond 800 flops, which lengthens
-the shift time in proportion, or flops must be saved in the units. The lite
-domain holds about 150 flops in its own chain.
+The chain length follows from the flop count, and no cap is set on it. The
+core domain has 15 chains balanced within 1%, and the lite domain one chain
+(``scan_in[15]`` to ``scan_out[15]``) that is not held to the balance. Run 3
+has 15,875 core flops, so each core chain holds 1,058 or 1,059, and 91 lite
+flops. The clock gating change adds about 140 core flops and the channel
+read registers remove 1,536 (estimate), which gives about 14,480 and core
+chains of about 965. The chains are recounted
+from the netlist after the change.
+
+A pattern takes one chain length of cycles of the 100 MHz shift clock, so
+the shift time per pattern is the chain length x 10 ns, 10.6 us for 1,059
+flops and about 9.7 us after the change.
+
+Most of the flops are wide data banks. Three 256-bit registers in each
+column (capture, open row, macro write data) make 6,144 flops, the two
+channel read data registers 512, the
+offsets unit's three 768, egress's read-ahead rows with the arrival and W
+registers 2,637, and the four window slots 1,156.
