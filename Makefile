@@ -268,9 +268,10 @@ IR_LIMIT_PCT        ?=
 SLVT_LIMIT          ?= 28
 
 POWER_SCRIPTS       := $(DESIGN_HOME)/scripts/power
+POWER_STAGE         ?= final
 POWER_ENV = POWER_DIR=$(POWER_DIR) POWER_FINAL_DIR=$(POWER_FINAL_DIR) POWER_NETLIST=$(POWER_NETLIST) \
             POWER_WORKLOADS="$(POWER_WORKLOADS)" POWER_FULL_LOAD=workload POWER_LIMITS=$(POWER_LIMITS) \
-            POWER_SDC=$(FUNC_SDC)
+            POWER_SDC=$(FUNC_SDC) POWER_STAGE=$(POWER_STAGE)
 
 # Simulate the routed netlist under each power workload
 # Each workload runs twice, once whole with the testbench's checks and the
@@ -284,23 +285,61 @@ activity:
 	@test -f $(POWER_NETLIST) || { echo "activity: FAIL $(POWER_NETLIST) is missing"; exit 1; }
 	@$(call run_stage,activity,$(POWER_DIR)/activity.key,$(POWER_DIR)/idle/activity.saif,$(POWER_ENV) POWER_SIM_RUN='$(POWER_SIM_RUN)' POWER_SIM_RECORD='$(POWER_SIM_RECORD)' tclsh $(POWER_SCRIPTS)/activity.tcl,--text "$$($(POWER_SIM_VERSION)) $(POWER_SIM_RUN) $(POWER_SIM_RECORD) $(POWER_WORKLOADS)" $(ACTIVITY_INPUTS))
 
-# Read each workload's activity into the routed design at TT
+# Read each workload's activity into the design at TT and split its power
 power_analysis: activity
 	@for workload in $(POWER_WORKLOADS); do \
 	  POWER_WORKLOAD=$$workload $(POWER_ENV) $(call flow_script,$(POWER_SCRIPTS)/power.tcl) || exit 1; \
 	done
 
-# Standard-cell power, and the idle and partial-load budgets
-power: power_analysis
-	@$(POWER_ENV) POWER_BUDGETS="partial $(PARTIAL_POWER_LIMIT) idle $(IDLE_POWER_LIMIT)" \
-	  POWER_ACTIVITY_MIN=$(POWER_ACTIVITY_MIN) tclsh $(POWER_SCRIPTS)/power_check.tcl
+# Standard-cell power by unit and class, macro estimates, and the idle
+# and partial-load budgets, into POWER_DIR/power.rpt
+define power_report
+$(POWER_ENV) POWER_BUDGETS="partial $(PARTIAL_POWER_LIMIT) idle $(IDLE_POWER_LIMIT)" \
+  POWER_ACTIVITY_MIN=$(POWER_ACTIVITY_MIN) tclsh $(POWER_SCRIPTS)/power_check.tcl
+endef
 
-# Static IR drop of each workload from the bump points
+# Static IR drop of each workload from the bump points, into POWER_DIR/ir.rpt
+define ir_report
+for workload in $(POWER_WORKLOADS); do \
+  POWER_WORKLOAD=$$workload $(POWER_ENV) $(call flow_script,$(POWER_SCRIPTS)/ir.tcl) || exit 1; \
+done; \
+$(POWER_ENV) IR_LIMIT_PCT=$(IR_LIMIT_PCT) tclsh $(POWER_SCRIPTS)/ir_check.tcl
+endef
+
+# The power and IR reports of the routed design
+# The IR report is written even when a power budget is missed.
+power: power_analysis
+	@failed=0; \
+	$(power_report) || failed=1; \
+	( $(ir_report) ) || failed=1; \
+	exit $$failed
+
 ir: power_analysis
-	@for workload in $(POWER_WORKLOADS); do \
-	  POWER_WORKLOAD=$$workload $(POWER_ENV) $(call flow_script,$(POWER_SCRIPTS)/ir.tcl) || exit 1; \
-	done
-	@$(POWER_ENV) IR_LIMIT_PCT=$(IR_LIMIT_PCT) tclsh $(POWER_SCRIPTS)/ir_check.tcl
+	@$(ir_report)
+
+# The same power report on the placed design, before the clock tree
+# The placed netlist is simulated under the three workloads and its
+# activity read into the placed design with estimated parasitics, in
+# folders of its own. The clock nets are still ideal.
+.PHONY: power_place power_place_netlist power_budgets
+POWER_PLACE_DIR     ?= $(BUILD_DIR)/power_place
+POWER_PLACE_SOURCE  ?= $(RESULTS_DIR)
+POWER_PLACE_NETLIST := $(POWER_PLACE_DIR)/3_place.v
+POWER_PLACE_VARS     = POWER_STAGE=place POWER_DIR=$(POWER_PLACE_DIR) POWER_FINAL_DIR=$(POWER_PLACE_SOURCE) \
+                       POWER_NETLIST=$(POWER_PLACE_NETLIST)
+power_place:
+	@if [ "$(POWER_PLACE_SOURCE)" = "$(RESULTS_DIR)" ]; then $(MAKE) --no-print-directory place; fi
+	@$(MAKE) --no-print-directory power_place_netlist
+	@$(MAKE) --no-print-directory $(POWER_PLACE_VARS) power_analysis
+	@$(MAKE) --no-print-directory $(POWER_PLACE_VARS) power_budgets
+
+# Write the placed netlist for the simulation
+power_place_netlist:
+	@POWER_PLACE_SOURCE=$(POWER_PLACE_SOURCE) POWER_PLACE_NETLIST=$(POWER_PLACE_NETLIST) \
+	  $(call flow_script,$(POWER_SCRIPTS)/place_netlist.tcl)
+
+power_budgets:
+	@$(power_report)
 
 # No staging or offsets macro selected in a cycle without an access
 sram_selects: activity
@@ -342,6 +381,74 @@ signoff: gds
 	  fi; \
 	done; \
 	echo "signoff: $$passed passed, $$open open, $$failed failed"; \
+	[ $$failed = 0 ]
+
+# Hand-off views
+# The views are written from the final results, or from the saved results
+# of another run given as VIEWS_SOURCE, which the flow then leaves alone.
+.PHONY: views views_check
+VIEWS_SOURCE  ?= $(RESULTS_DIR)
+VIEWS_DIR     ?= $(BUILD_DIR)/views
+VIEWS_CORNERS := ss tt ff
+VIEWS_MODES   := func scan_shift
+VIEWS_SCRIPTS := $(DESIGN_HOME)/flow/views
+VIEWS_ENV      = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR) \
+                 VIEWS_CONSTRAINTS=$(DESIGN_HOME)/constraints
+
+# Write the GDS, netlists, abstract, parasitics, constraints, timing
+# models and south pin order
+views:
+	@if [ "$(VIEWS_SOURCE)" = "$(RESULTS_DIR)" ]; then $(MAKE) --no-print-directory gds; fi
+	@for file in 6_final.odb 6_final.def 6_final.spef 6_final.gds bump_sources.toml; do \
+	  test -f $(VIEWS_SOURCE)/$$file || { echo "views: FAIL $(VIEWS_SOURCE)/$$file is missing"; exit 1; }; \
+	done
+	mkdir -p $(VIEWS_DIR)/gds $(VIEWS_DIR)/spef
+	cp $(VIEWS_SOURCE)/6_final.gds $(VIEWS_DIR)/gds/saponite_r2c.gds
+	$(VIEWS_ENV) $(call flow_script,$(VIEWS_SCRIPTS)/write_layout.tcl)
+	$(PYTHON) $(VIEWS_SCRIPTS)/pin_order.py $(VIEWS_SOURCE)/6_final.def \
+	  $(DESIGN_HOME)/constraints/saponite_r2c_pins.txt $(VIEWS_DIR)/saponite_r2c_south_pins.txt
+	@for corner in $(VIEWS_CORNERS); do \
+	  cp $(VIEWS_SOURCE)/6_final.spef $(VIEWS_DIR)/spef/saponite_r2c_$$corner.spef; \
+	  for mode in $(VIEWS_MODES); do \
+	    echo "views: $$mode constraints at $$corner"; \
+	    $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
+	      $(call flow_script,$(VIEWS_SCRIPTS)/write_sdc.tcl) || exit 1; \
+	  done; \
+	  echo "views: timing model at $$corner"; \
+	  $(VIEWS_ENV) VIEWS_CORNER=$$corner $(call flow_script,$(VIEWS_SCRIPTS)/write_model.tcl) || exit 1; \
+	done
+
+# Read every view back and compare it with the routed design
+# VIEWS_LEF=FILE reads that abstract back in place of the written one.
+views_check:
+	@mkdir -p $(VIEWS_DIR)/check
+	@failed=0; \
+	step() { echo "views_check: $$1"; shift; if "$$@"; then :; else echo "views_check: FAIL"; failed=$$((failed + 1)); fi; }; \
+	step "abstract against the DEF" env $(VIEWS_ENV) $(call flow_script,$(VIEWS_SCRIPTS)/check_lef.tcl); \
+	for netlist in saponite_r2c.v saponite_r2c.pg.v; do \
+	  step "netlist $$netlist" env $(VIEWS_ENV) VIEWS_NETLIST=$$netlist $(call flow_script,$(VIEWS_SCRIPTS)/check_netlist.tcl); \
+	done; \
+	step "south pin order" $(PYTHON) $(VIEWS_SCRIPTS)/pin_order.py --check $(VIEWS_DIR)/saponite_r2c_south_pins.txt \
+	  $(VIEWS_SOURCE)/6_final.def $(DESIGN_HOME)/constraints/saponite_r2c_pins.txt; \
+	for corner in $(VIEWS_CORNERS); do \
+	  for mode in $(VIEWS_MODES); do \
+	    prefix=$(VIEWS_DIR)/check/$${mode}_$$corner; \
+	    step "$$mode slacks at $$corner, project constraints" env $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_TOP=block \
+	      VIEWS_SDC_FILE=$(DESIGN_HOME)/constraints/saponite_r2c_$$mode.sdc VIEWS_SLACKS=$$prefix.project.tsv \
+	      $(call flow_script,$(VIEWS_SCRIPTS)/port_slacks.tcl); \
+	    step "$$mode slacks at $$corner, view constraints" env $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_TOP=block \
+	      VIEWS_SDC_FILE=$(VIEWS_DIR)/sdc/saponite_r2c_$${mode}_$$corner.sdc VIEWS_SLACKS=$$prefix.view.tsv \
+	      $(call flow_script,$(VIEWS_SCRIPTS)/port_slacks.tcl); \
+	    step "$$mode constraints at $$corner" $(PYTHON) $(VIEWS_SCRIPTS)/compare.py sdc \
+	      $$prefix.project.tsv $$prefix.view.tsv $(VIEWS_DIR)/sdc/saponite_r2c_$${mode}_$$corner.sdc; \
+	  done; \
+	  prefix=$(VIEWS_DIR)/check/func_$$corner; \
+	  step "timing model slacks at $$corner" env $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_TOP=model \
+	    VIEWS_SDC_FILE=$(VIEWS_DIR)/sdc/saponite_r2c_func_$$corner.sdc VIEWS_SLACKS=$$prefix.model.tsv \
+	    $(call flow_script,$(VIEWS_SCRIPTS)/port_slacks.tcl); \
+	  step "timing model at $$corner" $(PYTHON) $(VIEWS_SCRIPTS)/compare.py model $$prefix.view.tsv $$prefix.model.tsv; \
+	done; \
+	echo "views_check: $$failed failed"; \
 	[ $$failed = 0 ]
 
 clean:

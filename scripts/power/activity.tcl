@@ -61,7 +61,7 @@ foreach path [list $netlist $design_home/design.json] {
 file mkdir $folder
 
 # Give the LVT and SLVT cells models of their own
-# The kit models only the RVT cells; the shared script writes renamed
+# The kit models only the RVT cells; scripts/cell_models.sh writes renamed
 # copies and lists every model, which go into one file here.
 set model_folder $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
 if {[catch {exec bash $design_home/scripts/cell_models.sh $model_folder $folder/cells} listing]} {

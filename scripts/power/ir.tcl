@@ -121,12 +121,55 @@ foreach {rail volts} [list VDD $supply VSS 0.0] {
   puts "ir: $workload $rail fed at [llength [dict get $points $rail]] points"
 }
 
-# Analyze each rail and find its worst pin
+# Read the unit of every attributed cell
+set unit_of [dict create]
+foreach line [split [string trim [read_file $folder/units.txt]] \n] {
+  lassign $line name unit
+  if {$unit ne "unconnected"} {
+    dict set unit_of $name $unit
+  }
+}
+set places {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[dict exists $unit_of $name]} {
+    set box [$inst getBBox]
+    lappend places [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [dict get $unit_of $name]]
+  }
+}
+if {[llength $places] == 0} {
+  fail "no attributed cell in $folder/units.txt matches the database"
+}
+set micron [$block getDbUnitsPerMicron]
+
+# Name the unit of the attributed cell nearest to a point in um
+proc nearest_unit {x y} {
+  global places micron
+  set x [expr {$x * $micron}]
+  set y [expr {$y * $micron}]
+  set best ""
+  foreach place $places {
+    lassign $place left bottom right top unit
+    set dx [expr {max($left - $x, 0, $x - $right)}]
+    set dy [expr {max($bottom - $y, 0, $y - $top)}]
+    set distance [expr {hypot($dx, $dy)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set found $unit
+    }
+  }
+  return $found
+}
+
+# Analyze each rail and find its worst pins
+# The five worst cells are kept, each at its worst pin, with its own unit
+# or, for a filler or tap, the unit of the nearest attributed cell.
+set worst_count 5
 set lines {}
+set spots {}
 foreach rail {VDD VSS} {
   analyze_power_grid -net $rail -vsrc $folder/$rail.vsrc -voltage_file $folder/$rail.voltage.csv
-  set worst ""
-  set place ""
+  set drops [dict create]
   set pins 0
   foreach line [lrange [split [read_file $folder/$rail.voltage.csv] \n] 1 end] {
     set fields [split $line ,]
@@ -135,19 +178,26 @@ foreach rail {VDD VSS} {
     }
     lassign $fields inst terminal layer x y volts
     set drop [expr {$rail eq "VDD" ? $supply - $volts : $volts}]
-    if {$worst eq "" || $drop > $worst} {
-      set worst $drop
-      set place "[string trim $x] [string trim $y]"
+    if {![dict exists $drops $inst] || $drop > [lindex [dict get $drops $inst] 0]} {
+      dict set drops $inst [list $drop [string trim $x] [string trim $y]]
     }
     incr pins
   }
   if {$pins == 0} {
     fail "no voltages in $folder/$rail.voltage.csv"
   }
+  set ranked [lsort -real -decreasing -index 1 [lmap {inst entry} $drops {list $inst {*}$entry}]]
+  lassign [lindex $ranked 0] -> worst x y
   set percent [expr {100.0 * $worst / $supply}]
-  puts [format "ir: %s %s worst drop %.2f mV (%.3f%%) at %s um over %d pins" $workload $rail \
-          [expr {$worst * 1000.0}] $percent $place $pins]
-  lappend lines [list $rail [format %.3f [expr {$worst * 1000.0}]] [format %.4f $percent] $place]
+  puts [format "ir: %s %s worst drop %.2f mV (%.3f%%) at %s %s um over %d pins" $workload $rail \
+          [expr {$worst * 1000.0}] $percent $x $y $pins]
+  lappend lines [list $rail [format %.3f [expr {$worst * 1000.0}]] [format %.4f $percent] $x $y]
+  foreach entry [lrange $ranked 0 [expr {$worst_count - 1}]] {
+    lassign $entry inst drop x y
+    set name [string map {\\ {}} $inst]
+    set unit [expr {[dict exists $unit_of $name] ? [dict get $unit_of $name] : [nearest_unit $x $y]}]
+    lappend spots [list $rail [format %.3f [expr {$drop * 1000.0}]] $x $y $unit $name]
+  }
 }
 
 # Write the figures
@@ -157,5 +207,8 @@ puts $file [list macros_mw [format %.3f $macro_mw]]
 puts $file [list supply_v $supply]
 foreach line $lines {
   puts $file [concat rail $line]
+}
+foreach spot $spots {
+  puts $file [concat spot $spot]
 }
 close $file

@@ -17,11 +17,15 @@ if {$limit eq ""} {
 }
 
 # Tabulate each rail of each workload
+# The limit holds at 1.25 times the workload's power, and static drop
+# grows in proportion to the current.
+set scaled_limit [expr {1.25 * $limit}]
 set lines {}
-lappend lines "Static IR drop at TT from the bump points on M9, at each workload's power"
+set spot_lines {}
+lappend lines "Static IR drop at TT from the bump points on M9, at each workload's power and at 1.25 times it"
 lappend lines ""
-lappend lines [format "%-10s %10s %15s %5s %9s %8s %9s %7s  %s" workload cells_mw macros_mw rail drop_mv drop \
-                 "at 1.25x" limit "worst pin (um)"]
+lappend lines [format "%-10s %9s %15s %5s %8s %7s %9s %6s  %-20s %s" workload cells_mw macros_mw rail drop_mv drop \
+                 "at 1.25x" limit "worst pin (um)" "nearest unit"]
 foreach workload $workloads {
   set path $folder/$workload/ir.txt
   if {![file exists $path]} {
@@ -30,32 +34,61 @@ foreach workload $workloads {
   }
   set file [open $path]
   set rails 0
+  set spots 0
   set values [dict create]
-  foreach line [split [string trim [read $file]] \n] {
-    if {[lindex $line 0] eq "rail"} {
-      lassign $line -> rail millivolts percent place
-      lappend lines [format "%-10s %10.3f %15s %5s %9.2f %7.3f%% %8.3f%% %6s%%  %s" $workload \
-                       [dict get $values cells_mw] "[format %.3f [dict get $values macros_mw]] (est.)" $rail \
-                       $millivolts $percent [expr {1.25 * $percent}] $limit $place]
-      if {$percent > $limit} {
-        lappend failures [format "%s %s drop %.3f%%, limit %s%%" $workload $rail $percent $limit]
+  set nearest [dict create]
+  set text [string trim [read $file]]
+  close $file
+  foreach line [split $text \n] {
+    if {[lindex $line 0] eq "spot"} {
+      lassign $line -> rail millivolts x y unit inst
+      if {![dict exists $nearest $rail]} {
+        dict set nearest $rail $unit
       }
-      incr rails
-    } else {
+      lappend spot_lines [format "%-10s %5s %8.2f %7.3f%%  %9.3f %9.3f  %-12s %s" $workload $rail $millivolts \
+                            [expr {1.25 * 100.0 * $millivolts / 1000.0 / [dict get $values supply_v]}] $x $y $unit $inst]
+      incr spots
+    } elseif {[lindex $line 0] ne "rail"} {
       dict set values {*}$line
     }
   }
-  close $file
+  foreach line [split $text \n] {
+    if {[lindex $line 0] ne "rail"} {
+      continue
+    }
+    if {[llength $line] != 6} {
+      puts "ir: FAIL unreadable line in $path: $line"
+      exit 1
+    }
+    lassign $line -> rail millivolts percent x y
+    lappend lines [format "%-10s %9.3f %15s %5s %8.2f %6.3f%% %8.3f%% %5.2f%%  %-20s %s" $workload \
+                     [dict get $values cells_mw] "[format %.3f [dict get $values macros_mw]] (est.)" $rail \
+                     $millivolts $percent [expr {1.25 * $percent}] $scaled_limit "$x $y" \
+                     [expr {[dict exists $nearest $rail] ? [dict get $nearest $rail] : "-"}]]
+    if {$percent > $limit} {
+      lappend failures [format "%s %s drop %.3f%% at 1.25 times its power, limit %s%%" $workload $rail \
+                          [expr {1.25 * $percent}] $scaled_limit]
+    }
+    incr rails
+  }
   if {$rails != 2} {
     puts "ir: FAIL $rails rails in $path, expected VDD and VSS"
+    exit 1
+  }
+  if {$spots == 0} {
+    puts "ir: FAIL no worst locations in $path"
     exit 1
   }
 }
 lappend lines ""
 lappend lines "Every figure rests on the macro power estimates of the sign-off limits, which hold at"
 lappend lines "one access a cycle. Full load takes them at one access a cycle, the other workloads"
-lappend lines "scale them by the access rate of each macro in their simulation. The limit holds"
-lappend lines "at the workload's power, and the drop at 1.25 times that power is shown beside it."
+lappend lines "scale them by the access rate of each macro in their simulation."
+lappend lines ""
+lappend lines "Worst cells of each rail, each at its worst pin"
+lappend lines ""
+lappend lines [format "%-10s %5s %8s %8s  %9s %9s  %-12s %s" workload rail drop_mv "at 1.25x" x_um y_um unit cell]
+lappend lines {*}$spot_lines
 
 # Judge the drops
 lappend lines ""

@@ -5,13 +5,15 @@ set folder $::env(POWER_DIR)/$workload
 set activity $folder/activity.saif
 set results $folder/power.txt
 set scope {saponite_r2c_tb dut}
-file delete -force $results $folder/activity_pins.saif
+file delete -force $results $folder/activity_pins.saif $folder/split.txt $folder/units.txt
 
 # Report a failure and stop
 proc fail {message} {
   puts "power: FAIL $message"
   exit 1
 }
+
+source [file join [file dirname [info script]] split.tcl]
 
 # Escape a name for the activity file
 proc saif_name {name} {
@@ -51,15 +53,33 @@ if {$duration == 0 || [dict size $nets] == 0} {
 }
 puts "power: [dict size $nets] nets over [expr {$duration / 1000.0}] ns"
 
-# Read the routed design at the typical corner
-read_db $::env(POWER_FINAL_DIR)/6_final.odb
+# Read the design at the typical corner
+# The routed design takes its extracted parasitics and its clock tree. The
+# placed design estimates its parasitics from the placement and keeps the
+# clocks ideal, because each unbuffered gate drives its whole unit and the
+# slew on those nets would swell the registers' internal power.
+set stage [expr {[info exists ::env(POWER_STAGE)] ? $::env(POWER_STAGE) : "final"}]
+switch $stage {
+  final { set database $::env(POWER_FINAL_DIR)/6_final.odb }
+  place { set database $::env(POWER_FINAL_DIR)/3_place.odb }
+  default { fail "unknown stage $stage" }
+}
+if {![file exists $database]} {
+  fail "$database is missing"
+}
+read_db $database
 foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
 read_sdc $::env(POWER_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(POWER_FINAL_DIR)/6_final.spef
 set block [ord::get_db_block]
+if {$stage eq "final"} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(POWER_FINAL_DIR)/6_final.spef
+} else {
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+}
 
 # Check that the parasitics belong to this layout
 report_parasitic_annotation > $folder/parasitics.rpt
@@ -73,7 +93,7 @@ set signal_nets [llength [lsearch -all -not -regexp [lmap net [$block getNets] {
 if {$unannotated > 0.01 * $signal_nets} {
   fail "$unannotated of $signal_nets nets have no parasitics"
 }
-puts "power: parasitics on all but $unannotated of $signal_nets nets"
+puts "power: $stage design $database, parasitics on all but $unannotated of $signal_nets nets"
 
 # Give every pin its net's activity
 # The simulator records nets, and the timer matches a file's entries to
@@ -182,6 +202,12 @@ foreach inst [$block getInsts] {
   dict set values "access [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName]" \
     [format %.4f [expr {double($high) / $duration}]]
 }
+
+# Split the power by unit and class
+set counts [split_power $block $folder/units.txt $folder/split.txt]
+puts [format "power: %s split over %d named cells, %d clock cells above and %d below the gates, %d cells by output pin, %d by fan-out, %d by fan-in, %d driving nothing" \
+        $workload [dict get $counts named] [dict get $counts clock_above] [dict get $counts clock_below] \
+        [dict get $counts port] [dict get $counts fanout] [dict get $counts fanin] [dict get $counts unconnected]]
 
 # Write the figures
 set file [open $results w]
