@@ -6,9 +6,11 @@ work by working concrete cases through it, and only faults that a case
 could show were kept. Rows R1 to R14 come from that review, and rows S1 to
 S5 from a second review of the plan. After the first full pass missed the
 partial-load power budget, the change to two-level clock gating was reviewed
-the same way before its RTL was written, and rows P1 to P4 come from that
-review. Every finding held, and the specification describes the design with
-each fix in place.
+the same way before its RTL was written. Rows P1 to P4 come from that
+review of the plan, and rows Q1 to Q5 from a review of the specification
+that followed, also before the RTL. Every finding held, and the
+specification describes the design with each fix in place, except where
+the fix column gives the reason for none.
 
 The runs named in the last column are the testbench runs ``workload``,
 ``idle``, ``partial``, ``backpressure``, ``multirecord``, ``offsets``,
@@ -271,3 +273,60 @@ simulation and the four-state simulation after reset.
        against the frozen core before it is made.
      - Floorplan check of the die ratio, the die area and the utilization
        on the changed RTL.
+   * - Q1
+     - Partial load carries 0.55 of full load's beats. With shares f (any
+       load), b (beat rate) and c (column captures), 45% needs c of at
+       least 0.59 + 2.65 f. Counting the bank loads of the specified
+       design at full load gives about 950 flop loads a cycle at the
+       capture rate against 1,640 at the beat rate, so c is about 0.4 to
+       0.5 and partial load lands near 50%.
+     - high
+     - The specification states the floor and the expected figure, and
+       that 45% is likely missed by design. The measures stay, because
+       each cuts real power at both loads. Dropping the egress arrival
+       register (about 250 flop loads a cycle) is kept for a second
+       attempt, measured on its own.
+     - Per-unit power at placement and on the routed design.
+   * - Q2
+     - Read from the latency table, the record-start loop sees a beat two
+       cycles after its handshake, so with 16-byte records behind a
+       17-byte first record the TREADY rule lets two beats in behind a
+       three-record beat, and the second merges 11 cycles after its
+       handshake.
+     - medium
+     - The latency table is restated from the RTL's actual stages, which
+       the latency assertion already holds for exactly this stream.
+     - Latency assertion in every run; ``multirecord``.
+   * - Q3
+     - The 4-to-1 slot selection lies on the data leg of the record-start
+       loop. The one-hot current-slot select drives about 550 selection
+       bits through a buffer tree, so the data leg gains two AO levels and
+       a buffer level, about 60 to 90 ps at SS, against +23 ps of margin.
+     - medium
+     - The current-slot select is replicated for each byte lane, and the
+       loop is timed in synthesis before the rest of the change is
+       built.
+     - Synthesis and placed timing of the loop.
+   * - Q4
+     - ``lite_clk`` is divided outside the block, and a divide-by-two flop
+       alone adds about 60 ps. If ``lite_clk`` reaches its port 60 ps late,
+       a core-to-lite path with 35 ps of hold slack passes sign-off with
+       the 30 ps allowance and fails on silicon.
+     - medium
+     - The 30 ps is a requirement on the chip, not an estimate of the
+       divider: the integration notes require the two clocks to reach
+       their ports within 30 ps of each other at every corner, which the
+       chip's clock tree must balance, the divider's delay included.
+     - Routed timing at SS and FF with the allowance.
+   * - Q5
+     - At partial load a column collects 16 rows in about 100 cycles and
+       egress is idle half the time, so the short-burst rule sends almost
+       every row as a burst of one or two, about 0.5 bursts a cycle
+       against 0.06 at full load, each loading about 300 flops.
+     - low
+     - Not changed. Holding short bursts back until a source has 16 rows
+       delays the first bursts of a full-load job by about 150 cycles,
+       which the throughput figure (960 against 950, egress with no cycle
+       to spare) cannot absorb. Burst work is counted in the measured
+       split.
+     - Per-unit power of ``partial``; ``workload`` throughput figure.

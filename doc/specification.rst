@@ -939,13 +939,19 @@ stage is two cycles behind it, so a cycle refers to at most three beats in
 the loop, the step and the stage. A fourth beat can wait behind a beat of
 several records, and TREADY is low while it waits. A slot is written again
 four beats later, at the earliest in the cycle in which ``slice_data``
-takes the last slice of its old beat. The front end asserts that no slot is
+takes the last slice of its old beat, so the margin is zero. A slot is
+therefore free only once ``slice_data`` has taken its beat, and TREADY,
+which is registered, looks ahead exactly one cycle and counts the slots
+that will still be held then. The front end asserts that no slot is
 written while the loop, the step or the stage refers to it.
 
 The slot selection lies on the data leg of the record-start loop. Its
 selects are registers, decoded one cycle ahead, so the loop path from
 ``record_start`` through the lane selection and the 17-bit sum gains no
-logic level. That loop had +23 ps at SS in run 3, and it must be checked in
+logic level on that leg. The data leg does gain the 4-to-1 selection and
+the buffering of the one-hot current-slot select, so that select is
+replicated for each byte lane. That loop had +23 ps at SS in run 3, and it
+must be checked in
 synthesis before the rest of the change is built.
 
 ``step_fields`` and ``step_length`` load only with a header step, and the
@@ -1053,7 +1059,7 @@ Net                                                          about -650
 ===========================================================  ===========
 
 The change removes about 650 um2 of cells (estimate) and about 1,400 core
-flops. Its scan flops add 10 um2 more after the floorplan, and the
+flops. The scan swap then costs about 100 um2 less than before, and the
 clock tree below the new gates comes on top.
 
 Budgets
@@ -1078,6 +1084,15 @@ Power is measured at TT on the routed design, with the activity of the
 ``workload``, ``partial`` and ``idle`` runs. The macro figures in every power
 report rest on the typical-only model and are estimates.
 
+The load rates set a floor under the ratio. Partial load carries 0.55 of
+full load's beats, so only power that follows the column captures (0.38)
+pulls the ratio below 0.55, and 45% needs those captures to carry at least
+59% of full-load power even with no fixed power left. A count of the bank
+loads in the table above puts them at about 40 to 50%, so partial load is
+expected near 50% of full load (estimate), and the 45% limit is likely to
+be missed by design. The measures below are still taken, because each cuts
+real power at both loads, and the measured figure decides.
+
 Each unit has a partial-load budget, set from run 3's measured split, which
 the changed design is held to:
 
@@ -1088,27 +1103,36 @@ the changed design is held to:
    * - Unit
      - Run 3 (mW)
      - Budget (mW)
-   * - Front end
-     - ..
-     - ..
-   * - Columns
-     - ..
-     - ..
+   * - Front end (ingress and parser)
+     - 7.88
+     - 4.60
+   * - Columns 0 to 2
+     - 7.75
+     - 6.30
+   * - Columns 3 to 7
+     - 1.99
+     - 0.25
    * - Offsets
-     - ..
-     - ..
+     - 0.43
+     - 0.35
    * - Egress
-     - ..
-     - ..
+     - 8.59
+     - 4.50
    * - Registers and control
-     - ..
-     - ..
-   * - Clock root and free clock
-     - ..
-     - ..
+     - 1.51
+     - 0.82
+   * - Clock root and reset synchronizers
+     - 0.16
+     - 0.22
    * - Total
-     - ..
-     - ..
+     - 28.31 (68.8%)
+     - 17.04 (41.4%)
+
+The budgets come from run 5, which splits run 3's routed power by unit and
+class. Together they are 41.4% of run 3's full load of 41.17 mW. The
+measures also lower full-load power, so the budget holds only if full load
+falls by no more than 3.3 mW, and the ratio measured on the changed design
+is what counts.
 
 Floorplan
 ---------
@@ -1259,9 +1283,10 @@ off them.
        take 57 ps of setup and 38 ps of hold uncertainty, in both
        directions and both modes, which is the ordinary 27 and 8 ps and
        30 ps for the skew between the two clock ports.
-   * - Macro read to the register beside it
+   * - Macro read to the channel register
      - about 500 ps (estimate)
-     - 889 - 330 - 27 = 532 ps, less setup.
+     - 889 - 330 - 27 = 532 ps, less setup, for the mask, the four-way OR
+       and up to about 100 um of wire.
    * - Clock gate enable, unit gate
      - about 470 ps from its register
      - 889 + 100 - 370 - 27 - 65 = 527 ps from the enable register's clock
