@@ -23,4 +23,7 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 (f) Inferred clock gates in a separate checkout, stage reports only, not
     adopted.
 
-Each run has its record in this folder under its number and title.
+Each run has its record in this folder under its number and title. Runs
+5 to 7 are analyses without a flow run of their own, so they have no row:
+run 5 splits run 3's power by unit and class, run 6 writes and reads back
+the hand-off views of run 3, and run 7 corrects the throughput count.
