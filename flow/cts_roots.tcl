@@ -8,19 +8,23 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # and makes the tree look slower than it routes.
 set_wire_rc -clock -layer M5
 
-# Find the clock gates and the macros
+# Find the unit clock gates and the macros
+# Bank gates below the unit gates stay where placement put them, beside
+# their banks.
 set gates {}
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match ICG* [$master getName]]} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match ICG* [$master getName]]
+      && [regexp {^(u_gate_(front|offsets|egress)|g_column\[\d+\]\.u_gate_column)\.u_icg$} $name]} {
     lappend gates $inst
   } elseif {[$master getType] eq "BLOCK"} {
     lappend macros $inst
   }
 }
 if {[llength $gates] != 11} {
-  utl::error FLW 750 "Expected 11 clock gates, found [llength $gates]."
+  utl::error FLW 750 "Expected 11 unit clock gates, found [llength $gates]."
 }
 
 # Order the gates by the mean x of their registers

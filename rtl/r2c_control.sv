@@ -5,6 +5,7 @@ module r2c_control #(
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
 
   input  logic                     access_valid,
   input  logic                     access_write,
@@ -28,6 +29,7 @@ module r2c_control #(
   output logic [3:0]               fields,
   output logic [COLUMNS-1:0][47:0] column_base,
   output logic [47:0]              offset_base,
+  output logic                     clear_next,
   output logic                     clear,
   output logic                     job_running,
   output logic                     drop_stream,
@@ -70,7 +72,8 @@ module r2c_control #(
   logic [31:0]              write_beats;
   logic [31:0]              bursts;
   logic [31:0]              stall_cycles;
-  logic [31:0]              job_cycles;
+  logic [3:0]               job_cycles_low;
+  logic [27:0]              job_cycles_high;
 
   // Decoded access
   logic [9:0]         word;
@@ -149,7 +152,7 @@ module r2c_control #(
       ADDRESS_WRITE_BEATS:  access_rdata = write_beats;
       ADDRESS_BURSTS:       access_rdata = bursts;
       ADDRESS_STALL_CYCLES: access_rdata = stall_cycles;
-      ADDRESS_JOB_CYCLES:   access_rdata = job_cycles;
+      ADDRESS_JOB_CYCLES:   access_rdata = {job_cycles_high, job_cycles_low};
       default:              mapped = 1'b0;
     endcase
     for (int c = 0; c < COLUMNS; c++) begin
@@ -175,14 +178,26 @@ module r2c_control #(
   assign access_error = ~mapped | (access_write & busy & (select_fields | select_base | start_bit));
   assign write_enable = access_valid & access_write & ~access_error;
 
-  // Configuration registers
-  always_ff @(posedge clk) begin
+  // Configuration registers, clocked only by a register write
+  logic config_enable;
+  logic config_clk;
+
+  assign config_enable = reset | write_enable;
+
+  r2c_clock_gate u_gate_config (
+    .clk       (clk),
+    .enable    (config_enable),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (reset) begin
       fields_value      <= 4'd8;
       irq_enable        <= 1'b0;
       offset_base_value <= '0;
       column_base_value <= '0;
-    end else if (write_enable) begin
+    end else begin
       if (select_fields && access_wstrb[0]) begin
         fields_value <= access_wdata[3:0];
       end
@@ -219,6 +234,8 @@ module r2c_control #(
   // Job state
   assign fields_invalid = (fields_value == 4'd0) | (fields_value > 4'(COLUMNS));
   assign job_end        = job_running & egress_done;
+
+  assign clear_next = start;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -272,35 +289,99 @@ module r2c_control #(
 
   // Clear the counters with clear, one cycle after START, to keep the wide
   // fanout off the access decode. JOB_CYCLES then starts at 1, and no access
-  // can be executed in between.
-  always_ff @(posedge clk) begin
-    if (reset | clear) begin
-      records      <= 32'd0;
-      beats_in     <= 32'd0;
-      write_beats  <= 32'd0;
-      bursts       <= 32'd0;
-      stall_cycles <= 32'd0;
-      job_cycles   <= {31'd0, clear};
-    end else begin
-      if (record_valid) begin
-        records <= records + 32'd1;
-      end
-      if (beat_accepted) begin
-        beats_in <= beats_in + 32'd1;
-      end
-      if (write_beat) begin
-        write_beats <= write_beats + 32'd1;
-      end
-      if (burst_issued) begin
-        bursts <= bursts + 32'd1;
-      end
-      if (stall_cycle) begin
-        stall_cycles <= stall_cycles + 32'd1;
-      end
-      if (job_running) begin
-        job_cycles <= job_cycles + 32'd1;
-      end
-    end
+  // can be executed in between. Each counter is clocked only by the clear and
+  // its own event.
+  logic records_clk;
+  logic beats_in_clk;
+  logic write_beats_clk;
+  logic bursts_clk;
+  logic stall_cycles_clk;
+  logic job_cycles_low_clk;
+  logic job_cycles_high_clk;
+  logic counters_clear;
+
+  assign counters_clear = reset | clear;
+
+  r2c_clock_gate u_gate_records (
+    .clk       (clk),
+    .enable    (counters_clear | record_valid),
+    .scan_en   (scan_en),
+    .gated_clk (records_clk)
+  );
+
+  always_ff @(posedge records_clk) begin
+    records <= counters_clear ? 32'd0 : records + 32'd1;
+  end
+
+  r2c_clock_gate u_gate_beats_in (
+    .clk       (clk),
+    .enable    (counters_clear | beat_accepted),
+    .scan_en   (scan_en),
+    .gated_clk (beats_in_clk)
+  );
+
+  always_ff @(posedge beats_in_clk) begin
+    beats_in <= counters_clear ? 32'd0 : beats_in + 32'd1;
+  end
+
+  r2c_clock_gate u_gate_write_beats (
+    .clk       (clk),
+    .enable    (counters_clear | write_beat),
+    .scan_en   (scan_en),
+    .gated_clk (write_beats_clk)
+  );
+
+  always_ff @(posedge write_beats_clk) begin
+    write_beats <= counters_clear ? 32'd0 : write_beats + 32'd1;
+  end
+
+  r2c_clock_gate u_gate_bursts (
+    .clk       (clk),
+    .enable    (counters_clear | burst_issued),
+    .scan_en   (scan_en),
+    .gated_clk (bursts_clk)
+  );
+
+  always_ff @(posedge bursts_clk) begin
+    bursts <= counters_clear ? 32'd0 : bursts + 32'd1;
+  end
+
+  r2c_clock_gate u_gate_stall_cycles (
+    .clk       (clk),
+    .enable    (counters_clear | stall_cycle),
+    .scan_en   (scan_en),
+    .gated_clk (stall_cycles_clk)
+  );
+
+  always_ff @(posedge stall_cycles_clk) begin
+    stall_cycles <= counters_clear ? 32'd0 : stall_cycles + 32'd1;
+  end
+
+  // Split JOB_CYCLES so that its upper 28 bits are clocked once in 16 cycles
+  logic job_cycles_carry;
+
+  assign job_cycles_carry = job_running & (job_cycles_low == 4'd15);
+
+  r2c_clock_gate u_gate_job_cycles_low (
+    .clk       (clk),
+    .enable    (counters_clear | job_running),
+    .scan_en   (scan_en),
+    .gated_clk (job_cycles_low_clk)
+  );
+
+  always_ff @(posedge job_cycles_low_clk) begin
+    job_cycles_low <= counters_clear ? {3'd0, clear} : job_cycles_low + 4'd1;
+  end
+
+  r2c_clock_gate u_gate_job_cycles_high (
+    .clk       (clk),
+    .enable    (counters_clear | job_cycles_carry),
+    .scan_en   (scan_en),
+    .gated_clk (job_cycles_high_clk)
+  );
+
+  always_ff @(posedge job_cycles_high_clk) begin
+    job_cycles_high <= counters_clear ? 28'd0 : job_cycles_high + 28'd1;
   end
 
 endmodule

@@ -4,19 +4,24 @@ module r2c_egress #(
   parameter int COLUMNS = 8
 ) (
   input  logic                      clk,
+  input  logic                      free_clk,
+  input  logic                      scan_en,
   input  logic                      reset,
   input  logic                      clear,
+  input  logic                      clear_next,
   input  logic                      job_running,
+  input  logic [3:0]                fields,
   input  logic [COLUMNS-1:0][47:0]  column_base,
   input  logic [47:0]               offset_base,
   input  logic [COLUMNS-1:0][31:0]  column_bytes,
   input  logic [COLUMNS-1:0][6:0]   column_stored_rows,
   input  logic [8:0]                offsets_stored_rows,
   input  logic [COLUMNS:0]          write_ahead,
+  output logic [COLUMNS:0]          read_request_next,
   output logic [COLUMNS:0]          read_request,
   input  logic [COLUMNS-1:0][255:0] column_read_data,
   input  logic [255:0]              offsets_read_data,
-  input  logic [COLUMNS:0]          read_valid,
+  input  logic [COLUMNS:0]          read_returning,
   input  logic [COLUMNS:0]          flushed,
   output logic [47:0]               m_axi_awaddr,
   output logic [7:0]                m_axi_awlen,
@@ -42,9 +47,10 @@ module r2c_egress #(
   localparam int QUEUE_DEPTH = 4;
   localparam int SLOTS       = 8;
   localparam int TAG_BITS    = 5;
+  localparam int CHANNELS    = 2;
 
   // A row holds a credit from its request to the W register, at least five
-  // cycles (column three, read mux register one, bypass one), so the head burst
+  // cycles (macro three, read mux register one, bypass one), so the head burst
   // needs six credits to stream one row per cycle. The arrival register holds a
   // ninth row when every slot is full.
   localparam int CREDITS        = SLOTS + 1;
@@ -55,12 +61,15 @@ module r2c_egress #(
   // Job state and clock gate
   logic active;
   logic done_q;
+  logic pending;
 
   // Source state, one entry per source
   logic [31:0]            rows_scheduled [SOURCES];
   logic [42:0]            base_row_address [SOURCES];
   logic [SOURCES-1:0]     source_empty;
-  logic [SOURCES-1:0]     flushed_q;
+  logic [SOURCES-1:0]     source_stored;
+  logic [SOURCES-1:0]     source_unused;
+  logic [SOURCES-1:0]     flushed_delayed;
   logic [SOURCES-1:0]     eligible;
   logic [SOURCES-1:0]     waiting;
   logic [SOURCES-1:0]     takes_last_row;
@@ -81,6 +90,8 @@ module r2c_egress #(
   logic                   egress_idle;
   logic [5:0]             outstanding;
 
+  logic                   choice_enable;
+  logic                   choice_clk;
   logic                   choice_valid;
   logic                   choice_new;
   logic [SOURCES-1:0]     choice_select;
@@ -126,17 +137,23 @@ module r2c_egress #(
   logic [3:0]             request_valid;
   logic [TAG_BITS-1:0]    request_tag [4];
 
+  // Read data
+  logic [CHANNELS-1:0]        channel_returning;
+  logic [CHANNELS-1:0][255:0] channel_data;
+  logic [2:0]                 read_select;
+  logic [255:0]               read_mux;
+
+  logic                   arrival_enable;
+  logic                   arrival_clk;
   logic                   arrival_valid;
   logic [TAG_BITS-1:0]    arrival_tag;
   logic [255:0]           arrival_data;
-  logic [255:0]           read_mux;
 
   // Read-ahead slots
   logic [SLOTS-1:0]       slot_valid;
-  logic [TAG_BITS-1:0]    slot_tag [SLOTS];
-  logic [255:0]           slot_data [SLOTS];
   logic [SLOTS-1:0]       slot_free_select;
   logic [SLOTS-1:0]       slot_match;
+  logic [255:0]           slot_beat [SLOTS];
   logic                   arrival_match;
   logic                   arrival_bypass;
   logic                   arrival_hold;
@@ -152,13 +169,14 @@ module r2c_egress #(
   logic                   w_free;
   logic                   w_take;
   logic [255:0]           beat_data;
-  logic                   beat_requested;
 
   // AXI registers
   logic                   awvalid_q;
+  logic                   aw_clk;
   logic [42:0]            awaddr_q;
   logic [3:0]             awlen_q;
   logic                   wvalid_q;
+  logic                   w_clk;
   logic [255:0]           wdata_q;
   logic [31:0]            wstrb_q;
   logic                   wlast_q;
@@ -177,9 +195,10 @@ module r2c_egress #(
 
     logic [COUNT_BITS-1:0] stored_in;
     logic [COUNT_BITS-1:0] stored_q;
-    logic                  flushed_delayed;
     logic [COUNT_BITS-1:0] claimed;
     logic [COUNT_BITS-1:0] unscheduled;
+    logic                  row_count_enable;
+    logic                  row_count_clk;
     logic [ROW_BITS-1:0]   row_count;
     logic [6:0]            page_row;
     logic [7:0]            to_boundary;
@@ -190,12 +209,24 @@ module r2c_egress #(
     logic                  last_row_q;
     logic [4:0]            length_q;
 
+    // Take a column that the job does not use as flushed and empty
     if (s == COLUMNS) begin : g_offsets
       assign stored_in           = offsets_stored_rows;
+      assign source_unused[s]    = 1'b0;
       assign base_row_address[s] = offset_base[47:5];
     end else begin : g_column
       assign stored_in           = column_stored_rows[s];
+      assign source_unused[s]    = 4'(s) >= fields;
       assign base_row_address[s] = column_base[s][47:5];
+    end
+
+    // Follow the written rows, also while the gate is closed
+    always_ff @(posedge free_clk) begin
+      if (reset || clear) begin
+        stored_q <= '0;
+      end else begin
+        stored_q <= stored_in;
+      end
     end
 
     // Rows stored and not yet given to a burst
@@ -221,10 +252,19 @@ module r2c_egress #(
     end
 
     // Advance the row count in the cycle after the grant
-    always_ff @(posedge clk) begin
+    assign row_count_enable = reset || clear || (choice_new && choice_select[s]);
+
+    r2c_clock_gate u_gate_row_count (
+      .clk       (clk),
+      .enable    (row_count_enable),
+      .scan_en   (scan_en),
+      .gated_clk (row_count_clk)
+    );
+
+    always_ff @(posedge row_count_clk) begin
       if (reset || clear) begin
         row_count <= '0;
-      end else if (choice_new && choice_select[s]) begin
+      end else begin
         row_count <= row_count + ROW_BITS'(choice_length) + 1'b1;
       end
     end
@@ -232,29 +272,34 @@ module r2c_egress #(
     // Register the burst choice of this source
     always_ff @(posedge clk) begin
       if (reset || clear) begin
-        stored_q        <= '0;
-        flushed_delayed <= 1'b0;
-        eligible_q      <= 1'b0;
-        waiting_q       <= 1'b0;
-        last_row_q      <= 1'b0;
-        length_q        <= 5'd0;
+        eligible_q <= 1'b0;
+        waiting_q  <= 1'b0;
+        last_row_q <= 1'b0;
+        length_q   <= 5'd0;
       end else begin
-        stored_q        <= stored_in;
-        flushed_delayed <= flushed[s];
-        eligible_q      <= holds_full || (flushed_delayed && unscheduled != '0);
-        waiting_q       <= unscheduled != '0;
-        last_row_q      <= flushed_delayed && unscheduled <= COUNT_BITS'(full_length);
-        length_q        <= holds_full ? full_length : unscheduled[4:0];
+        eligible_q <= holds_full || (flushed_delayed[s] && unscheduled != '0);
+        waiting_q  <= unscheduled != '0;
+        last_row_q <= flushed_delayed[s] && unscheduled <= COUNT_BITS'(full_length);
+        length_q   <= holds_full ? full_length : unscheduled[4:0];
       end
     end
 
-    assign flushed_q[s]      = flushed_delayed;
     assign rows_scheduled[s] = 32'(row_count);
+    assign source_stored[s]  = stored_q != '0;
     assign source_empty[s]   = stored_q == '0 && claimed == '0;
     assign eligible[s]       = eligible_q;
     assign waiting[s]        = waiting_q;
     assign takes_last_row[s] = last_row_q;
     assign burst_length[s]   = length_q;
+  end
+
+  // Follow the flushes, also while the gate is closed
+  always_ff @(posedge free_clk) begin
+    if (reset || clear) begin
+      flushed_delayed <= '0;
+    end else begin
+      flushed_delayed <= flushed | source_unused;
+    end
   end
 
   // Offer short bursts only when nothing else is left to send
@@ -310,21 +355,27 @@ module r2c_egress #(
   assign fire = !choice_valid && candidates != '0 && queue_count != 3'(QUEUE_DEPTH) && outstanding != 6'h3f;
 
   // Scheduler registers
+  always_ff @(posedge free_clk) begin
+    if (reset || clear) begin
+      choice_valid <= 1'b0;
+      push_pointer <= 3'd0;
+    end else if (fire) begin
+      choice_valid <= 1'b1;
+      push_pointer <= push_pointer + 3'd1;
+    end else if (aw_load) begin
+      choice_valid <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || clear) begin
-      choice_valid     <= 1'b0;
       choice_new       <= 1'b0;
       above_last_grant <= '0;
-      push_pointer     <= 3'd0;
       push_sequence    <= '0;
     end else begin
       choice_new <= fire;
       if (fire) begin
-        choice_valid     <= 1'b1;
         above_last_grant <= above_grant;
-        push_pointer     <= push_pointer + 3'd1;
-      end else if (aw_load) begin
-        choice_valid <= 1'b0;
       end
       if (choice_new) begin
         push_sequence <= push_sequence + TAG_BITS'(choice_length) + 5'd1;
@@ -332,16 +383,28 @@ module r2c_egress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      choice_select                       <= grant_select;
-      choice_length                       <= 4'(grant_length - 5'd1);
-      choice_row                          <= grant_row;
-      choice_base                         <= grant_base;
-      queue_source[push_pointer[1:0]]     <= grant;
-      queue_length[push_pointer[1:0]]     <= 4'(grant_length - 5'd1);
-      queue_last_bytes[push_pointer[1:0]] <= grant_last_bytes;
-      queue_start[push_pointer[1:0]]      <= push_sequence;
+  // Register the grant and write it into the queue
+  assign choice_enable = reset || fire;
+
+  r2c_clock_gate u_gate_choice (
+    .clk       (clk),
+    .enable    (choice_enable),
+    .scan_en   (scan_en),
+    .gated_clk (choice_clk)
+  );
+
+  always_ff @(posedge choice_clk) begin
+    choice_select <= grant_select;
+    choice_length <= 4'(grant_length - 5'd1);
+    choice_row    <= grant_row;
+    choice_base   <= grant_base;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (push_pointer[1:0] == 2'(entry)) begin
+        queue_source[entry]     <= grant;
+        queue_length[entry]     <= 4'(grant_length - 5'd1);
+        queue_last_bytes[entry] <= grant_last_bytes;
+        queue_start[entry]      <= push_sequence;
+      end
     end
   end
 
@@ -349,7 +412,7 @@ module r2c_egress #(
   // registers. Bursts are granted at most every other cycle, so nothing is lost.
   assign aw_load = choice_valid && !awvalid_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       awvalid_q <= 1'b0;
     end else if (aw_load) begin
@@ -359,10 +422,15 @@ module r2c_egress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw_load) begin
-      awaddr_q <= choice_base + 43'(choice_row);
-    end
+  r2c_clock_gate u_gate_aw (
+    .clk       (clk),
+    .enable    (reset || aw_load),
+    .scan_en   (scan_en),
+    .gated_clk (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    awaddr_q <= choice_base + 43'(choice_row);
   end
 
   always_ff @(posedge clk) begin
@@ -421,30 +489,40 @@ module r2c_egress #(
   assign read_tag    = read_head ? head_start + TAG_BITS'(head_rows_read)
                                  : next_start + TAG_BITS'(next_rows_read);
 
+  // The request also opens the source's gate for the cycle in which it is seen
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      read_request_next[s] = !(reset || clear) && read_any && read_source == SOURCE_BITS'(s);
+    end
+  end
+
   // Read side registers
   always_ff @(posedge clk) begin
     if (reset || clear) begin
-      head_pointer         <= 3'd0;
-      head_rows_read       <= 4'd0;
-      next_rows_read       <= '0;
-      read_request_q       <= '0;
-      read_request_delayed <= '0;
-      request_valid        <= 4'd0;
+      head_pointer   <= 3'd0;
+      head_rows_read <= 4'd0;
+      next_rows_read <= '0;
+    end else if (read_head && head_rows_read == head_length) begin
+      head_pointer   <= next_pointer;
+      head_rows_read <= 4'(next_rows_read);
+      next_rows_read <= '0;
+    end else if (read_head) begin
+      head_rows_read <= head_rows_read + 4'd1;
+    end else if (read_next) begin
+      next_rows_read <= next_rows_read + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_request_q       <= read_request_next;
+    read_request_delayed <= read_request_q;
+  end
+
+  always_ff @(posedge free_clk) begin
+    if (reset || clear) begin
+      request_valid <= 4'd0;
     end else begin
-      if (read_head && head_rows_read == head_length) begin
-        head_pointer   <= next_pointer;
-        head_rows_read <= 4'(next_rows_read);
-        next_rows_read <= '0;
-      end else if (read_head) begin
-        head_rows_read <= head_rows_read + 4'd1;
-      end else if (read_next) begin
-        next_rows_read <= next_rows_read + 1'b1;
-      end
-      for (int s = 0; s < SOURCES; s++) begin
-        read_request_q[s] <= read_any && read_source == SOURCE_BITS'(s);
-      end
-      read_request_delayed <= read_request_q;
-      request_valid        <= {request_valid[2:0], read_any};
+      request_valid <= {request_valid[2:0], read_any};
     end
   end
 
@@ -456,17 +534,48 @@ module r2c_egress #(
     request_tag[3] <= request_tag[2];
   end
 
-  // Register the read mux before the slots
-  always_comb begin
-    read_mux = read_valid[COLUMNS] ? offsets_read_data : 256'd0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      if (read_valid[c]) begin
-        read_mux = read_mux | column_read_data[c];
+  // Register the read data of each channel's four macros. Columns 0, 1, 4
+  // and 5 face channel 0 and columns 2, 3, 6 and 7 channel 1.
+  for (genvar p = 0; p < CHANNELS; p++) begin : g_channel
+    logic         channel_clk;
+    logic [255:0] channel_or;
+
+    always_comb begin
+      channel_returning[p] = 1'b0;
+      channel_or           = 256'd0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (((c / 2) % CHANNELS) == p) begin
+          channel_returning[p] = channel_returning[p] || read_returning[c];
+          channel_or           = channel_or | column_read_data[c];
+        end
       end
+    end
+
+    r2c_clock_gate u_gate_channel (
+      .clk       (clk),
+      .enable    (reset || channel_returning[p]),
+      .scan_en   (scan_en),
+      .gated_clk (channel_clk)
+    );
+
+    always_ff @(posedge channel_clk) begin
+      channel_data[p] <= channel_or;
     end
   end
 
+  // Select the channel or the offsets for the row arriving next
   always_ff @(posedge clk) begin
+    if (request_valid[2]) begin
+      read_select <= {read_returning[COLUMNS], channel_returning};
+    end
+  end
+
+  assign read_mux = ({256{read_select[0]}} & channel_data[0])
+                  | ({256{read_select[1]}} & channel_data[1])
+                  | ({256{read_select[2]}} & offsets_read_data);
+
+  // Take the row into the arrival register
+  always_ff @(posedge free_clk) begin
     if (reset || clear) begin
       arrival_valid <= 1'b0;
     end else begin
@@ -474,20 +583,21 @@ module r2c_egress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_valid[3]) begin
-      arrival_tag  <= request_tag[3];
-      arrival_data <= read_mux;
-    end
+  assign arrival_enable = reset || request_valid[3];
+
+  r2c_clock_gate u_gate_arrival (
+    .clk       (clk),
+    .enable    (arrival_enable),
+    .scan_en   (scan_en),
+    .gated_clk (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    arrival_tag  <= request_tag[3];
+    arrival_data <= read_mux;
   end
 
   // Find the beat that the W channel sends next
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      slot_match[i] = slot_valid[i] && slot_tag[i] == send_sequence;
-    end
-  end
-
   assign arrival_match  = arrival_valid && arrival_tag == send_sequence;
   assign beat_present   = slot_match != '0 || arrival_match;
   assign w_free         = !wvalid_q || m_axi_wready;
@@ -498,9 +608,7 @@ module r2c_egress #(
   always_comb begin
     beat_data = arrival_match ? arrival_data : 256'd0;
     for (int i = 0; i < SLOTS; i++) begin
-      if (slot_match[i]) begin
-        beat_data = beat_data | slot_data[i];
-      end
+      beat_data = beat_data | slot_beat[i];
     end
   end
 
@@ -516,7 +624,7 @@ module r2c_egress #(
   end
 
   // Slot registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset || clear) begin
       slot_valid <= '0;
     end else begin
@@ -530,17 +638,29 @@ module r2c_egress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (arrival_valid && slot_free_select[i]) begin
-        slot_tag[i]  <= arrival_tag;
-        slot_data[i] <= arrival_data;
-      end
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic                slot_clk;
+    logic [TAG_BITS-1:0] slot_tag;
+    logic [255:0]        slot_data;
+
+    r2c_clock_gate u_gate_slot (
+      .clk       (clk),
+      .enable    (reset || (arrival_valid && !arrival_bypass && slot_free_select[i])),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_tag  <= arrival_tag;
+      slot_data <= arrival_data;
     end
+
+    assign slot_match[i] = slot_valid[i] && slot_tag == send_sequence;
+    assign slot_beat[i]  = slot_match[i] ? slot_data : 256'd0;
   end
 
   // Reserve a slot per request until its row leaves for the W register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset || clear) begin
       reserved_rows <= 4'd0;
     end else begin
@@ -560,23 +680,29 @@ module r2c_egress #(
   end
 
   // W channel
+  always_ff @(posedge free_clk) begin
+    if (reset || clear) begin
+      send_pointer <= 3'd0;
+    end else if (w_take && send_last) begin
+      send_pointer <= send_pointer + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || clear) begin
-      send_pointer  <= 3'd0;
       send_beat     <= 4'd0;
       send_sequence <= '0;
     end else if (w_take) begin
       send_sequence <= send_sequence + 5'd1;
       if (send_last) begin
-        send_pointer <= send_pointer + 3'd1;
-        send_beat    <= 4'd0;
+        send_beat <= 4'd0;
       end else begin
         send_beat <= send_beat + 4'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       wvalid_q <= 1'b0;
     end else if (w_free) begin
@@ -584,11 +710,16 @@ module r2c_egress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_take) begin
-      wdata_q <= beat_data;
-      wstrb_q <= send_strobe;
-    end
+  r2c_clock_gate u_gate_w (
+    .clk       (clk),
+    .enable    (reset || w_take),
+    .scan_en   (scan_en),
+    .gated_clk (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    wdata_q <= beat_data;
+    wstrb_q <= send_strobe;
   end
 
   always_ff @(posedge clk) begin
@@ -600,7 +731,7 @@ module r2c_egress #(
   end
 
   // B channel, with BREADY held high out of reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       b_response_q  <= 1'b0;
       b_error_q     <= 1'b0;
@@ -612,7 +743,7 @@ module r2c_egress #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset || clear) begin
       error_seen <= 1'b0;
     end else if (b_error_q) begin
@@ -621,16 +752,16 @@ module r2c_egress #(
   end
 
   // Count bursts from their grant to their response
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       outstanding <= 6'd0;
     end else begin
-      outstanding <= outstanding + 6'(fire) - 6'(b_response_q);
+      outstanding <= outstanding + 6'(fire && clock_enable) - 6'(b_response_q);
     end
   end
 
   // Counter pulses
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       write_beat_q   <= 1'b0;
       burst_issued_q <= 1'b0;
@@ -640,8 +771,8 @@ module r2c_egress #(
     end
   end
 
-  // Keep the clock running from the job start until done
-  always_ff @(posedge clk) begin
+  // Follow the job until done
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       active <= 1'b0;
     end else begin
@@ -649,12 +780,22 @@ module r2c_egress #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset || clear) begin
       done_q <= 1'b0;
-    end else if (active && flushed_q == '1 && source_empty == '1 && outstanding == 6'd0) begin
+    end else if (active && flushed_delayed == '1 && source_empty == '1 && outstanding == 6'd0) begin
       done_q <= 1'b1;
     end
+  end
+
+  // Open the gate in the cycle after any pending work
+  assign pending = source_stored != '0
+                || queue_count != 3'd0 || choice_valid || reserved_rows != 4'd0 || awvalid_q || wvalid_q
+                || outstanding != 6'd0 || b_response_q
+                || (active && !done_q && flushed_delayed == '1);
+
+  always_ff @(posedge free_clk) begin
+    clock_enable <= reset || clear_next || pending;
   end
 
   // Outputs
@@ -673,16 +814,18 @@ module r2c_egress #(
   assign burst_issued  = burst_issued_q;
   assign write_error   = write_error_q;
   assign done          = done_q;
-  assign clock_enable  = reset || clear || active;
 
+`ifndef SYNTHESIS
   // Check the macro port rule
   for (genvar s = 0; s < SOURCES; s++) begin : g_port_check
-    assert property (@(posedge clk) disable iff (reset) write_ahead[s] |=> !read_request[s])
+    assert property (@(posedge free_clk) disable iff (reset) write_ahead[s] |=> !read_request[s])
       else $error("egress read source %0d in the cycle after its write look-ahead", s);
   end
 
   // Check slots and read timing. When every credit is taken, the row that the
   // W channel waits for must hold one of them, or no credit would come back.
+  logic beat_requested;
+
   always_comb begin
     beat_requested = 1'b0;
     for (int i = 0; i < 4; i++) begin
@@ -692,21 +835,33 @@ module r2c_egress #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge free_clk) begin
     if (!reset) begin
       assert (!(reserved_rows == 4'(CREDITS) && !beat_present && !beat_requested))
         else $error("egress W beat cannot get a read-ahead slot");
       assert (!(request_valid[3] && arrival_hold))
         else $error("egress row arrived with every slot and the arrival register full");
-      assert ($onehot0(read_valid) && (read_valid != '0) == request_valid[3])
+      assert ($onehot0(read_returning) && (read_returning != '0) == request_valid[2])
         else $error("egress read data out of step with its requests");
       assert (!w_take || send_pointer != push_pointer)
         else $error("egress beat sent outside a burst");
     end
   end
 
+  // Check that the gate is open in the clear and that no gated logic loads
+  // a free-clock register while it is closed
+  always @(posedge free_clk) begin
+    if (!reset) begin
+      assert (!clear || clock_enable)
+        else $error("egress gate closed in the clear");
+      assert (clock_enable || !(fire || read_any || w_take || aw_load))
+        else $error("egress %0s while the gate is closed",
+                    fire ? "fire" : read_any ? "read_any" : w_take ? "w_take" : "aw_load");
+    end
+  end
+
   // Check the bases and the final row count of each column
-  always @(posedge clk) begin
+  always @(posedge free_clk) begin
     if (!reset && active) begin
       assert (offset_base[4:0] == 5'd0)
         else $error("egress offset base not 32-byte aligned");
@@ -715,12 +870,13 @@ module r2c_egress #(
           else $error("egress column %0d base not 32-byte aligned", c);
       end
     end
-    if (!reset && active && !done_q && flushed_q == '1 && source_empty == '1 && outstanding == 6'd0) begin
+    if (!reset && active && !done_q && flushed_delayed == '1 && source_empty == '1 && outstanding == 6'd0) begin
       for (int c = 0; c < COLUMNS; c++) begin
         assert (rows_scheduled[c][26:0] == column_bytes[c][31:5] + 27'(column_bytes[c][4:0] != 5'd0))
           else $error("egress column %0d wrote %0d rows for %0d bytes", c, rows_scheduled[c], column_bytes[c]);
       end
     end
   end
+`endif
 
 endmodule

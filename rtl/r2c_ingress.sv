@@ -3,38 +3,47 @@
 module r2c_ingress #(
   parameter int COLUMNS = 8
 ) (
-  input  logic               clk,
-  input  logic               reset,
-  input  logic               clear,
-  input  logic               job_running,
-  input  logic               drop_stream,
-  input  logic [3:0]         fields,
-  input  logic [COLUMNS-1:0] column_almost_full,
-  input  logic               offsets_almost_full,
+  input  logic                 clk,
+  input  logic                 free_clk,
+  input  logic                 reset,
+  input  logic                 clear,
+  input  logic                 scan_en,
+  input  logic                 clock_enable,
+  input  logic                 job_running,
+  input  logic                 drop_stream,
+  input  logic [3:0]           fields,
+  input  logic [COLUMNS-1:0]   column_almost_full,
+  input  logic                 offsets_almost_full,
 
-  input  logic [255:0]       s_axis_tdata,
-  input  logic [31:0]        s_axis_tkeep,
-  input  logic               s_axis_tlast,
-  input  logic               s_axis_tvalid,
-  output logic               s_axis_tready,
+  input  logic [255:0]         s_axis_tdata,
+  input  logic [31:0]          s_axis_tkeep,
+  input  logic                 s_axis_tlast,
+  input  logic                 s_axis_tvalid,
+  output logic                 s_axis_tready,
 
-  output logic               beat_accepted,
-  output logic               stall_cycle,
+  output logic                 beat_accepted,
+  output logic                 stall_cycle,
+  output logic [3:0][255:0]    window_data,
 
-  input  logic               record_failed,
-  output logic               step_valid,
-  output logic               step_header,
-  output logic [5:0]         step_start,
-  output logic [15:0]        step_length,
-  output logic [127:0]       step_fields,
-  output logic               step_record_end,
-  output logic [2:0]         step_error,
-  output logic               step_cut,
-  output logic [255:0]       step_data,
-  output logic               step_beat_end,
-  output logic               step_flush,
-  output logic               ingress_busy
+  input  logic                 record_failed,
+  input  logic                 slot_release,
+  output logic                 step_valid,
+  output logic                 step_header,
+  output logic [5:0]           step_start,
+  output logic [15:0]          step_length,
+  output logic [127:0]         step_fields,
+  output logic                 step_record_end,
+  output logic [2:0]           step_error,
+  output logic                 step_cut,
+  output logic [1:0]           step_slot,
+  output logic                 step_beat_start,
+  output logic                 step_beat_end,
+  output logic                 step_flush,
+  output logic                 ingress_busy
 );
+
+  localparam int SLOTS = 4;
+  localparam int LANES = 32;
 
   // Error codes of the loop
   localparam logic [2:0] CODE_NONE   = 3'd0;
@@ -43,60 +52,112 @@ module r2c_ingress #(
   localparam logic [2:0] CODE_KEEP   = 3'd4;
   localparam logic [2:0] CODE_LAST   = 3'd5;
 
-  logic [255:0] input_data;
-  logic [31:0]  input_keep;
-  logic         input_last;
-  logic         input_valid;
-  logic         input_taken;
-  logic         ready;
+  logic                   ready;
+  logic                   handshake;
+  logic                   stream_closed;
+  logic                   flush_pending;
 
+  logic [SLOTS-1:0][31:0] window_keep;
+  logic [SLOTS-1:0]       window_last;
+  logic [1:0]             window_write;
+  logic [2:0]             window_count;
+  logic [2:0]             window_count_next;
+
+  logic [LANES-1:0][SLOTS-1:0] window_current;
+  logic                   serializing;
+  logic [5:0]             record_start;
+  logic [11:0]            record_beats;
+  logic                   header_due;
+  logic                   dropping;
+  logic                   stream_finished;
+
+  // Take the handshake at the pins
+  assign s_axis_tready = ready & ~reset;
+  assign handshake = s_axis_tvalid & s_axis_tready;
+
+  // Write each beat once, into slot n mod 4
+  logic [SLOTS-1:0] window_load;
+  logic [SLOTS-1:0] window_clk;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_window
+    assign window_load[s] = reset | (handshake & (window_write == 2'(s)));
+
+    r2c_clock_gate u_gate_window (
+      .clk       (free_clk),
+      .enable    (window_load[s]),
+      .scan_en   (scan_en),
+      .gated_clk (window_clk[s])
+    );
+
+    logic [255:0] slot_data;
+    logic [31:0]  slot_keep;
+    logic         slot_last;
+
+    always_ff @(posedge window_clk[s]) begin
+      slot_data <= s_axis_tdata;
+      slot_keep <= s_axis_tkeep;
+      slot_last <= s_axis_tlast;
+    end
+
+    assign window_data[s] = slot_data;
+    assign window_keep[s] = slot_keep;
+    assign window_last[s] = slot_last;
+  end
+
+  // Count the slots held until the stage has taken the last slice of their beat
+  assign window_count_next = window_count + {2'd0, handshake} - {2'd0, slot_release};
+
+  always_ff @(posedge free_clk) begin
+    if (reset | clear) begin
+      window_write <= 2'd0;
+      window_count <= 3'd0;
+    end else begin
+      if (handshake) begin
+        window_write <= window_write + 2'd1;
+      end
+      window_count <= window_count_next;
+    end
+  end
+
+  // Select the loop's two beats lane by lane. window_current points at the
+  // first beat that the loop has not started, and the slot below it holds the
+  // one it started last. Each lane has its own copy of this one-hot pointer to
+  // keep a select net of several hundred loads off the data leg of the loop.
+  logic [255:0] new_data;
+  logic [31:0]  new_keep;
+  logic         new_last;
   logic [255:0] held_data;
   logic [31:0]  held_keep;
   logic         held_last;
 
-  logic         serializing;
-  logic [5:0]   record_start;
-  logic [11:0]  record_beats;
-  logic         header_due;
-  logic         dropping;
-  logic         stream_finished;
-  logic         flush_pending;
-  logic         stream_closed;
-
-  // Take the handshake at the pins
-  logic handshake;
-  logic input_free;
-
-  assign s_axis_tready = ready & ~reset;
-  assign handshake = s_axis_tvalid & s_axis_tready;
-  assign input_free = ~input_valid | input_taken;
-
-  // Keep a beat in the input register while the loop serializes the one ahead of it.
-  // TREADY is low in every cycle in which it is kept, so no beat can be lost.
-  always_ff @(posedge clk) begin
-    if (input_free) begin
-      input_data <= s_axis_tdata;
-      input_keep <= s_axis_tkeep;
-      input_last <= s_axis_tlast;
+  always_comb begin
+    new_data = '0;
+    new_keep = '0;
+    held_data = '0;
+    held_keep = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (window_current[lane][slot]) begin
+          new_data[8*lane +: 8] = new_data[8*lane +: 8] | window_data[slot][8*lane +: 8];
+          new_keep[lane] = new_keep[lane] | window_keep[slot][lane];
+        end
+        if (window_current[lane][(slot + 1) % SLOTS]) begin
+          held_data[8*lane +: 8] = held_data[8*lane +: 8] | window_data[slot][8*lane +: 8];
+          held_keep[lane] = held_keep[lane] | window_keep[slot][lane];
+        end
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset | clear) begin
-      input_valid <= 1'b0;
-    end else if (input_free) begin
-      input_valid <= handshake;
-    end
-  end
+  assign new_last = |(window_current[LANES-1] & window_last);
+  assign held_last = |({window_current[LANES-1][0], window_current[LANES-1][SLOTS-1:1]} & window_last);
 
-  // Copy each beat that the loop takes, for its later steps and as the previous beat
-  always_ff @(posedge clk) begin
-    if (input_taken) begin
-      held_data <= input_data;
-      held_keep <= input_keep;
-      held_last <= input_last;
-    end
-  end
+  // Find a beat that the loop has not started
+  logic [1:0] current_slot;
+  logic       beat_waiting;
+
+  assign current_slot = {window_current[0][3] | window_current[0][2], window_current[0][3] | window_current[0][1]};
+  assign beat_waiting = current_slot != window_write;
 
   // Select the beat of this step
   logic [255:0] current_data;
@@ -104,10 +165,9 @@ module r2c_ingress #(
   logic         current_last;
   logic         beat_present;
 
-  assign current_data = serializing ? held_data : input_data;
-  assign current_keep = serializing ? held_keep : input_keep;
-  assign current_last = serializing ? held_last : input_last;
-  assign beat_present = serializing | input_valid;
+  assign current_keep = serializing ? held_keep : new_keep;
+  assign current_last = serializing ? held_last : new_last;
+  assign beat_present = serializing | beat_waiting;
 
   // Check TKEEP and count the bytes of the TLAST beat
   logic       keep_full;
@@ -152,7 +212,7 @@ module r2c_ingress #(
   logic [15:0]  record_length;
   logic [16:0]  start_sum;
 
-  assign window = {input_data[7:0], (serializing | record_start[5]) ? held_data : input_data};
+  assign window = {new_data[7:0], (serializing | record_start[5]) ? held_data : new_data};
   assign record_length = window[{1'b0, record_start[4:0], 3'b000} +: 16];
   assign start_sum = {{11{record_start[5]}}, record_start} + {1'b0, record_length};
 
@@ -263,7 +323,7 @@ module r2c_ingress #(
       if (serializing | (record_start[5] & (5'(position) >= lane))) begin
         header_window[8*position +: 8] = held_data[8*position +: 8];
       end else begin
-        header_window[8*position +: 8] = input_data[8*position +: 8];
+        header_window[8*position +: 8] = new_data[8*position +: 8];
       end
     end
   end
@@ -275,6 +335,7 @@ module r2c_ingress #(
   logic discarding;
   logic loop_active;
   logic step_go;
+  logic beat_taken;
   logic beat_dropped;
   logic step_failed;
   logic step_holds;
@@ -284,12 +345,12 @@ module r2c_ingress #(
   assign discarding = dropping | drop_stream | record_failed | fields_bad;
   assign loop_active = beat_present & ~stream_finished;
   assign step_go = loop_active & ~discarding;
+  assign beat_taken = loop_active & ~serializing;
   assign beat_dropped = loop_active & discarding;
   assign step_failed = (step_code != CODE_NONE) | record_cut;
   assign step_holds = step_go & ~step_failed & more_records;
   assign beat_done = beat_dropped | (step_go & ~step_holds);
   assign stream_ending = beat_done & current_last;
-  assign input_taken = input_valid & ~serializing & ~stream_finished;
 
   always_ff @(posedge clk) begin
     if (reset | clear) begin
@@ -299,10 +360,8 @@ module r2c_ingress #(
       header_due <= 1'b1;
       dropping <= 1'b0;
       stream_finished <= 1'b0;
-      flush_pending <= 1'b0;
     end else begin
       serializing <= step_holds;
-      flush_pending <= stream_ending;
       if (stream_ending) begin
         stream_finished <= 1'b1;
       end
@@ -318,51 +377,92 @@ module r2c_ingress #(
     end
   end
 
-  // Hand the step to the parser
+  // Move every lane's pointer on when the loop starts a beat
   always_ff @(posedge clk) begin
+    for (int copy = 0; copy < LANES; copy++) begin
+      if (reset | clear) begin
+        window_current[copy] <= 4'b0001;
+      end else if (beat_taken) begin
+        window_current[copy] <= {window_current[copy][2:0], window_current[copy][3]};
+      end
+    end
+  end
+
+  // Hand the step to the parser
+  always_ff @(posedge free_clk) begin
     if (reset | clear) begin
       step_valid <= 1'b0;
       step_beat_end <= 1'b0;
+      flush_pending <= 1'b0;
       step_flush <= 1'b0;
     end else begin
       step_valid <= step_go;
       step_beat_end <= beat_done;
+      flush_pending <= stream_ending;
       step_flush <= flush_pending;
     end
   end
 
-  // Load the step's data on any beat, since step_valid alone qualifies it
-  always_ff @(posedge clk) begin
-    if (beat_present) begin
-      step_header <= header_due;
-      step_start <= record_start;
-      step_length <= record_length;
-      step_fields <= header_lengths;
-      step_record_end <= record_ends;
-      step_error <= step_code;
-      step_cut <= record_cut;
-      step_data <= current_data;
-    end
+  // Step bank, loaded by every step
+  logic step_enable;
+  logic step_clk;
+
+  assign step_enable = reset | step_go;
+
+  r2c_clock_gate u_gate_step (
+    .clk       (clk),
+    .enable    (step_enable),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    step_header <= header_due;
+    step_start <= record_start;
+    step_record_end <= record_ends;
+    step_error <= step_code;
+    step_cut <= record_cut;
+    step_slot <= serializing ? current_slot - 2'd1 : current_slot;
+    step_beat_start <= ~serializing;
+  end
+
+  // Header bank, loaded by header steps only
+  logic header_enable;
+  logic header_clk;
+
+  assign header_enable = reset | (step_go & header_due);
+
+  r2c_clock_gate u_gate_header (
+    .clk       (clk),
+    .enable    (header_enable),
+    .scan_en   (scan_en),
+    .gated_clk (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    step_length <= record_length;
+    step_fields <= header_lengths;
   end
 
   // Decide TREADY for the next cycle. It falls after a step that stays on its
-  // beat, so that at most one beat waits behind a beat of several records.
-  // At the end of the deciding cycle at most five beats are accepted and not
-  // yet merged in their columns: one at the pins or in the input register, the
-  // loop's beat, and one each in the step, stage and output registers. The
-  // almost-full margins of the columns and the offsets are sized from this.
+  // beat, so that at most one beat waits behind a beat of several records, and
+  // when every slot will still be held in the next cycle. At the end of the
+  // deciding cycle at most five beats are accepted and not yet merged in their
+  // columns: one at the pins or waiting in its slot, the loop's beat, and one
+  // each in the step, stage and output registers. The almost-full margins of
+  // the columns and the offsets are sized from this.
   logic almost_full;
-  logic last_accepted;
   logic last_arriving;
+  logic window_room;
   logic ready_next;
 
   assign almost_full = (|column_almost_full) | offsets_almost_full;
-  assign last_accepted = beat_accepted & input_last;
   assign last_arriving = handshake & s_axis_tlast;
-  assign ready_next = job_running & ~clear & ~stream_closed & ~last_accepted & ~last_arriving
-                    & ~step_holds & (discarding | ~almost_full);
+  assign window_room = window_count_next != 3'(SLOTS);
+  assign ready_next = job_running & ~clear & ~stream_closed & ~last_arriving & ~step_holds & window_room
+                    & (discarding | ~almost_full);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       ready <= 1'b0;
     end else begin
@@ -370,10 +470,10 @@ module r2c_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset | clear) begin
       stream_closed <= 1'b0;
-    end else if (last_accepted) begin
+    end else if (last_arriving) begin
       stream_closed <= 1'b1;
     end
   end
@@ -383,7 +483,7 @@ module r2c_ingress #(
 
   assign stall_next = job_running & s_axis_tvalid & ~s_axis_tready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       beat_accepted <= 1'b0;
       stall_cycle <= 1'b0;
@@ -394,21 +494,54 @@ module r2c_ingress #(
   end
 
   // Keep the front clock running while a beat or a pulse is inside
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      ingress_busy <= 1'b0;
+  assign ingress_busy = handshake | (window_count != 3'd0) | step_valid | step_flush | step_beat_end
+                      | flush_pending;
+
+`ifndef SYNTHESIS
+  // Follow the stage's slot for the slot check
+  logic       check_stage_valid;
+  logic [1:0] check_stage_slot;
+
+  always_ff @(posedge free_clk) begin
+    if (reset | clear) begin
+      check_stage_valid <= 1'b0;
     end else begin
-      ingress_busy <= handshake | (input_valid & ~input_taken) | step_holds | step_go | beat_done
-                    | flush_pending | stream_ending | stall_next;
+      check_stage_valid <= step_valid;
+    end
+    check_stage_slot <= step_slot;
+  end
+
+  // Check that no slot is written while the loop, the step or the stage refers to it
+  logic [1:0] held_slot;
+  logic       loop_holds;
+
+  assign held_slot = current_slot - 2'd1;
+  assign loop_holds = ~stream_finished & (serializing | record_start[5]);
+
+  always_ff @(posedge free_clk) begin
+    if (!reset && !clear && handshake) begin
+      assert (window_count != 3'(SLOTS))
+        else $error("ingress: slot %0d written while every slot is held", window_write);
+      assert (!(loop_holds && window_write == held_slot))
+        else $error("ingress: slot %0d written while the loop refers to it", window_write);
+      assert (!(step_valid && window_write == step_slot))
+        else $error("ingress: slot %0d written while the step refers to it", window_write);
+      assert (!(check_stage_valid && window_write == check_stage_slot))
+        else $error("ingress: slot %0d written while the stage refers to it", window_write);
+    end
+    if (!reset) begin
+      assert (window_count <= 3'(SLOTS))
+        else $error("ingress: %0d slots held", window_count);
     end
   end
 
-  // Check that a beat never arrives while the input register keeps another
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(handshake && input_valid && !input_taken))
-        else $error("ingress: beat accepted while the input register was full");
+  // Check that the loop's pulses to the free clock stay low while the gate is closed
+  always_ff @(posedge free_clk) begin
+    if (!reset && !clock_enable) begin
+      assert (!(step_go || beat_done || step_holds || stream_ending || beat_taken))
+        else $error("ingress: loop step while the front clock gate is closed");
     end
   end
+`endif
 
 endmodule

@@ -4,31 +4,45 @@ module r2c_offsets #(
   parameter int OFFSETS_ALMOST_FULL_MARGIN = 25
 ) (
   input  logic         clk,
+  input  logic         free_clk,
+  input  logic         scan_en,
   input  logic         reset,
   input  logic         clear,
+  input  logic         clear_next,
+  input  logic         record_done,
   input  logic         record_valid,
   input  logic [255:0] record_row,
   input  logic         slice_flush,
+  input  logic         read_request_next,
   input  logic         read_request,
   output logic [8:0]   stored_rows,
   output logic         almost_full,
   output logic [255:0] read_data,
-  output logic         read_valid,
+  output logic         read_returning,
   output logic         flushed,
   output logic         clock_enable
 );
 
   localparam int ROWS = 256;
 
+  logic         enable_next;
+
+  logic         record_enable;
+  logic         record_clk;
   logic [255:0] o0_row;
   logic         o0_valid;
   logic         o0_flush;
 
+  logic         write_data_enable;
+  logic         write_data_clk;
   logic         macro_ce;
   logic         macro_we;
   logic [7:0]   macro_address;
   logic [255:0] macro_write_data;
   logic [255:0] macro_read_data;
+
+  logic         read_data_enable;
+  logic         read_data_clk;
 
   logic [7:0]   write_pointer;
   logic [7:0]   read_pointer;
@@ -36,15 +50,23 @@ module r2c_offsets #(
   logic [8:0]   stored_rows_down;
   logic [8:0]   stored_rows_next;
   logic         almost_full_next;
-  logic         read_returning;
 
-  // O0 row
-  always_ff @(posedge clk) begin
+  // Take the record's row
+  assign record_enable = reset || record_valid;
+
+  r2c_clock_gate u_gate_record (
+    .clk       (clk),
+    .enable    (record_enable),
+    .scan_en   (scan_en),
+    .gated_clk (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     o0_row <= record_row;
   end
 
   // O0 control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset || clear) begin
       o0_valid <= 1'b0;
       o0_flush <= 1'b0;
@@ -55,6 +77,19 @@ module r2c_offsets #(
   end
 
   // Load the macro inputs
+  assign write_data_enable = reset || o0_valid;
+
+  r2c_clock_gate u_gate_write_data (
+    .clk       (clk),
+    .enable    (write_data_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    macro_write_data <= o0_row;
+  end
+
   always_ff @(posedge clk) begin
     if (reset || clear) begin
       macro_ce <= 1'b0;
@@ -66,8 +101,7 @@ module r2c_offsets #(
   end
 
   always_ff @(posedge clk) begin
-    macro_address    <= o0_valid ? write_pointer : read_pointer;
-    macro_write_data <= o0_row;
+    macro_address <= o0_valid ? write_pointer : read_pointer;
   end
 
   // One row across the pair
@@ -88,6 +122,25 @@ module r2c_offsets #(
     .write_data   (macro_write_data[255:128]),
     .read_data    (macro_read_data[255:128])
   );
+
+  // Advance the pointers
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      flushed       <= 1'b0;
+    end else begin
+      if (o0_valid) begin
+        write_pointer <= write_pointer + 8'd1;
+      end
+      if (read_request) begin
+        read_pointer <= read_pointer + 8'd1;
+      end
+      if (o0_flush) begin
+        flushed <= 1'b1;
+      end
+    end
+  end
 
   // Count stored rows
   // Both neighbours of the count are built ahead, so the late read request only selects one.
@@ -111,50 +164,49 @@ module r2c_offsets #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset || clear) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      stored_rows   <= '0;
-      almost_full   <= 1'b0;
-      flushed       <= 1'b0;
+      stored_rows <= '0;
+      almost_full <= 1'b0;
     end else begin
-      if (o0_valid) begin
-        write_pointer <= write_pointer + 8'd1;
-      end
-      if (read_request) begin
-        read_pointer <= read_pointer + 8'd1;
-      end
       stored_rows <= stored_rows_next;
       almost_full <= almost_full_next;
-      if (o0_flush) begin
-        flushed <= 1'b1;
-      end
     end
   end
 
-  // Return read data
-  always_ff @(posedge clk) begin
+  // Register the read data as it leaves the macros
+  always_ff @(posedge free_clk) begin
     if (reset || clear) begin
       read_returning <= 1'b0;
-      read_valid     <= 1'b0;
     end else begin
       read_returning <= macro_ce && !macro_we;
-      read_valid     <= read_returning;
     end
   end
 
-  // Capture every cycle because rd_out changes only after an access
-  always_ff @(posedge clk) begin
+  assign read_data_enable = reset || read_returning;
+
+  r2c_clock_gate u_gate_read_data (
+    .clk       (clk),
+    .enable    (read_data_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
     read_data <= macro_read_data;
   end
 
-  // Open the clock gate
-  assign clock_enable = reset || clear || record_valid || slice_flush || read_request
-                        || o0_valid || o0_flush || macro_ce || read_returning || read_valid;
+  // Open the gate in every cycle that clocks the macros or a register below them
+  assign enable_next = !clear && (record_done || read_request_next || record_valid || slice_flush
+                                  || o0_valid || read_request || (macro_ce && !macro_we));
 
+  always_ff @(posedge free_clk) begin
+    clock_enable <= reset || clear_next || enable_next;
+  end
+
+`ifndef SYNTHESIS
   // Check the port rules
-  always @(posedge clk) begin
+  always @(posedge free_clk) begin
     if (!reset) begin
       assert (!(read_request && o0_valid))
         else $error("offsets: read requested in the cycle that loads a write");
@@ -165,13 +217,25 @@ module r2c_offsets #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) macro_ce && !macro_we |-> $past(read_request))
+  assert property (@(posedge free_clk) disable iff (reset) macro_ce && !macro_we |-> $past(read_request))
     else $error("offsets: macros selected without a write or a read request");
 
-  assert property (@(posedge clk) disable iff (reset || clear) $past(read_request, 3) |-> read_valid)
+  assert property (@(posedge free_clk) disable iff (reset || clear) $past(read_request, 2) |-> read_returning)
     else $error("offsets: read lost");
 
-  assert property (@(posedge clk) disable iff (reset || clear) read_valid |-> $past(read_request, 3))
+  assert property (@(posedge free_clk) disable iff (reset || clear) read_returning |-> $past(read_request, 2))
     else $error("offsets: read data without a request");
+
+  // Check the gate: open in the clear, else exactly while work is below it
+  assert property (@(posedge free_clk) disable iff (reset) clear |-> clock_enable)
+    else $error("offsets: gate closed in the clear");
+
+  assert property (@(posedge free_clk) !reset && !$past(reset) && !clear
+                   |-> clock_enable == (record_valid || read_request || o0_valid || o0_flush || macro_ce || read_returning))
+    else $error("offsets: gate %0s", $sampled(clock_enable) ? "open without work" : "closed with work");
+
+  assert property (@(posedge free_clk) disable iff (reset) !clock_enable |-> !(macro_ce && !macro_we))
+    else $error("offsets: read marked while the gate is closed");
+`endif
 
 endmodule

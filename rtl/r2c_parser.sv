@@ -4,13 +4,16 @@ module r2c_parser #(
   parameter int COLUMNS = 8
 ) (
   input  logic                     clk,
+  input  logic                     free_clk,
   input  logic                     reset,
   input  logic                     clear,
-  input  logic                     job_running,
+  input  logic                     clear_next,
+  input  logic                     scan_en,
   input  logic [3:0]               fields,
 
   input  logic                     beat_accepted,
   input  logic                     ingress_busy,
+  input  logic [3:0][255:0]        window_data,
   input  logic                     step_valid,
   input  logic                     step_header,
   input  logic [5:0]               step_start,
@@ -19,10 +22,15 @@ module r2c_parser #(
   input  logic                     step_record_end,
   input  logic [2:0]               step_error,
   input  logic                     step_cut,
-  input  logic [255:0]             step_data,
+  input  logic [1:0]               step_slot,
+  input  logic                     step_beat_start,
   input  logic                     step_beat_end,
   input  logic                     step_flush,
   output logic                     record_failed,
+  output logic                     stage_beat_end,
+  output logic                     stage_flush,
+  output logic [COLUMNS-1:0]       active,
+  output logic                     record_done,
 
   output logic [255:0]             slice_data,
   output logic                     slice_flush,
@@ -36,7 +44,6 @@ module r2c_parser #(
   output logic [255:0]             record_row,
   output logic                     record_error,
   output logic [3:0]               record_error_code,
-  output logic                     stream_done,
   output logic                     clock_enable
 );
 
@@ -115,53 +122,80 @@ module r2c_parser #(
 
   // Register the step for the ranges stage
   logic                        stage_valid;
-  logic                        stage_flush;
-  logic                        stage_beat_end;
   logic                        stage_header;
   logic                        stage_record_end;
   logic [2:0]                  stage_code;
   logic                        stage_cut;
+  logic [1:0]                  stage_slot;
+  logic                        stage_beat_start;
   logic [15:0]                 stage_body_length;
   logic                        stage_overflow;
-  logic [255:0]                stage_data;
   logic [17:0]                 stage_base;
   logic [FIELDS_MAX-1:0][15:0] stage_prefix;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset | clear) begin
-      failed <= 1'b0;
       stage_valid <= 1'b0;
       stage_flush <= 1'b0;
       stage_beat_end <= 1'b0;
     end else begin
-      if (stage_fault) begin
-        failed <= 1'b1;
-      end
       stage_valid <= step_live;
       stage_flush <= step_flush;
       stage_beat_end <= step_beat_end;
     end
   end
 
-  // Keep the record's field offsets for the beats after its header. Load on
-  // every step, because a step that is not passed ends all slices of the job.
   always_ff @(posedge clk) begin
-    if (step_valid) begin
-      stage_header <= step_header;
-      stage_record_end <= step_record_end;
-      stage_code <= step_error;
-      stage_cut <= step_cut;
-      stage_data <= step_data;
-      if (step_header) begin
-        stage_body_length <= body_length;
-        stage_overflow <= prefix[FIELDS_MAX-1][18:16] != 3'd0;
-        stage_base <= field_start;
-        for (int field = 0; field < FIELDS_MAX; field++) begin
-          stage_prefix[field] <= prefix[field][15:0];
-        end
-      end else begin
-        stage_base <= stage_base - 18'd32;
-      end
+    if (reset | clear) begin
+      failed <= 1'b0;
+    end else if (stage_fault) begin
+      failed <= 1'b1;
+    end
+  end
+
+  // Stage bank, loaded by every step, because a step that is not passed ends
+  // all slices of the job. The base follows the record over the beats after
+  // its header.
+  logic stage_enable;
+  logic stage_clk;
+
+  assign stage_enable = reset | step_valid;
+
+  r2c_clock_gate u_gate_stage (
+    .clk       (clk),
+    .enable    (stage_enable),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_header <= step_header;
+    stage_record_end <= step_record_end;
+    stage_code <= step_error;
+    stage_cut <= step_cut;
+    stage_slot <= step_slot;
+    stage_beat_start <= step_beat_start;
+    stage_base <= step_header ? field_start : stage_base - 18'd32;
+  end
+
+  // Prefix bank, loaded by header steps only
+  logic prefix_enable;
+  logic prefix_clk;
+
+  assign prefix_enable = reset | (step_valid & step_header);
+
+  r2c_clock_gate u_gate_prefix (
+    .clk       (clk),
+    .enable    (prefix_enable),
+    .scan_en   (scan_en),
+    .gated_clk (prefix_clk)
+  );
+
+  always_ff @(posedge prefix_clk) begin
+    stage_body_length <= body_length;
+    stage_overflow <= prefix[FIELDS_MAX-1][18:16] != 3'd0;
+    for (int field = 0; field < FIELDS_MAX; field++) begin
+      stage_prefix[field] <= prefix[field][15:0];
     end
   end
 
@@ -202,7 +236,6 @@ module r2c_parser #(
   // Rotate each column's bytes behind its open row. The count is late, so the
   // upper bits of the byte count only select a precomputed increment.
   logic [COLUMNS-1:0][5:0]  count;
-  logic [COLUMNS-1:0]       active;
   logic [COLUMNS-1:0][4:0]  fill;
   logic [COLUMNS-1:0][4:0]  rotate;
   logic [COLUMNS-1:0][5:0]  fill_sum;
@@ -230,7 +263,6 @@ module r2c_parser #(
   end
 
   // Build the offsets row from the counts after this slice
-  logic         record_done;
   logic [255:0] row_next;
 
   assign record_done = slice_live & stage_record_end;
@@ -244,79 +276,123 @@ module r2c_parser #(
     end
   end
 
-  // Register the slice for the columns, the offsets and control
-  logic beat_end;
-
-  always_ff @(posedge clk) begin
+  // Register the slice's valid bits for the columns, the offsets and control
+  always_ff @(posedge free_clk) begin
     if (reset | clear) begin
       column_valid <= '0;
       column_row_done <= '0;
-      column_bytes <= '0;
       record_valid <= 1'b0;
       slice_flush <= 1'b0;
-      stream_done <= 1'b0;
       record_error <= 1'b0;
-      record_error_code <= 4'd0;
-      beat_end <= 1'b0;
     end else begin
       column_valid <= active;
       column_row_done <= row_done;
-      column_bytes <= bytes_next;
       record_valid <= record_done;
       slice_flush <= stage_flush;
-      stream_done <= stream_done | stage_flush;
       record_error <= stage_fault;
-      if (stage_fault) begin
-        record_error_code <= fault_code;
-      end
-      beat_end <= stage_beat_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int column = 0; column < COLUMNS; column++) begin
-      column_fill[column] <= fill[column];
-      column_rotate[column] <= active[column] ? rotate[column] : 5'd0;
-      column_count[column] <= active[column] ? count[column] : 6'd0;
-    end
-    if (slice_live) begin
-      slice_data <= stage_data;
-    end
-    if (record_done) begin
-      record_row <= row_next;
+    if (reset | clear) begin
+      record_error_code <= 4'd0;
+    end else if (stage_fault) begin
+      record_error_code <= fault_code;
     end
   end
 
-  // Open the front clock gate from registers only
-  logic parser_busy;
+  // Slice bank, loaded from the stage's slot in the first live slice of each beat
+  logic slice_enable;
+  logic slice_clk;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      parser_busy <= 1'b0;
-    end else begin
-      parser_busy <= step_valid | step_flush | step_beat_end | stage_valid | stage_flush
-                   | stage_beat_end;
-    end
+  assign slice_enable = reset | (slice_live & stage_beat_start);
+
+  r2c_clock_gate u_gate_slice (
+    .clk       (clk),
+    .enable    (slice_enable),
+    .scan_en   (scan_en),
+    .gated_clk (slice_clk)
+  );
+
+  always_ff @(posedge slice_clk) begin
+    slice_data <= window_data[stage_slot];
   end
 
-  assign clock_enable = reset | clear | job_running | ingress_busy | parser_busy;
+  // Output bank of each column, loaded by the clear and by bytes for the column
+  logic [COLUMNS-1:0] output_enable;
+  logic [COLUMNS-1:0] output_clk;
 
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_output
+    assign output_enable[c] = reset | clear | active[c];
+
+    r2c_clock_gate u_gate_output (
+      .clk       (clk),
+      .enable    (output_enable[c]),
+      .scan_en   (scan_en),
+      .gated_clk (output_clk[c])
+    );
+
+    logic [31:0] bytes;
+    logic [4:0]  rotate_amount;
+    logic [4:0]  fill_amount;
+    logic [5:0]  byte_count;
+
+    always_ff @(posedge output_clk[c]) begin
+      bytes <= (reset | clear) ? 32'd0 : bytes_next[c];
+      rotate_amount <= rotate[c];
+      fill_amount <= fill[c];
+      byte_count <= count[c];
+    end
+
+    assign column_bytes[c] = bytes;
+    assign column_rotate[c] = rotate_amount;
+    assign column_fill[c] = fill_amount;
+    assign column_count[c] = byte_count;
+  end
+
+  // Record bank, loaded at each record's end
+  logic record_enable;
+  logic record_clk;
+
+  assign record_enable = reset | record_done;
+
+  r2c_clock_gate u_gate_record (
+    .clk       (clk),
+    .enable    (record_enable),
+    .scan_en   (scan_en),
+    .gated_clk (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_row <= row_next;
+  end
+
+  // Open the front clock gate from registers only. The gate stays open for one
+  // cycle after the work ends, to keep this enable off the loop.
+  always_ff @(posedge free_clk) begin
+    clock_enable <= reset | clear_next | ingress_busy | stage_valid | stage_flush | stage_beat_end;
+  end
+
+`ifndef SYNTHESIS
   // Check the latency of every beat. A beat handshaken at the edge that ends
   // cycle h has its last slice here in cycle t and is merged in its columns at
   // the edge that ends cycle t+1.
+  logic        beat_end;
   logic [15:0] cycle_count;
   logic [15:0] handshake_cycle [8];
   logic [2:0]  shadow_write;
   logic [2:0]  shadow_read;
   logic [3:0]  shadow_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset | clear) begin
+      beat_end <= 1'b0;
       cycle_count <= 16'd0;
       shadow_write <= 3'd0;
       shadow_read <= 3'd0;
       shadow_count <= 4'd0;
     end else begin
+      beat_end <= stage_beat_end;
       cycle_count <= cycle_count + 16'd1;
       if (beat_accepted) begin
         handshake_cycle[shadow_write] <= cycle_count - 16'd1;
@@ -330,7 +406,7 @@ module r2c_parser #(
   end
 
   // Judge only once reset has acted, since the shadow record is unknown before
-  always @(posedge clk) begin
+  always @(posedge free_clk) begin
     if (!reset && !clear) begin
       if (beat_end) begin
         assert (shadow_count != 4'd0)
@@ -343,5 +419,14 @@ module r2c_parser #(
         else $error("parser: more beats in flight than the check holds");
     end
   end
+
+  // Check that the stage's pulses to the free clock stay low while the gate is closed
+  always @(posedge free_clk) begin
+    if (!reset && !clock_enable) begin
+      assert (!(slice_live || stage_fault || record_done || (|active) || (|row_done)))
+        else $error("parser: slice while the front clock gate is closed");
+    end
+  end
+`endif
 
 endmodule

@@ -24,6 +24,7 @@ module r2c_regs (
 
   input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        scan_en,
   output logic        access_valid,
   output logic        access_write,
   output logic [11:2] access_address,
@@ -175,12 +176,22 @@ module r2c_regs (
     end
   end
 
-  // Keep the result for the lite side
-  always_ff @(posedge core_clk) begin
-    if (access_valid) begin
-      core_read_data <= access_rdata;
-      core_error     <= access_error;
-    end
+  // Keep the result for the lite side, clocked only by an access
+  logic result_enable;
+  logic result_clk;
+
+  assign result_enable = core_reset | access_valid;
+
+  r2c_clock_gate u_gate_result (
+    .clk       (core_clk),
+    .enable    (result_enable),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    core_read_data <= access_rdata;
+    core_error     <= access_error;
   end
 
 endmodule

@@ -62,6 +62,7 @@ module saponite_r2c #(
   logic        irq_level;
 
   // Job control
+  logic                     clear_next;
   logic                     clear;
   logic                     job_running;
   logic                     drop_stream;
@@ -84,6 +85,9 @@ module saponite_r2c #(
   logic [255:0]             record_row;
   logic                     record_error;
   logic [3:0]               record_error_code;
+  logic [COLUMNS-1:0]       active;
+  logic                     record_done;
+  logic                     stage_flush;
 
   // Staging and read path
   logic [COLUMNS-1:0][6:0]   column_stored_rows;
@@ -93,8 +97,9 @@ module saponite_r2c #(
   logic                      offsets_almost_full;
   logic [255:0]              offsets_read_data;
   logic [COLUMNS:0]          write_ahead;
+  logic [COLUMNS:0]          read_request_next;
   logic [COLUMNS:0]          read_request;
-  logic [COLUMNS:0]          read_valid;
+  logic [COLUMNS:0]          read_returning;
   logic [COLUMNS:0]          flushed;
 
   // Egress status
@@ -153,6 +158,7 @@ module saponite_r2c #(
     .irq            (irq),
     .core_clk       (core_clk),
     .core_reset     (core_reset),
+    .scan_en        (scan_en),
     .access_valid   (access_valid),
     .access_write   (access_write),
     .access_address (access_address),
@@ -169,6 +175,7 @@ module saponite_r2c #(
   ) u_control (
     .clk               (core_clk),
     .reset             (core_reset),
+    .scan_en           (scan_en),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_address    (access_address),
@@ -189,6 +196,7 @@ module saponite_r2c #(
     .fields            (fields),
     .column_base       (column_base),
     .offset_base       (offset_base),
+    .clear_next        (clear_next),
     .clear             (clear),
     .job_running       (job_running),
     .drop_stream       (drop_stream),
@@ -204,26 +212,32 @@ module saponite_r2c #(
   );
 
   // Record-start steps from ingress to the parser
-  logic         record_failed;
-  logic         step_valid;
-  logic         step_header;
-  logic [5:0]   step_start;
-  logic [15:0]  step_length;
-  logic [127:0] step_fields;
-  logic         step_record_end;
-  logic [2:0]   step_error;
-  logic         step_cut;
-  logic [255:0] step_data;
-  logic         step_beat_end;
-  logic         step_flush;
-  logic         ingress_busy;
+  logic [3:0][255:0] window_data;
+  logic              record_failed;
+  logic              stage_beat_end;
+  logic              step_valid;
+  logic              step_header;
+  logic [5:0]        step_start;
+  logic [15:0]       step_length;
+  logic [127:0]      step_fields;
+  logic              step_record_end;
+  logic [2:0]        step_error;
+  logic              step_cut;
+  logic [1:0]        step_slot;
+  logic              step_beat_start;
+  logic              step_beat_end;
+  logic              step_flush;
+  logic              ingress_busy;
 
   r2c_ingress #(
     .COLUMNS (COLUMNS)
   ) u_ingress (
     .clk                 (front_clk),
+    .free_clk            (core_clk),
     .reset               (core_reset),
     .clear               (clear),
+    .scan_en             (scan_en),
+    .clock_enable        (front_clock_enable),
     .job_running         (job_running),
     .drop_stream         (drop_stream),
     .fields              (fields),
@@ -236,7 +250,9 @@ module saponite_r2c #(
     .s_axis_tready       (s_axis_tready),
     .beat_accepted       (beat_accepted),
     .stall_cycle         (stall_cycle),
+    .window_data         (window_data),
     .record_failed       (record_failed),
+    .slot_release        (stage_beat_end),
     .step_valid          (step_valid),
     .step_header         (step_header),
     .step_start          (step_start),
@@ -245,7 +261,8 @@ module saponite_r2c #(
     .step_record_end     (step_record_end),
     .step_error          (step_error),
     .step_cut            (step_cut),
-    .step_data           (step_data),
+    .step_slot           (step_slot),
+    .step_beat_start     (step_beat_start),
     .step_beat_end       (step_beat_end),
     .step_flush          (step_flush),
     .ingress_busy        (ingress_busy)
@@ -255,12 +272,15 @@ module saponite_r2c #(
     .COLUMNS (COLUMNS)
   ) u_parser (
     .clk               (front_clk),
+    .free_clk          (core_clk),
     .reset             (core_reset),
     .clear             (clear),
-    .job_running       (job_running),
+    .clear_next        (clear_next),
+    .scan_en           (scan_en),
     .fields            (fields),
     .beat_accepted     (beat_accepted),
     .ingress_busy      (ingress_busy),
+    .window_data       (window_data),
     .step_valid        (step_valid),
     .step_header       (step_header),
     .step_start        (step_start),
@@ -269,10 +289,15 @@ module saponite_r2c #(
     .step_record_end   (step_record_end),
     .step_error        (step_error),
     .step_cut          (step_cut),
-    .step_data         (step_data),
+    .step_slot         (step_slot),
+    .step_beat_start   (step_beat_start),
     .step_beat_end     (step_beat_end),
     .step_flush        (step_flush),
     .record_failed     (record_failed),
+    .stage_beat_end    (stage_beat_end),
+    .stage_flush       (stage_flush),
+    .active            (active),
+    .record_done       (record_done),
     .slice_data        (slice_data),
     .slice_flush       (slice_flush),
     .column_valid      (column_valid),
@@ -285,7 +310,6 @@ module saponite_r2c #(
     .record_row        (record_row),
     .record_error      (record_error),
     .record_error_code (record_error_code),
-    .stream_done       (),
     .clock_enable      (front_clock_enable)
   );
 
@@ -301,23 +325,29 @@ module saponite_r2c #(
     r2c_column #(
       .INDEX (c)
     ) u_column (
-      .clk            (column_clk[c]),
-      .reset          (core_reset),
-      .clear          (clear),
-      .slice_valid    (column_valid[c]),
-      .slice_data     (slice_data),
-      .slice_rotate   (column_rotate[c]),
-      .slice_fill     (column_fill[c]),
-      .slice_count    (column_count[c]),
-      .slice_row_done (column_row_done[c]),
-      .slice_flush    (slice_flush),
-      .read_request   (read_request[c]),
-      .stored_rows    (column_stored_rows[c]),
-      .almost_full    (column_almost_full[c]),
-      .read_data      (column_read_data[c]),
-      .read_valid     (read_valid[c]),
-      .flushed        (flushed[c]),
-      .clock_enable   (column_clock_enable[c])
+      .clk               (column_clk[c]),
+      .free_clk          (core_clk),
+      .scan_en           (scan_en),
+      .reset             (core_reset),
+      .clear             (clear),
+      .clear_next        (clear_next),
+      .fields            (fields),
+      .slice_active      (active[c]),
+      .slice_valid       (column_valid[c]),
+      .slice_data        (slice_data),
+      .slice_rotate      (column_rotate[c]),
+      .slice_fill        (column_fill[c]),
+      .slice_count       (column_count[c]),
+      .slice_row_done    (column_row_done[c]),
+      .slice_flush       (slice_flush),
+      .read_request_next (read_request_next[c]),
+      .read_request      (read_request[c]),
+      .stored_rows       (column_stored_rows[c]),
+      .almost_full       (column_almost_full[c]),
+      .read_data         (column_read_data[c]),
+      .read_returning    (read_returning[c]),
+      .flushed           (flushed[c]),
+      .clock_enable      (column_clock_enable[c])
     );
   end
 
@@ -330,19 +360,24 @@ module saponite_r2c #(
   );
 
   r2c_offsets u_offsets (
-    .clk          (offsets_clk),
-    .reset        (core_reset),
-    .clear        (clear),
-    .record_valid (record_valid),
-    .record_row   (record_row),
-    .slice_flush  (slice_flush),
-    .read_request (read_request[COLUMNS]),
-    .stored_rows  (offsets_stored_rows),
-    .almost_full  (offsets_almost_full),
-    .read_data    (offsets_read_data),
-    .read_valid   (read_valid[COLUMNS]),
-    .flushed      (flushed[COLUMNS]),
-    .clock_enable (offsets_clock_enable)
+    .clk               (offsets_clk),
+    .free_clk          (core_clk),
+    .scan_en           (scan_en),
+    .reset             (core_reset),
+    .clear             (clear),
+    .clear_next        (clear_next),
+    .record_done       (record_done),
+    .record_valid      (record_valid),
+    .record_row        (record_row),
+    .slice_flush       (slice_flush),
+    .read_request_next (read_request_next[COLUMNS]),
+    .read_request      (read_request[COLUMNS]),
+    .stored_rows       (offsets_stored_rows),
+    .almost_full       (offsets_almost_full),
+    .read_data         (offsets_read_data),
+    .read_returning    (read_returning[COLUMNS]),
+    .flushed           (flushed[COLUMNS]),
+    .clock_enable      (offsets_clock_enable)
   );
 
   // Egress, source COLUMNS is the offsets pair
@@ -359,19 +394,24 @@ module saponite_r2c #(
     .COLUMNS (COLUMNS)
   ) u_egress (
     .clk                 (egress_clk),
+    .free_clk            (core_clk),
+    .scan_en             (scan_en),
     .reset               (core_reset),
     .clear               (clear),
+    .clear_next          (clear_next),
     .job_running         (job_running),
+    .fields              (fields),
     .column_base         (column_base),
     .offset_base         (offset_base),
     .column_bytes        (column_bytes),
     .column_stored_rows  (column_stored_rows),
     .offsets_stored_rows (offsets_stored_rows),
     .write_ahead         (write_ahead),
+    .read_request_next   (read_request_next),
     .read_request        (read_request),
     .column_read_data    (column_read_data),
     .offsets_read_data   (offsets_read_data),
-    .read_valid          (read_valid),
+    .read_returning      (read_returning),
     .flushed             (flushed),
     .m_axi_awaddr        (m_axi_awaddr),
     .m_axi_awlen         (m_axi_awlen),
