@@ -353,10 +353,11 @@ slvt:
 
 # Whole sign-off
 # The sign-off command judges the GDS and everything before it, then the
-# project's own checks run. A check whose failure has its key in
-# signoff/pending is reported as open; check_floorplan reads that list
-# itself, item by item.
-OWN_CHECKS := scan_flush four_state check_floorplan power ir sram_selects slvt
+# project's own checks run, and the hand-off views are written and read
+# back. The power check also writes the IR report. A check whose failure
+# has its key in signoff/pending is reported as open; check_floorplan
+# reads that list itself, item by item.
+OWN_CHECKS := scan_flush four_state check_floorplan power sram_selects slvt views views_check
 OPEN_KEYS := power=partial_power
 .PHONY: signoff
 signoff: gds

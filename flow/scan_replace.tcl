@@ -53,9 +53,29 @@ foreach entry $kept {
 }
 
 # Check that every clock gate takes scan_en
+# Repair at the floorplan may already have buffered the enable's fan-out,
+# so the net is followed back through buffers to the port.
+proc buffered_source {net scan_net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq $scan_net} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    if {[[$inst findITerm SE] getNet] ne $scan_net} {
+    if {![buffered_source [[$inst findITerm SE] getNet] $scan_net]} {
       utl::error FLW 722 "Clock gate [$inst getName] does not take scan_en."
     }
   }

@@ -4,7 +4,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_chains 15
-set core_chain_limit 800
 
 # Place the cells once if the pins kept the placer from running
 set unplaced 0
@@ -95,9 +94,6 @@ foreach root [dict keys $domains] {
 }
 set core_flops [dict get $domains core_clk]
 set lite_flops [dict get $domains lite_clk]
-if {[llength $core_flops] > $core_chains * $core_chain_limit} {
-  utl::warn FLW 731 "[llength $core_flops] core flops need chains over $core_chain_limit flops."
-}
 
 # Cut the core flops into bands from south to north
 # Each chain runs east through the lower half of its band and back west

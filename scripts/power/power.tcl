@@ -82,12 +82,44 @@ if {$stage eq "final"} {
 }
 
 # Check that the parasitics belong to this layout
-report_parasitic_annotation > $folder/parasitics.rpt
+# At placement the estimate leaves out the clock nets, which stay ideal,
+# and the nets held constant (the scan enable tree under case analysis,
+# the tie cells) or without loads, so a driver counts as missing there
+# only if its net toggles in the simulation, has loads and is no clock.
+report_parasitic_annotation -report_unannotated > $folder/parasitics.rpt
 set file [open $folder/parasitics.rpt]
 set text [read $file]
 close $file
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
   fail "no driver count in $folder/parasitics.rpt"
+}
+if {$stage eq "place"} {
+  set excused 0
+  foreach line [lrange [split $text \n] 1 end] {
+    set pin_name [string trim $line]
+    if {$pin_name eq "" || [regexp {^Found} $pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $pin_name]
+    }
+    if {$pin eq ""} {
+      fail "unannotated driver $pin_name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set key [expr {$net eq "" ? "" : [string map {\\ {}} [get_full_name $net]]}]
+    set toggles 1
+    if {$key ne "" && [dict exists $nets $key] && [regexp {\(TC (\d+)\)} [lindex [dict get $nets $key] 0] -> count]} {
+      set toggles $count
+    }
+    set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
+    if {$toggles == 0 || $loads == 0 || [regexp {/GCLK$|^(core_clk|lite_clk)$} $pin_name]} {
+      incr excused
+    }
+  }
+  puts "power: $excused unannotated drivers are clocks or constant at placement"
+  set unannotated [expr {$unannotated - $excused}]
 }
 set signal_nets [llength [lsearch -all -not -regexp [lmap net [$block getNets] {$net getSigType}] {POWER|GROUND}]]
 if {$unannotated > 0.01 * $signal_nets} {

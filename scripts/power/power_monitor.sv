@@ -3,9 +3,10 @@
 // SRAM select counter of one macro
 // A select is a rising edge of the macro's clock with ce_in high. It is an
 // access when we_in is high, or when egress asked for the read one cycle
-// before ce_in rose and the unit returned the data to egress, while egress
-// waited for it, two cycles after the read. Every pin is sampled at the
-// falling core clock edge, half a cycle away from every register update.
+// before ce_in rose, the unit returned the data in the cycle after the
+// read, and egress took it into its arrival register in the cycle after
+// that. Every pin is sampled at the falling core clock edge, half a cycle
+// away from every register update.
 module power_select_counter #(
   parameter string NAME = "macro"
 ) (
@@ -34,6 +35,7 @@ module power_select_counter #(
   logic [3:0] ce_seen = '0;
   logic [3:0] we_seen = '0;
   logic [3:0] request_seen = '0;
+  logic [3:0] returned_seen = '0;
   logic [3:0] clocked_seen = '0;
   logic [3:0] released_seen = '0;
   longint     time_seen[4] = '{default: 0};
@@ -46,6 +48,7 @@ module power_select_counter #(
     ce_seen = {ce_seen[2:0], ce === 1'b1};
     we_seen = {we_seen[2:0], we === 1'b1};
     request_seen = {request_seen[2:0], request_n === 1'b0};
+    returned_seen = {returned_seen[2:0], returned_n === 1'b0};
     released_seen = {released_seen[2:0], released};
     clocked_seen = {clocked_seen[2:0], 1'b0};
     clocked_seen[1] = clocked;
@@ -60,13 +63,13 @@ module power_select_counter #(
       selects++;
       if (we_seen[2]) begin
         writes++;
-      end else if (request_seen[3] && returned_n === 1'b0 && waiting_n === 1'b0) begin
+      end else if (request_seen[3] && returned_seen[1] && waiting_n === 1'b0) begin
         reads++;
       end else begin
         violations++;
         if (violations - unknown <= 4) begin
           $display("[%0d ps] %s: selected without an access (request %b, returned %b, waiting %b)",
-                   time_seen[2], NAME, request_seen[3], !returned_n, !waiting_n);
+                   time_seen[2], NAME, request_seen[3], returned_seen[1], !waiting_n);
         end
       end
     end
@@ -176,7 +179,7 @@ module power_monitor;
     .ce         (saponite_r2c_tb.dut.\g_column[0].u_column.u_staging.u_macro .ce_in),
     .we         (saponite_r2c_tb.dut.\g_column[0].u_column.u_staging.u_macro .we_in),
     .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[0]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\g_column[0].u_column.read_valid$_SDFF_PP0_ .QN),
+    .returned_n (saponite_r2c_tb.dut.\g_column[0].u_column.read_returning$_SDFF_PP0_ .QN),
     .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
   );
 
@@ -187,7 +190,7 @@ module power_monitor;
     .ce         (saponite_r2c_tb.dut.\g_column[1].u_column.u_staging.u_macro .ce_in),
     .we         (saponite_r2c_tb.dut.\g_column[1].u_column.u_staging.u_macro .we_in),
     .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[1]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\g_column[1].u_column.read_valid$_SDFF_PP0_ .QN),
+    .returned_n (saponite_r2c_tb.dut.\g_column[1].u_column.read_returning$_SDFF_PP0_ .QN),
     .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
   );
 
@@ -198,7 +201,7 @@ module power_monitor;
     .ce         (saponite_r2c_tb.dut.\g_column[2].u_column.u_staging.u_macro .ce_in),
     .we         (saponite_r2c_tb.dut.\g_column[2].u_column.u_staging.u_macro .we_in),
     .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[2]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\g_column[2].u_column.read_valid$_SDFF_PP0_ .QN),
+    .returned_n (saponite_r2c_tb.dut.\g_column[2].u_column.read_returning$_SDFF_PP0_ .QN),
     .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
   );
 
@@ -209,7 +212,7 @@ module power_monitor;
     .ce         (saponite_r2c_tb.dut.\g_column[3].u_column.u_staging.u_macro .ce_in),
     .we         (saponite_r2c_tb.dut.\g_column[3].u_column.u_staging.u_macro .we_in),
     .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[3]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\g_column[3].u_column.read_valid$_SDFF_PP0_ .QN),
+    .returned_n (saponite_r2c_tb.dut.\g_column[3].u_column.read_returning$_SDFF_PP0_ .QN),
     .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
   );
 
@@ -220,7 +223,7 @@ module power_monitor;
     .ce         (saponite_r2c_tb.dut.\g_column[4].u_column.u_staging.u_macro .ce_in),
     .we         (saponite_r2c_tb.dut.\g_column[4].u_column.u_staging.u_macro .we_in),
     .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[4]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\g_column[4].u_column.read_valid$_SDFF_PP0_ .QN),
+    .returned_n (saponite_r2c_tb.dut.\g_column[4].u_column.read_returning$_SDFF_PP0_ .QN),
     .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
   );
 
@@ -231,7 +234,7 @@ module power_monitor;
     .ce         (saponite_r2c_tb.dut.\g_column[5].u_column.u_staging.u_macro .ce_in),
     .we         (saponite_r2c_tb.dut.\g_column[5].u_column.u_staging.u_macro .we_in),
     .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[5]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\g_column[5].u_column.read_valid$_SDFF_PP0_ .QN),
+    .returned_n (saponite_r2c_tb.dut.\g_column[5].u_column.read_returning$_SDFF_PP0_ .QN),
     .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
   );
 
@@ -242,7 +245,7 @@ module power_monitor;
     .ce         (saponite_r2c_tb.dut.\g_column[6].u_column.u_staging.u_macro .ce_in),
     .we         (saponite_r2c_tb.dut.\g_column[6].u_column.u_staging.u_macro .we_in),
     .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[6]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\g_column[6].u_column.read_valid$_SDFF_PP0_ .QN),
+    .returned_n (saponite_r2c_tb.dut.\g_column[6].u_column.read_returning$_SDFF_PP0_ .QN),
     .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
   );
 
@@ -253,7 +256,7 @@ module power_monitor;
     .ce         (saponite_r2c_tb.dut.\g_column[7].u_column.u_staging.u_macro .ce_in),
     .we         (saponite_r2c_tb.dut.\g_column[7].u_column.u_staging.u_macro .we_in),
     .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[7]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\g_column[7].u_column.read_valid$_SDFF_PP0_ .QN),
+    .returned_n (saponite_r2c_tb.dut.\g_column[7].u_column.read_returning$_SDFF_PP0_ .QN),
     .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
   );
 
@@ -265,7 +268,7 @@ module power_monitor;
     .ce         (saponite_r2c_tb.dut.\u_offsets.u_offsets_low.u_macro .ce_in),
     .we         (saponite_r2c_tb.dut.\u_offsets.u_offsets_low.u_macro .we_in),
     .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[8]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\u_offsets.read_valid$_SDFF_PP0_ .QN),
+    .returned_n (saponite_r2c_tb.dut.\u_offsets.read_returning$_SDFF_PP0_ .QN),
     .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
   );
 
@@ -276,7 +279,7 @@ module power_monitor;
     .ce         (saponite_r2c_tb.dut.\u_offsets.u_offsets_high.u_macro .ce_in),
     .we         (saponite_r2c_tb.dut.\u_offsets.u_offsets_high.u_macro .we_in),
     .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[8]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\u_offsets.read_valid$_SDFF_PP0_ .QN),
+    .returned_n (saponite_r2c_tb.dut.\u_offsets.read_returning$_SDFF_PP0_ .QN),
     .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
   );
 
