@@ -1,222 +1,222 @@
 # Saponite-R2C bump feed points on M9, 50 um bump pitch
 [power]
 sources.VDD = [
-  ["M9", 16.860, 7.147],
-  ["M9", 16.860, 12.480],
-  ["M9", 16.860, 17.813],
-  ["M9", 11.460, 7.147],
-  ["M9", 11.460, 12.480],
-  ["M9", 11.460, 17.813],
-  ["M9", 6.060, 7.147],
-  ["M9", 6.060, 12.480],
-  ["M9", 6.060, 17.813],
-  ["M9", 119.460, 7.147],
-  ["M9", 119.460, 12.480],
-  ["M9", 119.460, 17.813],
-  ["M9", 114.060, 7.147],
-  ["M9", 114.060, 12.480],
-  ["M9", 114.060, 17.813],
-  ["M9", 108.660, 7.147],
-  ["M9", 108.660, 12.480],
-  ["M9", 108.660, 17.813],
-  ["M9", 216.660, 7.147],
-  ["M9", 216.660, 12.480],
-  ["M9", 216.660, 17.813],
-  ["M9", 211.260, 7.147],
-  ["M9", 211.260, 12.480],
-  ["M9", 211.260, 17.813],
-  ["M9", 205.860, 7.147],
-  ["M9", 205.860, 12.480],
-  ["M9", 205.860, 17.813],
-  ["M9", 70.860, 57.147],
-  ["M9", 70.860, 62.480],
-  ["M9", 70.860, 67.813],
-  ["M9", 65.460, 57.147],
-  ["M9", 65.460, 62.480],
-  ["M9", 65.460, 67.813],
-  ["M9", 60.060, 57.147],
-  ["M9", 60.060, 62.480],
-  ["M9", 60.060, 67.813],
-  ["M9", 168.060, 57.147],
-  ["M9", 168.060, 62.480],
-  ["M9", 168.060, 67.813],
-  ["M9", 162.660, 57.147],
-  ["M9", 162.660, 62.480],
-  ["M9", 162.660, 67.813],
-  ["M9", 157.260, 57.147],
-  ["M9", 157.260, 62.480],
-  ["M9", 157.260, 67.813],
-  ["M9", 270.660, 57.147],
-  ["M9", 270.660, 62.480],
-  ["M9", 270.660, 67.813],
-  ["M9", 265.260, 57.147],
-  ["M9", 265.260, 62.480],
-  ["M9", 265.260, 67.813],
-  ["M9", 259.860, 57.147],
-  ["M9", 259.860, 62.480],
-  ["M9", 259.860, 67.813],
-  ["M9", 16.860, 107.147],
-  ["M9", 16.860, 112.480],
-  ["M9", 16.860, 117.813],
-  ["M9", 11.460, 107.147],
-  ["M9", 11.460, 112.480],
-  ["M9", 11.460, 117.813],
-  ["M9", 6.060, 107.147],
-  ["M9", 6.060, 112.480],
-  ["M9", 6.060, 117.813],
-  ["M9", 119.460, 107.147],
-  ["M9", 119.460, 112.480],
-  ["M9", 119.460, 117.813],
-  ["M9", 114.060, 107.147],
-  ["M9", 114.060, 112.480],
-  ["M9", 114.060, 117.813],
-  ["M9", 108.660, 107.147],
-  ["M9", 108.660, 112.480],
-  ["M9", 108.660, 117.813],
-  ["M9", 216.660, 107.147],
-  ["M9", 216.660, 112.480],
-  ["M9", 216.660, 117.813],
-  ["M9", 211.260, 107.147],
-  ["M9", 211.260, 112.480],
-  ["M9", 211.260, 117.813],
-  ["M9", 205.860, 107.147],
-  ["M9", 205.860, 112.480],
-  ["M9", 205.860, 117.813],
-  ["M9", 70.860, 157.147],
-  ["M9", 70.860, 162.480],
-  ["M9", 70.860, 167.813],
-  ["M9", 65.460, 157.147],
-  ["M9", 65.460, 162.480],
-  ["M9", 65.460, 167.813],
-  ["M9", 60.060, 157.147],
-  ["M9", 60.060, 162.480],
-  ["M9", 60.060, 167.813],
-  ["M9", 168.060, 157.147],
-  ["M9", 168.060, 162.480],
-  ["M9", 168.060, 167.813],
-  ["M9", 162.660, 157.147],
-  ["M9", 162.660, 162.480],
-  ["M9", 162.660, 167.813],
-  ["M9", 157.260, 157.147],
-  ["M9", 157.260, 162.480],
-  ["M9", 157.260, 167.813],
-  ["M9", 270.660, 157.147],
-  ["M9", 270.660, 162.480],
-  ["M9", 270.660, 167.813],
-  ["M9", 265.260, 157.147],
-  ["M9", 265.260, 162.480],
-  ["M9", 265.260, 167.813],
-  ["M9", 259.860, 157.147],
-  ["M9", 259.860, 162.480],
-  ["M9", 259.860, 167.813],
+  ["M9", 16.860, 6.067],
+  ["M9", 16.860, 11.400],
+  ["M9", 16.860, 16.733],
+  ["M9", 11.460, 6.067],
+  ["M9", 11.460, 11.400],
+  ["M9", 11.460, 16.733],
+  ["M9", 6.060, 6.067],
+  ["M9", 6.060, 11.400],
+  ["M9", 6.060, 16.733],
+  ["M9", 119.460, 6.067],
+  ["M9", 119.460, 11.400],
+  ["M9", 119.460, 16.733],
+  ["M9", 114.060, 6.067],
+  ["M9", 114.060, 11.400],
+  ["M9", 114.060, 16.733],
+  ["M9", 108.660, 6.067],
+  ["M9", 108.660, 11.400],
+  ["M9", 108.660, 16.733],
+  ["M9", 216.660, 6.067],
+  ["M9", 216.660, 11.400],
+  ["M9", 216.660, 16.733],
+  ["M9", 211.260, 6.067],
+  ["M9", 211.260, 11.400],
+  ["M9", 211.260, 16.733],
+  ["M9", 205.860, 6.067],
+  ["M9", 205.860, 11.400],
+  ["M9", 205.860, 16.733],
+  ["M9", 70.860, 56.067],
+  ["M9", 70.860, 61.400],
+  ["M9", 70.860, 66.733],
+  ["M9", 65.460, 56.067],
+  ["M9", 65.460, 61.400],
+  ["M9", 65.460, 66.733],
+  ["M9", 60.060, 56.067],
+  ["M9", 60.060, 61.400],
+  ["M9", 60.060, 66.733],
+  ["M9", 168.060, 56.067],
+  ["M9", 168.060, 61.400],
+  ["M9", 168.060, 66.733],
+  ["M9", 162.660, 56.067],
+  ["M9", 162.660, 61.400],
+  ["M9", 162.660, 66.733],
+  ["M9", 157.260, 56.067],
+  ["M9", 157.260, 61.400],
+  ["M9", 157.260, 66.733],
+  ["M9", 270.660, 56.067],
+  ["M9", 270.660, 61.400],
+  ["M9", 270.660, 66.733],
+  ["M9", 265.260, 56.067],
+  ["M9", 265.260, 61.400],
+  ["M9", 265.260, 66.733],
+  ["M9", 259.860, 56.067],
+  ["M9", 259.860, 61.400],
+  ["M9", 259.860, 66.733],
+  ["M9", 16.860, 106.067],
+  ["M9", 16.860, 111.400],
+  ["M9", 16.860, 116.733],
+  ["M9", 11.460, 106.067],
+  ["M9", 11.460, 111.400],
+  ["M9", 11.460, 116.733],
+  ["M9", 6.060, 106.067],
+  ["M9", 6.060, 111.400],
+  ["M9", 6.060, 116.733],
+  ["M9", 119.460, 106.067],
+  ["M9", 119.460, 111.400],
+  ["M9", 119.460, 116.733],
+  ["M9", 114.060, 106.067],
+  ["M9", 114.060, 111.400],
+  ["M9", 114.060, 116.733],
+  ["M9", 108.660, 106.067],
+  ["M9", 108.660, 111.400],
+  ["M9", 108.660, 116.733],
+  ["M9", 216.660, 106.067],
+  ["M9", 216.660, 111.400],
+  ["M9", 216.660, 116.733],
+  ["M9", 211.260, 106.067],
+  ["M9", 211.260, 111.400],
+  ["M9", 211.260, 116.733],
+  ["M9", 205.860, 106.067],
+  ["M9", 205.860, 111.400],
+  ["M9", 205.860, 116.733],
+  ["M9", 70.860, 156.067],
+  ["M9", 70.860, 161.400],
+  ["M9", 70.860, 166.733],
+  ["M9", 65.460, 156.067],
+  ["M9", 65.460, 161.400],
+  ["M9", 65.460, 166.733],
+  ["M9", 60.060, 156.067],
+  ["M9", 60.060, 161.400],
+  ["M9", 60.060, 166.733],
+  ["M9", 168.060, 156.067],
+  ["M9", 168.060, 161.400],
+  ["M9", 168.060, 166.733],
+  ["M9", 162.660, 156.067],
+  ["M9", 162.660, 161.400],
+  ["M9", 162.660, 166.733],
+  ["M9", 157.260, 156.067],
+  ["M9", 157.260, 161.400],
+  ["M9", 157.260, 166.733],
+  ["M9", 270.660, 156.067],
+  ["M9", 270.660, 161.400],
+  ["M9", 270.660, 166.733],
+  ["M9", 265.260, 156.067],
+  ["M9", 265.260, 161.400],
+  ["M9", 265.260, 166.733],
+  ["M9", 259.860, 156.067],
+  ["M9", 259.860, 161.400],
+  ["M9", 259.860, 166.733],
 ]
 sources.VSS = [
-  ["M9", 68.160, 7.147],
-  ["M9", 68.160, 12.480],
-  ["M9", 68.160, 17.813],
-  ["M9", 62.760, 7.147],
-  ["M9", 62.760, 12.480],
-  ["M9", 62.760, 17.813],
-  ["M9", 57.360, 7.147],
-  ["M9", 57.360, 12.480],
-  ["M9", 57.360, 17.813],
-  ["M9", 170.760, 7.147],
-  ["M9", 170.760, 12.480],
-  ["M9", 170.760, 17.813],
-  ["M9", 165.360, 7.147],
-  ["M9", 165.360, 12.480],
-  ["M9", 165.360, 17.813],
-  ["M9", 159.960, 7.147],
-  ["M9", 159.960, 12.480],
-  ["M9", 159.960, 17.813],
-  ["M9", 267.960, 7.147],
-  ["M9", 267.960, 12.480],
-  ["M9", 267.960, 17.813],
-  ["M9", 262.560, 7.147],
-  ["M9", 262.560, 12.480],
-  ["M9", 262.560, 17.813],
-  ["M9", 257.160, 7.147],
-  ["M9", 257.160, 12.480],
-  ["M9", 257.160, 17.813],
-  ["M9", 19.560, 57.147],
-  ["M9", 19.560, 62.480],
-  ["M9", 19.560, 67.813],
-  ["M9", 14.160, 57.147],
-  ["M9", 14.160, 62.480],
-  ["M9", 14.160, 67.813],
-  ["M9", 8.760, 57.147],
-  ["M9", 8.760, 62.480],
-  ["M9", 8.760, 67.813],
-  ["M9", 116.760, 57.147],
-  ["M9", 116.760, 62.480],
-  ["M9", 116.760, 67.813],
-  ["M9", 111.360, 57.147],
-  ["M9", 111.360, 62.480],
-  ["M9", 111.360, 67.813],
-  ["M9", 105.960, 57.147],
-  ["M9", 105.960, 62.480],
-  ["M9", 105.960, 67.813],
-  ["M9", 219.360, 57.147],
-  ["M9", 219.360, 62.480],
-  ["M9", 219.360, 67.813],
-  ["M9", 213.960, 57.147],
-  ["M9", 213.960, 62.480],
-  ["M9", 213.960, 67.813],
-  ["M9", 208.560, 57.147],
-  ["M9", 208.560, 62.480],
-  ["M9", 208.560, 67.813],
-  ["M9", 68.160, 107.147],
-  ["M9", 68.160, 112.480],
-  ["M9", 68.160, 117.813],
-  ["M9", 62.760, 107.147],
-  ["M9", 62.760, 112.480],
-  ["M9", 62.760, 117.813],
-  ["M9", 57.360, 107.147],
-  ["M9", 57.360, 112.480],
-  ["M9", 57.360, 117.813],
-  ["M9", 170.760, 107.147],
-  ["M9", 170.760, 112.480],
-  ["M9", 170.760, 117.813],
-  ["M9", 165.360, 107.147],
-  ["M9", 165.360, 112.480],
-  ["M9", 165.360, 117.813],
-  ["M9", 159.960, 107.147],
-  ["M9", 159.960, 112.480],
-  ["M9", 159.960, 117.813],
-  ["M9", 267.960, 107.147],
-  ["M9", 267.960, 112.480],
-  ["M9", 267.960, 117.813],
-  ["M9", 262.560, 107.147],
-  ["M9", 262.560, 112.480],
-  ["M9", 262.560, 117.813],
-  ["M9", 257.160, 107.147],
-  ["M9", 257.160, 112.480],
-  ["M9", 257.160, 117.813],
-  ["M9", 19.560, 157.147],
-  ["M9", 19.560, 162.480],
-  ["M9", 19.560, 167.813],
-  ["M9", 14.160, 157.147],
-  ["M9", 14.160, 162.480],
-  ["M9", 14.160, 167.813],
-  ["M9", 8.760, 157.147],
-  ["M9", 8.760, 162.480],
-  ["M9", 8.760, 167.813],
-  ["M9", 116.760, 157.147],
-  ["M9", 116.760, 162.480],
-  ["M9", 116.760, 167.813],
-  ["M9", 111.360, 157.147],
-  ["M9", 111.360, 162.480],
-  ["M9", 111.360, 167.813],
-  ["M9", 105.960, 157.147],
-  ["M9", 105.960, 162.480],
-  ["M9", 105.960, 167.813],
-  ["M9", 219.360, 157.147],
-  ["M9", 219.360, 162.480],
-  ["M9", 219.360, 167.813],
-  ["M9", 213.960, 157.147],
-  ["M9", 213.960, 162.480],
-  ["M9", 213.960, 167.813],
-  ["M9", 208.560, 157.147],
-  ["M9", 208.560, 162.480],
-  ["M9", 208.560, 167.813],
+  ["M9", 68.160, 6.067],
+  ["M9", 68.160, 11.400],
+  ["M9", 68.160, 16.733],
+  ["M9", 62.760, 6.067],
+  ["M9", 62.760, 11.400],
+  ["M9", 62.760, 16.733],
+  ["M9", 57.360, 6.067],
+  ["M9", 57.360, 11.400],
+  ["M9", 57.360, 16.733],
+  ["M9", 170.760, 6.067],
+  ["M9", 170.760, 11.400],
+  ["M9", 170.760, 16.733],
+  ["M9", 165.360, 6.067],
+  ["M9", 165.360, 11.400],
+  ["M9", 165.360, 16.733],
+  ["M9", 159.960, 6.067],
+  ["M9", 159.960, 11.400],
+  ["M9", 159.960, 16.733],
+  ["M9", 267.960, 6.067],
+  ["M9", 267.960, 11.400],
+  ["M9", 267.960, 16.733],
+  ["M9", 262.560, 6.067],
+  ["M9", 262.560, 11.400],
+  ["M9", 262.560, 16.733],
+  ["M9", 257.160, 6.067],
+  ["M9", 257.160, 11.400],
+  ["M9", 257.160, 16.733],
+  ["M9", 19.560, 56.067],
+  ["M9", 19.560, 61.400],
+  ["M9", 19.560, 66.733],
+  ["M9", 14.160, 56.067],
+  ["M9", 14.160, 61.400],
+  ["M9", 14.160, 66.733],
+  ["M9", 8.760, 56.067],
+  ["M9", 8.760, 61.400],
+  ["M9", 8.760, 66.733],
+  ["M9", 116.760, 56.067],
+  ["M9", 116.760, 61.400],
+  ["M9", 116.760, 66.733],
+  ["M9", 111.360, 56.067],
+  ["M9", 111.360, 61.400],
+  ["M9", 111.360, 66.733],
+  ["M9", 105.960, 56.067],
+  ["M9", 105.960, 61.400],
+  ["M9", 105.960, 66.733],
+  ["M9", 219.360, 56.067],
+  ["M9", 219.360, 61.400],
+  ["M9", 219.360, 66.733],
+  ["M9", 213.960, 56.067],
+  ["M9", 213.960, 61.400],
+  ["M9", 213.960, 66.733],
+  ["M9", 208.560, 56.067],
+  ["M9", 208.560, 61.400],
+  ["M9", 208.560, 66.733],
+  ["M9", 68.160, 106.067],
+  ["M9", 68.160, 111.400],
+  ["M9", 68.160, 116.733],
+  ["M9", 62.760, 106.067],
+  ["M9", 62.760, 111.400],
+  ["M9", 62.760, 116.733],
+  ["M9", 57.360, 106.067],
+  ["M9", 57.360, 111.400],
+  ["M9", 57.360, 116.733],
+  ["M9", 170.760, 106.067],
+  ["M9", 170.760, 111.400],
+  ["M9", 170.760, 116.733],
+  ["M9", 165.360, 106.067],
+  ["M9", 165.360, 111.400],
+  ["M9", 165.360, 116.733],
+  ["M9", 159.960, 106.067],
+  ["M9", 159.960, 111.400],
+  ["M9", 159.960, 116.733],
+  ["M9", 267.960, 106.067],
+  ["M9", 267.960, 111.400],
+  ["M9", 267.960, 116.733],
+  ["M9", 262.560, 106.067],
+  ["M9", 262.560, 111.400],
+  ["M9", 262.560, 116.733],
+  ["M9", 257.160, 106.067],
+  ["M9", 257.160, 111.400],
+  ["M9", 257.160, 116.733],
+  ["M9", 19.560, 156.067],
+  ["M9", 19.560, 161.400],
+  ["M9", 19.560, 166.733],
+  ["M9", 14.160, 156.067],
+  ["M9", 14.160, 161.400],
+  ["M9", 14.160, 166.733],
+  ["M9", 8.760, 156.067],
+  ["M9", 8.760, 161.400],
+  ["M9", 8.760, 166.733],
+  ["M9", 116.760, 156.067],
+  ["M9", 116.760, 161.400],
+  ["M9", 116.760, 166.733],
+  ["M9", 111.360, 156.067],
+  ["M9", 111.360, 161.400],
+  ["M9", 111.360, 166.733],
+  ["M9", 105.960, 156.067],
+  ["M9", 105.960, 161.400],
+  ["M9", 105.960, 166.733],
+  ["M9", 219.360, 156.067],
+  ["M9", 219.360, 161.400],
+  ["M9", 219.360, 166.733],
+  ["M9", 213.960, 156.067],
+  ["M9", 213.960, 161.400],
+  ["M9", 213.960, 166.733],
+  ["M9", 208.560, 156.067],
+  ["M9", 208.560, 161.400],
+  ["M9", 208.560, 166.733],
 ]
