@@ -39,7 +39,8 @@ Run           What it adds                                              Review f
 workload      600 full-load records, prints the throughput figure and   R8, R9
               fails it below 950 or above 1000
 idle          STATUS read back to back, no job, nothing written and
-              COLUMN_BYTES 0
+              COLUMN_BYTES 0, every clock gate closed but the result
+              bank (see Clock gate checks)
 partial       three-field records at one beat every two cycles          R10
 backpressure  16 jobs, FIELDS 1 to 8, random TVALID, AWREADY, WREADY    P2
               and response delays. A partial-load job whose input
@@ -72,6 +73,78 @@ reset_lite    lite reset in mid-job, swept over an access, both resets  R4, S2
               together
 ============  ========================================================  ==============
 
+Clock gate checks
+-----------------
+
+The gate checker ``r2c_gate_checks`` (tb/r2c_gate_checks.sv) is bound
+into ``saponite_r2c`` and holds each of the 11 unit gates and 97 bank
+gates to the rule of the specification (Clock gating and power, Gates).
+It was written from the specification, not from the RTL, and it reaches
+each gate and its load condition through the instance and signal names
+given there, so it runs on the RTL only. It is listed in the bench's
+file list, tb/saponite_r2c_tb.f, and every build from that list carries
+it, in Verilator and in the four-state simulator. The sign-off
+command's bench does not include it, because that bench is held to the
+ports and also runs on the netlists, where these names do not exist.
+
+A gate is taken as open at an edge of its clock when the ``enable`` or
+``scan_en`` port of its ``r2c_clock_gate`` is not 0 just before the
+edge, which is the value that the ICG latches. An unknown enable counts
+as open. A bank gate below a unit gate is judged only at the edges at
+which the unit gate is open, because it receives no edge otherwise.
+Nothing is checked while the internal core reset is asserted.
+
+===============  =======================================  ===========================================
+Check            Gates                                    Cycles
+===============  =======================================  ===========================================
+Gate rule        all 108                                  every cycle outside reset, in every run
+Unused columns   ``g_column[c].u_gate_column``, c at or   from the cycle after the clear to the last
+                 above FIELDS                             cycle of ``job_running``, in every job
+Idle             all but ``u_regs.u_gate_result``         idle run, from the first STATUS read to the
+                                                          end of polling, and the two 4,000-cycle
+                                                          polls of reset_core
+===============  =======================================  ===========================================
+
+The gate rule is the last column of the Unit gates and Bank gates
+tables. A unit gate may also be open in the cycle after the internal
+reset and in the clear. A bank gate's load event is the enable that the
+Bank gates table gives it, with the handshake of the window slots and of
+the waiting-beat bank (``u_ingress.u_gate_waiting``) taken at the ports
+(``s_axis_tvalid`` and ``s_axis_tready``). Note these points:
+
+- Egress's pending work is rebuilt from the four conditions of the
+  specification (Enable state) rather than read from the RTL's
+  ``pending``, so that an enable that also follows the job is caught.
+- A column's open row may load only in the cycle after the column
+  received bytes (``column_valid[c]``), and the offsets macro write data
+  only in the cycle after a record's row (``record_valid``), which is
+  the pipeline of the specification (Columns and offsets). The bench
+  takes these from the parser rather than from ``c0_valid`` and
+  ``o0_valid``, so that a wrong C0 or O0 valid bit is caught.
+- Checking starts at the first internal reset, because a two-state
+  simulator starts with the reset synchronizer at 0.
+- A source's stored-row bank (``u_egress.g_source[s].u_gate_stored``)
+  may open only when ``stored_q`` differs from the stored-row count of
+  its column or of the offsets unit (``stored_rows``). The bench reads
+  that count in the unit rather than egress's ``stored_in``, so that a
+  count wired from the wrong unit is caught.
+- The change of a burst choice is the RTL's ``choice_moves``, which the
+  specification names. That term of the burst bank rule therefore
+  checks only that the enable uses it, and not the compare behind it.
+- Neither a column gate nor the offsets gate may open for
+  ``slice_flush`` alone, and a column gate may not open for
+  ``read_returning`` alone, because the specification's rules for these
+  gates list neither.
+- In an idle window the result bank may open only for single cycles. A
+  window of fewer than 1,000 cycles, or one in which the result bank
+  never opened, fails.
+
+A failure prints ``BENCH FAIL gate NAME open at cycle N`` with the rule
+that was broken and the sampled ``enable`` and ``scan_en``. The first
+five failures of a gate are printed and the rest are counted. After
+every job with FIELDS below 8, and at the end of every idle window, the
+checker prints how many cycles it held those gates closed.
+
 Results
 -------
 
@@ -90,9 +163,110 @@ specification, Throughput, the run (seed 1, RTL of commit 863d33e) gives
 set the ideal, and 5,829 measured cycles, so it prints ``FIGURE
 throughput_permille 960``.
 
-Mutants: the sign-off command drew 30 mutants over all modules and 20 in
-control logic and caught all but two. Both survivors change nothing at
-the ports:
+On commit adad713, which gates the core clock at two levels, all twelve
+runs pass in Verilator and in the four-state simulator, each built from
+the bench's file list and so with the gate checker, and no gate rule
+fails. The sign-off command's design and bench checks pass as well, on
+its bench without the checker. The full-load run still prints ``FIGURE
+throughput_permille 960``. In the idle run the result bank opened in 250
+of the 3,000 checked cycles, once for each STATUS read, and no other
+gate opened. The gates of unused columns stayed closed in every job with
+FIELDS below 8, for example columns 3 to 7 for 3,811 cycles of the
+partial run.
+
+Each kind of gate check was seen to fail. A scratch copy of the bench,
+not kept in the repository, forced one enable to 1 for 1 to 40 cycles on
+the same RTL, and every case ended in BENCH FAIL in both simulators:
+
+=========================================  ========  ==============================================
+Enable forced to 1                         Run       Failure printed
+=========================================  ========  ==============================================
+``u_gate_front``, 3 cycles                 idle      open at cycle 249 with no reset, handshake,
+                                                     beat in the window or step, stage or flush
+                                                     bit in the cycle before, and no clear
+``g_column[5].u_gate_column``, 2 cycles    partial   open at cycle 782 during a job whose FIELDS
+                                                     is at or below its column
+``u_gate_egress``, 1 cycle after the job   partial   open at cycle 4144 with no reset and no
+                                                     pending work in the cycle before, and no clear
+``u_ingress.g_window[2].u_gate_window``    idle      open at cycle 149 without a handshake into
+                                                     its slot
+``u_parser.u_gate_record``, 40 cycles      partial   open at cycle 782 without a record's end
+``g_column[1].u_column.u_gate_capture``    workload  open at cycle 791 without bytes for the column
+``u_egress.u_gate_w``, 40 cycles           workload  open at cycle 790 without a W beat taken
+``u_control.u_gate_config``, 1 cycle       idle      open at cycle 349 without a register write
+``u_regs.u_gate_result``, 1 cycle          idle      open at cycle 56 without a register access
+=========================================  ========  ==============================================
+
+With the 20 bank gates of the ingress window pointers and of egress's
+sources added to the RTL, all twelve runs pass in Verilator and in the
+four-state simulator, again built from the bench's file list, and no
+gate rule fails. The sign-off command's design and bench checks pass.
+The full-load run prints ``FIGURE throughput_permille 960``, the result
+bank opens in 250 of the 3,000 idle cycles and no other gate opens, and
+the gates of columns 3 to 7 stay closed for 3,811 cycles of the partial
+run. A scratch copy of the bench forced one enable of each new kind to 1
+on that RTL, and each case ended in BENCH FAIL in both simulators at the
+same cycle:
+
+==================================================  ========  ===========================================
+Enable forced to 1                                  Run       Failure printed
+==================================================  ========  ===========================================
+``u_ingress.u_gate_current``, 40 cycles             partial   open at cycle 783 without the clear or a
+                                                              beat that the loop starts
+``u_ingress.u_gate_waiting``, 1 cycle               idle      open at cycle 199 without the clear, a
+                                                              handshake or a beat that the loop starts
+``u_egress.g_source[4].u_gate_stored``, 1 cycle     idle      open at cycle 299 without the clear or a
+                                                              change of the source's stored rows
+``u_egress.g_source[5].u_gate_burst``, 40 cycles    partial   open at cycle 782 without the clear, a
+                                                              grant or a row read of its source, or a
+                                                              change of its burst choice
+==================================================  ========  ===========================================
+
+Mutants
+~~~~~~~
+
+On commit adad713 the sign-off command drew 30 mutants over all modules
+and 20 in control logic and caught 26 and 19, which meets its bars of 26
+and 14. It set aside one more, a constant in a column macro's write
+enable that changes only the macro's idle pins, and drew another in its
+place. Five survived. Its bench has no gate checker, so four of them,
+which change only clock gate enables, cannot fail there. Each of the
+four was applied by hand to a copy of the RTL and run through the twelve
+runs built from the bench's file list, with the RTL's own assertions off
+as in the sign-off command:
+
+==============================================  ==============================================  ============
+Survivor                                        First gate check that fails                     Runs failed
+==============================================  ==============================================  ============
+``u_offsets.enable_next`` stuck at 1            ``u_gate_offsets`` open without work            12 of 12
+Reset stuck at 1 in ``u_parser.output_enable``  ``u_parser.g_output[0].u_gate_output`` open     12 of 12
+                                                without the clear or bytes
+Column 5's ``c0_valid`` set by reset and clear  ``g_column[5].u_column.u_gate_open_row`` open   12 of 12
+                                                without a merge
+``active && !done_q`` stuck at 1 in egress's    ``u_gate_egress`` open with no pending work     11 of 12,
+``pending``                                                                                     not idle
+==============================================  ==============================================  ============
+
+The fifth survivor holds bit 5 of one lane at 0 in the running OR of
+ingress's slot selection (``new_data``), on the value that the earlier
+slots give. It changes nothing at the ports or in any specified
+behaviour. The current-slot select of each lane is one-hot, so that
+value is 0 in every cycle in which the mutated OR is taken, and no test
+can tell the mutant from the design.
+
+The two survivors of the previous draw were applied by hand to the
+gated RTL in the same way. Inverting ``step_flush`` in the front end's
+busy term fails all twelve runs on the ``u_gate_front`` rule, and an
+egress ``pending`` that also follows ``job_running`` fails the eleven
+runs that start a job on the ``u_gate_egress`` rule.
+
+The sign-off command builds its mutants from a flattened copy of the
+RTL, in which the checker's names do not exist, so the gate checks
+cannot count there even as an additional bench.
+
+Before the clock gating (RTL of commit 863d33e), the sign-off command
+drew 30 mutants over all modules and 20 in control logic and caught all
+but two. Both survivors change nothing at the ports:
 
 - Inverting ``step_flush`` in the parser's busy term only keeps the front
   clock gate open for longer. The gate is open through the whole job
@@ -116,8 +290,9 @@ Limits
 - Whether a write to IRQ_STATUS in the very cycle in which a job ends
   loses the event cannot be aimed at from the ports; the register unit's
   own bench forced that cycle.
-- The bench sees the block only at its ports, so it does not observe
-  whether every clock gate is closed in a long idle period or an input
-  gap. The idle periods of 4,000 cycles and the input gaps of 400 cycles,
-  in which the W channel is quiet for more than 300 cycles, are long
-  enough for the gates to close, but that is inferred and not checked.
+- The sign-off command's bench sees the block only at its ports. The
+  gate checker observes every clock gate, but on the RTL only, in the
+  runs built from the bench's file list. It holds every gate closed in
+  the idle windows. In the input gaps of 400 cycles each gate is held to
+  its rule, but nothing asserts that the gates have closed by the end of
+  the gap.

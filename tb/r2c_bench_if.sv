@@ -8,4 +8,5 @@ interface r2c_bench_if;
   longint unsigned cycle = 0;
   logic            tready;
   logic            irq;
+  logic            gates_idle = 0;
 endinterface

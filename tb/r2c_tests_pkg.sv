@@ -473,10 +473,14 @@ package r2c_tests_pkg;
       logic [31:0] status;
       longint unsigned stop_cycle = vif.cycle + cycles;
       $display("[%0d] polling STATUS for %0d cycles %s", vif.cycle, cycles, when);
+      reg_read(REG_STATUS, status);
+      if (status !== wanted) fail($sformatf("STATUS reads %08h %s, expected %08h", status, when, wanted));
+      vif.gates_idle = 1;
       while (vif.cycle < stop_cycle) begin
         reg_read(REG_STATUS, status);
         if (status !== wanted) fail($sformatf("STATUS reads %08h %s, expected %08h", status, when, wanted));
       end
+      vif.gates_idle = 0;
     endtask
 
     // Egress has finished with the rows it was given when the W channel has been quiet for a while
@@ -553,10 +557,16 @@ package r2c_tests_pkg;
       longint unsigned stop_cycle = vif.cycle + 3000;
       irq_must_be_low = 1;
       $display("[%0d] polling STATUS with no job for 3000 cycles", vif.cycle);
+
+      // Hold every clock gate closed from the first access on
+      reg_read(REG_STATUS, status);
+      if (status !== 32'h0) fail($sformatf("STATUS reads %08h in idle", status));
+      vif.gates_idle = 1;
       while (vif.cycle < stop_cycle) begin
         reg_read(REG_STATUS, status);
         if (status !== 32'h0) fail($sformatf("STATUS reads %08h in idle", status));
       end
+      vif.gates_idle = 0;
       if (slave.write_beats != 0 || slave.bursts != 0) fail("writes while idle");
       if (source.accepted != 0) fail("beats taken while idle");
       for (int c = 0; c < COLUMNS; c++) reg_expect(REG_COLUMN_BYTES + 12'(4 * c), 32'h0, "COLUMN_BYTES in idle");

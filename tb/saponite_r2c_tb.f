@@ -7,3 +7,4 @@ tb/r2c_axis_source.sv
 tb/r2c_axi_write_slave.sv
 tb/r2c_axil_master.sv
 tb/saponite_r2c_tb.sv
+tb/r2c_gate_checks.sv
