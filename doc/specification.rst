@@ -154,28 +154,29 @@ which the column merges the beat's last bytes. It includes the wait behind
 the beat ahead and the beat's own serialization. Nothing after the handshake
 stalls, and TREADY is the only flow control.
 
-A beat that holds bytes of one record takes 6 cycles:
+The handshake writes the beat into its window slot, and the record-start
+loop reads it from there in the next cycle, so the slot and the loop share
+cycle 1. A beat that holds bytes of one record takes 5 cycles:
 
 =====  ===============================================  ========
 Cycle  Work                                             Unit
 =====  ===============================================  ========
-1      handshake register at the pins                   ingress
-2      record-start loop                                ingress
-3      header capture and prefix sum                    parser
-4      byte ranges, rotate amounts, fills and counts    parser
-5      capture of the beat, rotate amount and fill      column
-6      rotator and merge into the write-combining row   column
+1      window slot at the pins, record-start loop       ingress
+2      header capture and prefix sum                    parser
+3      byte ranges, rotate amounts, fills and counts    parser
+4      capture of the beat, rotate amount and fill      column
+5      rotator and merge into the write-combining row   column
 =====  ===============================================  ========
 
 The worst beat adds 4 cycles. With 16-byte one-field records, a first record
-of 17 bytes and TVALID held high, every beat holds three records. A beat
-accepted right behind such a beat waits two cycles for that beat's last two
-parts and takes two more for its own, 10 cycles in all. This holds only if
-TREADY falls in the cycle after the record-start loop sees a second record
-start in a beat, and exactly one more beat (the skid entry) can be accepted
-after that decision. A second skid entry would give 13 cycles. The worst case
-has no spare cycle, so any stage added to the front end or the column must
-come out of another.
+of 17 bytes and TVALID held high, every beat holds three records. The loop
+sees such a beat in cycle 1 and finds its second record start there, so
+TREADY is low from cycle 2. Only the beat accepted at the end of cycle 1, the
+skid entry, gets in behind it. That beat waits two cycles for the last two
+parts of the beat ahead and takes two more for its own, 9 cycles in all. A
+second skid entry would give 11 cycles. The worst case has one spare cycle,
+which a stage added to the front end or the column would use up. The
+``multirecord`` run drives exactly this stream.
 
 The front end asserts this count on every beat. With the handshake at the
 edge that ends cycle h and a beat's last part in the parser's output
@@ -440,8 +441,10 @@ The layout scripts find units and macros by these names.
        ``u_gate_egress``
      - Unit gates near the root, each holding the ICG cell ``u_icg``
    * - ``u_ingress.g_window[s].u_gate_window`` (s = 0 to 3),
+       ``u_ingress.u_gate_current``, ``u_ingress.u_gate_waiting``,
        ``u_ingress.u_gate_step``, ``u_ingress.u_gate_header``
-     - Bank gates of ingress: window slots, step bank, header bank
+     - Bank gates of ingress: window slots, slot pointer, waiting flag,
+       step bank, header bank
    * - ``u_parser.u_gate_stage``, ``u_parser.u_gate_prefix``,
        ``u_parser.u_gate_slice``, ``u_parser.g_output[c].u_gate_output``,
        ``u_parser.u_gate_record``
@@ -458,11 +461,12 @@ The layout scripts find units and macros by these names.
    * - ``u_egress.g_channel[p].u_gate_channel`` (p = 0 to 1),
        ``u_egress.u_gate_arrival``, ``u_egress.g_slot[i].u_gate_slot``
        (i = 0 to 7), ``u_egress.u_gate_w``, ``u_egress.u_gate_aw``,
-       ``u_egress.u_gate_choice``, ``u_egress.g_source[s].u_gate_row_count``
-       (s = 0 to 8)
+       ``u_egress.u_gate_choice``, ``u_egress.g_source[s].u_gate_row_count``,
+       ``u_egress.g_source[s].u_gate_stored``,
+       ``u_egress.g_source[s].u_gate_burst`` (s = 0 to 8)
      - Bank gates of egress: channel read data, arrival register,
        read-ahead slots, W and AW registers, burst choice and queue, row
-       counts
+       counts, written-row counts, each source's claims and burst choice
    * - ``u_control.u_gate_config``, ``u_control.u_gate_records``,
        ``u_control.u_gate_beats_in``, ``u_control.u_gate_write_beats``,
        ``u_control.u_gate_bursts``, ``u_control.u_gate_stall_cycles``,
@@ -577,7 +581,8 @@ The core clock is gated at two levels. Eleven unit gates stand near the
 root, one for the front end (ingress and parser), one for each column, one
 for the offsets unit and one for egress. Below them, a bank gate stands
 beside every wide bank that loads on a condition, and it is open only in
-the cycles in which its bank loads. The window slots at the stream pins and
+the cycles in which its bank loads. The window slots at the stream pins,
+the lane copies of the waiting-beat flag, egress's written-row counts and
 the counters and configuration registers of job control have bank gates
 that hang straight from the root. Every gate is an instance of
 ``r2c_clock_gate`` in the RTL, never a gate inferred by synthesis, and takes
@@ -650,9 +655,8 @@ long paths, so their gates stay open for one cycle after the work ends.
      - Enable register and its input (free clock)
      - Closed in every cycle in which
    * - ``u_gate_front``
-     - Record-start loop, header sizing, ``window_current``, the parser's
-       field enables and error code (61 flops), and the front-end bank
-       gates
+     - Record-start loop, header sizing, the parser's field enables and
+       error code (59 flops), and the front-end bank gates
      - ``u_parser.clock_enable``, set by reset, ``clear_next``, a
        handshake, a beat in the window (``window_count`` not zero) or any
        of ``step_valid``, ``step_flush``, ``step_beat_end``,
@@ -663,34 +667,29 @@ long paths, so their gates stay open for one cycle after the work ends.
    * - ``g_column[c].u_gate_column``
      - Macro inputs, pointers and ``flushed`` (21 flops), the clock of
        ``u_staging.u_macro``, and the column's bank gates
-     - ``g_column[c].u_column.clock_enable``, set by reset,
-       ``clear_next``, the parser's ``active[c]``, egress's
-       ``read_request_next[c]``, ``column_valid[c]``, ``read_request[c]``,
-       ``c0_write``, a read in ``macro_ce`` (without ``macro_we``),
-       ``read_returning``, and ``stage_flush`` or ``slice_flush`` when c is
-       below FIELDS
+     - ``g_column[c].u_column.clock_enable``, set by reset and
+       ``clear_next``, and otherwise, outside the clear, by the parser's
+       ``active[c]``, egress's ``read_request_next[c]``,
+       ``column_valid[c]``, ``read_request[c]``, ``c0_write`` and
+       ``slice_flush`` when c is below FIELDS
      - none of ``column_valid[c]``, ``read_request[c]``, ``c0_valid``,
-       ``c0_flush``, ``c0_write``, ``macro_ce``, ``read_returning``,
-       ``read_valid`` is set, nor ``slice_flush`` when c is below FIELDS.
-       For c at or above FIELDS, every cycle from the one after the clear
-       to the end of the job.
+       ``c0_flush``, ``c0_write``, ``macro_ce`` is set. For c at or above
+       FIELDS, every cycle from the one after the clear to the end of the
+       job.
    * - ``u_gate_offsets``
      - Macro inputs, pointers and ``flushed`` (27 flops), the clock of both
        macros, and the unit's bank gates
-     - ``u_offsets.clock_enable``, set by reset, ``clear_next``, the
-       parser's ``record_done`` and ``stage_flush``,
+     - ``u_offsets.clock_enable``, set by reset and ``clear_next``, and
+       otherwise, outside the clear, by the parser's ``record_done``,
        ``read_request_next[8]``, ``record_valid``, ``slice_flush``,
-       ``o0_valid``, ``read_request[8]``, a read in ``macro_ce`` and
-       ``read_returning``
-     - none of ``record_valid``, ``slice_flush``, ``read_request[8]``,
-       ``o0_valid``, ``o0_flush``, ``macro_ce``, ``read_returning``,
-       ``read_valid`` is set
+       ``o0_valid``, ``read_request[8]`` and a read in ``macro_ce``
+     - none of ``record_valid``, ``read_request[8]``, ``o0_valid``,
+       ``o0_flush``, ``macro_ce``, ``read_returning`` is set
    * - ``u_gate_egress``
-     - Burst choice of each source (``claimed``, ``page_row``,
-       ``eligible_q`` and the rest), read side (``head_pointer``, rows
-       read, ``read_request_q``, ``read_request_delayed``,
-       ``request_tag``, ``read_select``), W counters, ``awlen_q``,
-       ``wlast_q`` (284 flops), and egress's bank gates
+     - Read side (``head_pointer``, rows read, ``read_request_q``,
+       ``read_request_delayed``, ``request_tag``, ``read_select``), W
+       counters, ``awlen_q``, ``wlast_q`` (79 flops), and egress's bank
+       gates
      - ``u_egress.clock_enable``, set by reset, ``clear_next`` or
        ``pending``
      - the cycle before had no reset and no pending work, and ``clear`` is
@@ -711,6 +710,14 @@ long paths, so their gates stay open for one cycle after the work ends.
      - ``window_load[s]``, the handshake (``s_axis_tvalid`` and
        ``ready``) with ``window_write`` equal to s
      - a handshake into slot s
+   * - ``u_ingress.u_gate_current``
+     - ``window_current`` (128, four for each byte lane)
+     - ``clear`` or ``beat_taken``
+     - the clear or a beat that the loop starts
+   * - ``u_ingress.u_gate_waiting``, on the free clock
+     - ``lane_waiting`` (32, one for each byte lane)
+     - ``clear``, the handshake or ``beat_taken``
+     - the clear, a handshake or a beat that the loop starts
    * - ``u_ingress.u_gate_step``
      - ``step_start``, ``step_header``, ``step_record_end``,
        ``step_error``, ``step_cut``, ``step_slot``, ``step_beat_start``
@@ -798,6 +805,19 @@ long paths, so their gates stay open for one cycle after the work ends.
      - ``row_count`` (27, or 32 for the offsets)
      - ``clear``, or ``choice_new`` and ``choice_select[s]``
      - the clear or a burst of source s
+   * - ``u_egress.g_source[s].u_gate_stored``, s = 0 to 8, on the free
+       clock
+     - ``stored_q`` (7, or 9 for the offsets)
+     - ``clear``, or ``stored_in`` not equal to ``stored_q``
+     - the clear or a change of the source's stored rows
+   * - ``u_egress.g_source[s].u_gate_burst``, s = 0 to 8
+     - ``claimed``, ``page_row``, ``eligible_q``, ``waiting_q``,
+       ``last_row_q``, ``length_q`` (22, or 24 for the offsets)
+     - ``clear``, ``fire`` with ``grant_select[s]``,
+       ``read_request_delayed[s]``, or a next burst choice that differs
+       from the registered one (``choice_moves``)
+     - the clear, a grant or a row read of source s, or a change of its
+       burst choice
    * - ``u_control.u_gate_config``, on the free clock
      - ``fields_value``, ``irq_enable``, ``offset_base_value``,
        ``column_base_value`` (392)
@@ -825,12 +845,19 @@ long paths, so their gates stay open for one cycle after the work ends.
      - ``access_valid``
      - a register access
 
-There are 77 bank gates over 13,640 flops. ``JOB_CYCLES`` reads as
+There are 97 bank gates over 14,065 flops. ``JOB_CYCLES`` reads as
 ``job_cycles_high`` above ``job_cycles_low``, so that the upper 28 bits are
 clocked once in 16 job cycles. A bank's registers load on every edge of
 their gated clock, with no enable of their own in the RTL, so that synthesis
-puts no hold multiplexer before them. The one exception is the open row,
-whose lane masks choose the lanes that a merge writes.
+puts no hold multiplexer before them. There are two exceptions: the open
+row, whose lane masks choose the lanes that a merge writes, and egress's
+``page_row``, which moves only with a grant of its source while its bank
+also opens for row reads.
+
+The enable of an egress burst bank compares the next burst choice with the
+registered one. The bank therefore loads in exactly the cycles in which a
+register of it would change, and it needs no state of its own to notice
+rows that were stored while the egress gate was closed.
 
 Enable state
 ~~~~~~~~~~~~
@@ -856,23 +883,23 @@ does every register that forms it or that changes while the gate is closed:
        ``slice_flush``, ``record_error``) and ``clock_enable``
      - 36
    * - Column, each
-     - ``c0_valid``, ``c0_flush``, ``c0_write``, ``read_returning``,
-       ``read_valid``, the stored-row count ``stored_rows`` and
-       ``almost_full``, and ``clock_enable``
-     - 14
+     - ``c0_valid``, ``c0_flush``, ``c0_write``, ``read_returning``, the
+       stored-row count ``stored_rows`` and ``almost_full``, and
+       ``clock_enable``
+     - 13
    * - Offsets
-     - ``o0_valid``, ``o0_flush``, ``read_returning``, ``read_valid``,
-       ``stored_rows``, ``almost_full`` and ``clock_enable``
-     - 15
+     - ``o0_valid``, ``o0_flush``, ``read_returning``, ``stored_rows``,
+       ``almost_full`` and ``clock_enable``
+     - 14
    * - Egress
-     - Each source's written-row count ``stored_q`` and ``flushed_delayed``,
-       ``outstanding``, ``reserved_rows``, ``push_pointer``,
-       ``send_pointer``, ``choice_valid``, ``awvalid_q``, ``wvalid_q``,
+     - Each source's ``flushed_delayed``, ``outstanding``,
+       ``reserved_rows``, ``push_pointer``, ``send_pointer``,
+       ``choice_valid``, ``awvalid_q``, ``wvalid_q``,
        ``request_valid``, ``arrival_valid``, ``slot_valid``, the B and
        counter pulses (``b_response_q``, ``b_error_q``, ``write_error_q``,
        ``error_seen``, ``write_beat_q``, ``burst_issued_q``), ``active``,
        ``done_q`` and ``clock_enable``
-     - 115
+     - 50
    * - Job control, register port
      - ``clear``, ``job_running``, ``done``, ``error_code``,
        ``drop_stream``, ``irq_status``, ``irq_level``, ``access_valid``,
@@ -882,8 +909,13 @@ does every register that forms it or that changes while the gate is closed:
      - The core reset synchronizer
      - 4
 
-These 294 flops, the 24 gate clock pins on the free clock and the root
-trunk are the core's whole fixed clock load.
+These 220 flops, the 34 gate clock pins on the free clock and the root
+trunk are the core's whole fixed clock load. Each source's written-row
+count ``stored_q`` also follows its column while the egress gate is
+closed, but it sits behind a bank gate of its own on the free clock, which
+opens only when the column's ``stored_rows`` differs from it. In the same
+way the front end's ``lane_waiting`` copies take each handshake on a bank
+gate of the free clock.
 
 Egress is enabled by its pending work, never by the job. ``pending`` is set
 in a cycle with any of these:
@@ -954,6 +986,16 @@ replicated for each byte lane. That loop had +23 ps at SS in run 3, and it
 must be checked in
 synthesis before the rest of the change is built.
 
+While no beat waits (``window_current`` equal to ``window_write``), the
+select of the new beat stays on the slot of the beat that the loop started
+last. The slot at ``window_current`` then still holds the beat of four
+beats before, and selecting it would move the whole lane selection, the
+length read and the header capture twice for each beat at partial load,
+once to the old beat and once to the new. Each lane takes this choice from
+its own copy of the waiting flag (``lane_waiting``), a register loaded at
+every handshake and every beat that the loop starts, so the data leg gains
+one 2-to-1 select level and no wide net.
+
 ``step_fields`` and ``step_length`` load only with a header step, and the
 stage's prefix bank only with a header. The prefix-sum adders therefore hold
 their inputs between headers.
@@ -1017,7 +1059,7 @@ Idle and partial load
 
 In idle every unit gate and every bank gate is closed, except the result
 bank for one cycle at each register access. What toggles is the root trunk,
-the free clock to the 294 flops and 24 gate clock pins above, the reset
+the free clock to the 220 flops and 34 gate clock pins above, the reset
 synchronizers, the lite domain and the register handshake.
 
 At partial load the gates of columns 3 to 7 stay closed. The front-end gate
@@ -1025,11 +1067,11 @@ is open in most cycles of the job, because a beat every second cycle keeps
 its pipeline busy, and egress's gate too, because a row or a response is
 pending nearly always. Columns 0 to 2 are open in roughly three cycles of
 four (estimate). Below the unit gates, each bank loads at the rate of its
-event in the load rate table: the window slots, step, stage and slice banks
-at the beat rate, the header, prefix and record banks once a record, the
+event in the load rate table: the window slots, the slot pointer, the
+waiting flag, step, stage and slice banks at the beat rate, the header, prefix and record banks once a record, the
 capture and open-row banks at the column capture rate, the write-data,
-read-data, arrival and W banks at the row rate, and the read-ahead slots
-only on a reorder.
+read-data, arrival and W banks and each source's written-row count and
+burst bank at the row rate, and the read-ahead slots only on a reorder.
 
 Area
 ~~~~

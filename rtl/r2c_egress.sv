@@ -220,8 +220,21 @@ module r2c_egress #(
       assign base_row_address[s] = column_base[s][47:5];
     end
 
-    // Follow the written rows, also while the gate is closed
-    always_ff @(posedge free_clk) begin
+    // Follow the written rows, also while the gate is closed. The bank loads
+    // only when the count moves.
+    logic stored_enable;
+    logic stored_clk;
+
+    assign stored_enable = reset || clear || stored_in != stored_q;
+
+    r2c_clock_gate u_gate_stored (
+      .clk       (free_clk),
+      .enable    (stored_enable),
+      .scan_en   (scan_en),
+      .gated_clk (stored_clk)
+    );
+
+    always_ff @(posedge stored_clk) begin
       if (reset || clear) begin
         stored_q <= '0;
       end else begin
@@ -237,9 +250,38 @@ module r2c_egress #(
     assign full_length = (to_boundary >= 8'd16) ? 5'd16 : to_boundary[4:0];
     assign holds_full  = unscheduled >= COUNT_BITS'(full_length);
 
+    // Next burst choice of this source
+    logic       eligible_next;
+    logic       waiting_next;
+    logic       last_row_next;
+    logic [4:0] length_next;
+
+    assign eligible_next = holds_full || (flushed_delayed[s] && unscheduled != '0);
+    assign waiting_next  = unscheduled != '0;
+    assign last_row_next = flushed_delayed[s] && unscheduled <= COUNT_BITS'(full_length);
+    assign length_next   = holds_full ? full_length : unscheduled[4:0];
+
+    // Open the burst bank for a claim, a row read or a change of the choice
+    logic claim_event;
+    logic choice_moves;
+    logic burst_enable;
+    logic burst_clk;
+
+    assign claim_event  = (fire && grant_select[s]) || read_request_delayed[s];
+    assign choice_moves = {eligible_next, waiting_next, last_row_next, length_next}
+                       != {eligible_q, waiting_q, last_row_q, length_q};
+    assign burst_enable = reset || clear || claim_event || choice_moves;
+
+    r2c_clock_gate u_gate_burst (
+      .clk       (clk),
+      .enable    (burst_enable),
+      .scan_en   (scan_en),
+      .gated_clk (burst_clk)
+    );
+
     // Count the rows given to bursts. The page row starts from the base at
     // clear, because the base registers cannot change during a job.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge burst_clk) begin
       if (reset || clear) begin
         claimed  <= '0;
         page_row <= base_row_address[s][6:0];
@@ -270,17 +312,17 @@ module r2c_egress #(
     end
 
     // Register the burst choice of this source
-    always_ff @(posedge clk) begin
+    always_ff @(posedge burst_clk) begin
       if (reset || clear) begin
         eligible_q <= 1'b0;
         waiting_q  <= 1'b0;
         last_row_q <= 1'b0;
         length_q   <= 5'd0;
       end else begin
-        eligible_q <= holds_full || (flushed_delayed[s] && unscheduled != '0);
-        waiting_q  <= unscheduled != '0;
-        last_row_q <= flushed_delayed[s] && unscheduled <= COUNT_BITS'(full_length);
-        length_q   <= holds_full ? full_length : unscheduled[4:0];
+        eligible_q <= eligible_next;
+        waiting_q  <= waiting_next;
+        last_row_q <= last_row_next;
+        length_q   <= length_next;
       end
     end
 

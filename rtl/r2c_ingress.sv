@@ -123,6 +123,18 @@ module r2c_ingress #(
   // first beat that the loop has not started, and the slot below it holds the
   // one it started last. Each lane has its own copy of this one-hot pointer to
   // keep a select net of several hundred loads off the data leg of the loop.
+  // While no beat waits, the new beat's select stays on the held slot, so that
+  // the loop's logic does not see the stale slot before the next beat lands in
+  // it.
+  logic [LANES-1:0]            lane_waiting;
+  logic [LANES-1:0][SLOTS-1:0] new_select;
+  logic [LANES-1:0][SLOTS-1:0] held_select;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_select
+    assign held_select[lane] = {window_current[lane][0], window_current[lane][SLOTS-1:1]};
+    assign new_select[lane] = lane_waiting[lane] ? window_current[lane] : held_select[lane];
+  end
+
   logic [255:0] new_data;
   logic [31:0]  new_keep;
   logic         new_last;
@@ -137,11 +149,11 @@ module r2c_ingress #(
     held_keep = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (window_current[lane][slot]) begin
+        if (new_select[lane][slot]) begin
           new_data[8*lane +: 8] = new_data[8*lane +: 8] | window_data[slot][8*lane +: 8];
           new_keep[lane] = new_keep[lane] | window_keep[slot][lane];
         end
-        if (window_current[lane][(slot + 1) % SLOTS]) begin
+        if (held_select[lane][slot]) begin
           held_data[8*lane +: 8] = held_data[8*lane +: 8] | window_data[slot][8*lane +: 8];
           held_keep[lane] = held_keep[lane] | window_keep[slot][lane];
         end
@@ -149,8 +161,8 @@ module r2c_ingress #(
     end
   end
 
-  assign new_last = |(window_current[LANES-1] & window_last);
-  assign held_last = |({window_current[LANES-1][0], window_current[LANES-1][SLOTS-1:1]} & window_last);
+  assign new_last = |(new_select[LANES-1] & window_last);
+  assign held_last = |(held_select[LANES-1] & window_last);
 
   // Find a beat that the loop has not started
   logic [1:0] current_slot;
@@ -378,12 +390,55 @@ module r2c_ingress #(
   end
 
   // Move every lane's pointer on when the loop starts a beat
-  always_ff @(posedge clk) begin
+  logic current_enable;
+  logic current_clk;
+
+  assign current_enable = reset | clear | beat_taken;
+
+  r2c_clock_gate u_gate_current (
+    .clk       (clk),
+    .enable    (current_enable),
+    .scan_en   (scan_en),
+    .gated_clk (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
     for (int copy = 0; copy < LANES; copy++) begin
       if (reset | clear) begin
         window_current[copy] <= 4'b0001;
-      end else if (beat_taken) begin
+      end else begin
         window_current[copy] <= {window_current[copy][2:0], window_current[copy][3]};
+      end
+    end
+  end
+
+  // Note in every lane whether a beat waits for the loop. These copies sit on
+  // the free clock, because a handshake can land while the front gate is
+  // closed.
+  logic [1:0] slot_started;
+  logic [1:0] slot_written;
+  logic       waiting_next;
+  logic       waiting_enable;
+  logic       waiting_clk;
+
+  assign slot_started = current_slot + {1'b0, beat_taken};
+  assign slot_written = window_write + {1'b0, handshake};
+  assign waiting_next = slot_started != slot_written;
+  assign waiting_enable = reset | clear | handshake | beat_taken;
+
+  r2c_clock_gate u_gate_waiting (
+    .clk       (free_clk),
+    .enable    (waiting_enable),
+    .scan_en   (scan_en),
+    .gated_clk (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
+    for (int copy = 0; copy < LANES; copy++) begin
+      if (reset | clear) begin
+        lane_waiting[copy] <= 1'b0;
+      end else begin
+        lane_waiting[copy] <= waiting_next;
       end
     end
   end
@@ -532,6 +587,14 @@ module r2c_ingress #(
     if (!reset) begin
       assert (window_count <= 3'(SLOTS))
         else $error("ingress: %0d slots held", window_count);
+    end
+  end
+
+  // Check that every lane's copy agrees with the pointers
+  always_ff @(posedge free_clk) begin
+    if (!reset) begin
+      assert (lane_waiting == {LANES{beat_waiting}})
+        else $error("ingress: lane copies of the waiting beat %h, pointers say %b", lane_waiting, beat_waiting);
     end
   end
 
