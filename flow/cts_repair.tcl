@@ -98,6 +98,42 @@ dict for {macro_name gate} $::macro_clock_gates {
     $macro_name [$source getName] [$leaf_buffer getName] [[$leaf_buffer getMaster] getName] $best_count]
 }
 
+# Buffer the clock gates' test enables
+# Both modes hold scan_en constant, so timing repair never buffers it, and
+# the port alone drove every gate's SE pin across the die. Once the tree
+# has put the unit gates in place, the gates get one buffer for each 40 um
+# square that holds any, driven from the port.
+set scan_port_net [[$block findBTerm scan_en] getNet]
+set square [expr {round(40.0 * $dbu)}]
+set groups [dict create]
+foreach iterm [$scan_port_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend groups "[expr {$x / $square}] [expr {$y / $square}]" [list $iterm $x $y]
+}
+set enable_buffers 0
+dict for {key members} $groups {
+  set x 0
+  set y 0
+  set pins {}
+  foreach member $members {
+    lassign $member iterm member_x member_y
+    lappend pins $iterm
+    incr x $member_x
+    incr y $member_y
+  }
+  set x [expr {double($x) / [llength $members] / $dbu}]
+  set y [expr {double($y) / [llength $members] / $dbu}]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name scan_enable_gate -net_name scan_enable_gate]
+  set_dont_touch $buffer
+  incr enable_buffers
+}
+utl::info FLW 755 "Buffered the test enables of the clock gates with $enable_buffers cells."
+
 # Read the constraints again on the built tree
 # Port delays then count from the mean clock arrival at the registers.
 set ::clock_tree_built 1

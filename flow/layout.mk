@@ -45,12 +45,16 @@ export MAX_ROUTING_LAYER = M7
 # script places the cells once itself and orders the chains by location.
 # Cells fill about a third of the core left free by the macros, so a target
 # density of 0.55 keeps the channels' logic together and leaves room for
-# the clock tree, hold buffers and repair.
+# the clock tree, hold buffers and repair. A band of 10 um below each macro
+# of row B is held to 40% during global placement, because the wires from
+# the macros' lower pins turn into that strip.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/density_band.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/density_band_remove.tcl
 
 # Clock tree, routing and finishing
 include $(LAYOUT_DIR)/backend.mk

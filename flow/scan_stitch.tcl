@@ -212,8 +212,9 @@ close $report
 # The functional mode holds scan_en by case analysis, so timing repair
 # leaves all its loads on one net. One buffer drives every 32 flops along
 # a chain, one per chain drives those, and the port drives the chain
-# buffers and the clock gates. Marked dont_touch, they survive the
-# buffer removal ahead of timing-driven placement.
+# buffers. The clock gates get theirs after the clock tree has placed the
+# unit gates. Marked dont_touch, they survive the buffer removal ahead of
+# timing-driven placement.
 set group_size 32
 regexp {_ASAP7_75t_\w+$} [[[lindex $core_flops 0 0] getMaster] getName] flavor
 set tree_buffer "BUFx4$flavor"
