@@ -99,19 +99,68 @@ dict for {macro_name gate} $::macro_clock_gates {
 }
 
 # Buffer the clock gates' test enables
-# Both modes hold scan_en constant, so timing repair never buffers it, and
-# the port alone drove every gate's SE pin across the die. Once the tree
-# has put the unit gates in place, the gates get one buffer for each 40 um
-# square that holds any, driven from the port.
+# Both modes hold scan_en constant, so no repair sizes its tree, and the
+# buffers and inverter pairs that placement repair strung up on it were
+# left far from the gates they feed (0.39 ns of slew at SS in run 8). The
+# gates' SE pins go back on the port net, the cells that then drive
+# nothing are removed, and once the tree has put the unit gates in place,
+# the gates get one buffer for each 40 um square that holds any.
 set scan_port_net [[$block findBTerm scan_en] getNet]
-set square [expr {round(40.0 * $dbu)}]
-set groups [dict create]
-foreach iterm [$scan_port_net getITerms] {
-  set inst [$iterm getInst]
+set gate_pins {}
+set old_tree [dict create]
+foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  lassign [$inst getLocation] x y
+  set iterm [$inst findITerm SE]
+  set net [$iterm getNet]
+  set inversions 0
+  for {set depth 0} {$net ne $scan_port_net} {incr depth} {
+    set driver [driver_of $net]
+    if {$depth == 16 || $driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      utl::error FLW 756 "Clock gate [$inst getName] does not take scan_en on SE."
+    }
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      incr inversions
+    }
+    dict set old_tree [$driver getName] 1
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$inversions % 2 != 0} {
+    utl::error FLW 757 "Clock gate [$inst getName] takes scan_en inverted on SE."
+  }
+  lappend gate_pins $iterm
+}
+foreach iterm $gate_pins {
+  set net [$iterm getNet]
+  if {$net ne $scan_port_net} {
+    $iterm disconnect
+    $iterm connect $scan_port_net
+  }
+}
+set removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach name [dict keys $old_tree] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set output_net [[$inst findITerm Y] getNet]
+    if {[llength [$output_net getITerms]] == 1 && [llength [$output_net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      dict unset old_tree $name
+      incr removed
+      set changed 1
+    }
+  }
+}
+set square [expr {round(40.0 * $dbu)}]
+set groups [dict create]
+foreach iterm $gate_pins {
+  lassign [[$iterm getInst] getLocation] x y
   dict lappend groups "[expr {$x / $square}] [expr {$y / $square}]" [list $iterm $x $y]
 }
 set enable_buffers 0
@@ -132,7 +181,7 @@ dict for {key members} $groups {
   set_dont_touch $buffer
   incr enable_buffers
 }
-utl::info FLW 755 "Buffered the test enables of the clock gates with $enable_buffers cells."
+utl::info FLW 755 "Buffered the test enables of [llength $gate_pins] clock gates with $enable_buffers cells, removed $removed cells of the old tree."
 
 # Read the constraints again on the built tree
 # Port delays then count from the mean clock arrival at the registers.
