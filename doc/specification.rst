@@ -250,15 +250,22 @@ plain flops, so that the internal reset both asserts and releases at a clock
 edge and no register sees an asynchronous edge. Every other register resets
 synchronously from the internal reset of its own clock, because ASAP7 scan
 flops have no reset pin. The internal reset is asserted after the second
-edge that follows the pin's fall, so every register is reset at the third
-edge, and it is released after the fourth edge that follows the pin's rise.
-A pulse of L cycles therefore keeps the internal reset asserted for about
-L + 2 cycles.
+edge that follows the pin's fall, and it is released after the fourth edge
+that follows the pin's rise. A pulse of L cycles therefore keeps the
+internal reset asserted for about L + 2 cycles.
+
+A register on the free clock, or behind a bank gate on the free clock, is
+reset at the third edge that follows the pin's fall. A unit gate's enable
+register is set at that same edge, and the gate latches it in the low phase
+that follows, so the registers behind a unit gate are reset from the fourth
+edge. Until then their gate's enable is unknown.
 
 Every clock-gate enable includes the internal reset, so every gated register
 sees the edges that reset it, even in idle. Every ready and valid output is
 ANDed with the internal reset of its clock, so no port accepts or offers a
-transfer while the logic behind it is in reset.
+transfer while the logic behind it is in reset. The other control outputs
+(``m_axi_awlen`` and ``m_axi_wlast``) come from registers on the free clock,
+so every control output is known from the third edge of its clock.
 
 ``core_rst_n`` alone aborts the job, returns every core register and counter
 to its reset value and clears the data path. It is the ARESETn of the
@@ -688,8 +695,7 @@ long paths, so their gates stay open for one cycle after the work ends.
    * - ``u_gate_egress``
      - Read side (``head_pointer``, rows read, ``read_request_q``,
        ``read_request_delayed``, ``request_tag``, ``read_select``), W
-       counters, ``awlen_q``, ``wlast_q`` (79 flops), and egress's bank
-       gates
+       counters (74 flops), and egress's bank gates
      - ``u_egress.clock_enable``, set by reset, ``clear_next`` or
        ``pending``
      - the cycle before had no reset and no pending work, and ``clear`` is
@@ -898,8 +904,9 @@ does every register that forms it or that changes while the gate is closed:
        ``request_valid``, ``arrival_valid``, ``slot_valid``, the B and
        counter pulses (``b_response_q``, ``b_error_q``, ``write_error_q``,
        ``error_seen``, ``write_beat_q``, ``burst_issued_q``), ``active``,
-       ``done_q`` and ``clock_enable``
-     - 50
+       ``done_q``, ``clock_enable``, and the port registers ``awlen_q``
+       and ``wlast_q``
+     - 55
    * - Job control, register port
      - ``clear``, ``job_running``, ``done``, ``error_code``,
        ``drop_stream``, ``irq_status``, ``irq_level``, ``access_valid``,
@@ -909,7 +916,7 @@ does every register that forms it or that changes while the gate is closed:
      - The core reset synchronizer
      - 4
 
-These 220 flops, the 34 gate clock pins on the free clock and the root
+These 225 flops, the 34 gate clock pins on the free clock and the root
 trunk are the core's whole fixed clock load. Each source's written-row
 count ``stored_q`` also follows its column while the egress gate is
 closed, but it sits behind a bank gate of its own on the free clock, which
@@ -1059,7 +1066,7 @@ Idle and partial load
 
 In idle every unit gate and every bank gate is closed, except the result
 bank for one cycle at each register access. What toggles is the root trunk,
-the free clock to the 220 flops and 34 gate clock pins above, the reset
+the free clock to the 225 flops and 34 gate clock pins above, the reset
 synchronizers, the lite domain and the register handshake.
 
 At partial load the gates of columns 3 to 7 stay closed. The front-end gate

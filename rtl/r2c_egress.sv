@@ -475,7 +475,10 @@ module r2c_egress #(
     awaddr_q <= choice_base + 43'(choice_row);
   end
 
-  always_ff @(posedge clk) begin
+  // AWLEN and WLAST drive ports, so they run on the free clock and are reset
+  // at the third edge. Behind the unit gate they would stay unknown until the
+  // fourth, because the gate's enable register is set only at the third.
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       awlen_q <= 4'd0;
     end else if (aw_load) begin
@@ -764,7 +767,7 @@ module r2c_egress #(
     wstrb_q <= send_strobe;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       wlast_q <= 1'b0;
     end else if (w_take) begin
