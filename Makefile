@@ -156,9 +156,16 @@ groute: cts
 route: groute
 	@$(call run_stage,route,$(FLOW_DIR)/route.key,$(RESULTS_DIR)/5_route.odb,$(FLOW_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; $(call report_stage,5_route),--after $(FLOW_DIR)/groute.key --settings $(BACKEND_SETTINGS) $(DESIGN_HOME)/tools/route_repair.tcl)
 
+# ECO on the routed database
+# The script reads the extracted routes and mends what is left, or keeps
+# the routed database when nothing is; its report says which.
+.PHONY: eco
+eco: route
+	@$(call run_stage,eco,$(FLOW_DIR)/eco.key,$(REPORT_DIR)/5_eco.rpt,$(call flow_script,$(DESIGN_HOME)/flow/eco.tcl),--after $(FLOW_DIR)/route.key $(DESIGN_HOME)/flow/eco.tcl $(BACKEND_SETTINGS))
+
 # Final database, netlist, DEF and parasitics
-final: route
-	@$(call run_stage,final,$(FLOW_DIR)/final.key,$(RESULTS_DIR)/6_final.def,$(FLOW_RUN) do-finish; $(call report_stage,6_final),--after $(FLOW_DIR)/route.key --settings $(BACKEND_SETTINGS))
+final: eco
+	@$(call run_stage,final,$(FLOW_DIR)/final.key,$(RESULTS_DIR)/6_final.def,$(FLOW_RUN) do-finish; $(call report_stage,6_final),--after $(FLOW_DIR)/eco.key --settings $(BACKEND_SETTINGS))
 
 # GDS, merged with the cells' layouts by the platform's layer map
 gds: final

@@ -18,3 +18,10 @@ export FUNC_SDC_FILE = $(BACKEND_DIR)/../constraints/saponite_r2c_func.sdc
 # the router's own repair command.
 export POST_DETAIL_ROUTE_TCL = $(BACKEND_DIR)/../tools/route_repair.tcl
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# ECO on the routed design
+# The stage reads the extracted routes at both corners and mends what is
+# left (setup or hold below these slacks in ps, or a slew, capacitance or
+# fanout limit), or keeps the database when nothing is.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 0
