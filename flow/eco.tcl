@@ -37,6 +37,17 @@ proc open_items {found} {
     + [dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout]}]
 }
 
+# Judge the scan enable tree as sign-off does
+# Both modes hold scan_en constant, and the timer then checks no slew on
+# its tree, so its case analysis is lifted for the ECO. Its buffers were
+# kept from the placer's buffer removal and may now be sized.
+unset_case_analysis [get_ports scan_en]
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 read_routes 5_route_eco_before
 set before [misses]
 puts $report "before $before"
