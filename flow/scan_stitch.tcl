@@ -170,7 +170,11 @@ foreach chain_entry $chains {
     set previous [output_net $inst]
   }
 
-  # Drive scan_out from the chain's last flop through a buffer
+  # Drive scan_out from the chain's last flop through an AND with scan_en
+  # In functional mode scan_en holds every scan_out low, as the RTL does,
+  # so the chains' last flops launch no port path there and stay out of
+  # the port budgets and the port registers' skew (run 9 failed it on a
+  # chain's last flop in a column).
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set out_net [port_net "scan_out\[$chain\]"]
   if {[llength [$out_net getBTerms]] > 1} {
@@ -193,8 +197,9 @@ foreach chain_entry $chains {
   }
   set last [lindex $flops end 0]
   regexp {_ASAP7_75t_\w+$} [[$last getMaster] getName] flavor
-  set buffer [odb::dbInst_create $block [$db findMaster "BUFx2$flavor"] "scan_out_buffer_$chain"]
+  set buffer [odb::dbInst_create $block [$db findMaster "AND2x2$flavor"] "scan_out_gate_$chain"]
   [$buffer findITerm A] connect $previous
+  [$buffer findITerm B] connect [port_net scan_en]
   [$buffer findITerm Y] connect $out_net
   $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
   $buffer setPlacementStatus PLACED
