@@ -74,6 +74,10 @@ SIM_SEED ?= 1
 sim_rtl  = $(POPPY) sim --threads $(THREADS) --build-threads $(THREADS) --seed $(SIM_SEED) --top $(2) -f $(1)
 sim_gate = $(POPPY) sim --threads $(THREADS) --build-threads $(THREADS) --seed $(SIM_SEED) -nospecify --top $(2) -f $(1)
 
+# What the simulator prints for $error, $fatal and a failed assertion, as
+# an extended regular expression for the run logs
+SIM_FAILURE = ERROR|FATAL|assertion failed
+
 # Gate-level power runs
 # The activity script fills in the cell models, the source list, the test
 # and the status file, and for the recording run the activity file and its
