@@ -204,7 +204,7 @@ signoff_early: place_views
 # Continuous integration
 # Every step runs after a failed one too, but those that read the placed
 # design are counted as failed without running when placement failed.
-CI_STEPS := signoff_function check_place equiv signoff_early check_floorplan
+CI_STEPS := signoff_function gate_checks check_place equiv signoff_early check_floorplan
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for step in $(CI_STEPS); do \
@@ -255,6 +255,29 @@ four_state:
 	NETLIST_SIM_COMMAND="$(call sim_gate,$(FOUR_STATE_DIR)/netlist/files.f,four_state_tb)" \
 	RTL_SIM_COMMAND="$(call sim_rtl,$(FOUR_STATE_DIR)/rtl/files.f,four_state_tb)" \
 	  $(DESIGN_HOME)/scripts/four_state/four_state.sh $(FOUR_STATE_NETLIST) $(FOUR_STATE_RTL_DIR) $(CELL_MODEL_DIR) $(FOUR_STATE_DIR)
+
+# Clock gate checks
+# The gate checker reaches into the design by name, so these runs build
+# the RTL with the bench's own file list. GATE_RTL_DIR=DIR runs them on
+# another copy of the RTL, GATE_MUTANT_CASES=DIR on other patches.
+.PHONY: gate_checks gate_mutants
+GATE_RUNS         := workload idle partial backpressure multirecord offsets maxlen longfield \
+                     errors registers reset_core reset_lite
+GATE_RTL_DIR      ?= $(DESIGN_HOME)/rtl
+GATE_MUTANT_CASES ?= $(DESIGN_HOME)/tests/cases/gate_mutants
+GATE_CHECKS_DIR   ?= $(BUILD_DIR)/gate_checks
+GATE_MUTANTS_DIR  ?= $(BUILD_DIR)/gate_mutants
+GATE_ENV = SIM_COMMAND="$(call sim_rtl,@FILES@,saponite_r2c_tb)" SIM_FAILURE="$(SIM_FAILURE)" \
+           GATE_RUNS="$(GATE_RUNS)"
+
+# Run every bench run with the gate checker
+gate_checks:
+	@$(GATE_ENV) $(DESIGN_HOME)/scripts/gate_checks/gate_checks.sh $(GATE_RTL_DIR) $(CELL_MODEL_DIR) $(GATE_CHECKS_DIR)
+
+# Every gating mutant must fail the gate checks that the unchanged RTL passes
+gate_mutants:
+	@$(GATE_ENV) $(DESIGN_HOME)/scripts/gate_checks/gate_mutants.sh $(GATE_RTL_DIR) $(GATE_MUTANT_CASES) \
+	  $(CELL_MODEL_DIR) $(GATE_MUTANTS_DIR)
 
 # Power, IR drop, SRAM selects and SLVT share
 .PHONY: activity power_analysis power ir sram_selects slvt
@@ -364,7 +387,7 @@ slvt:
 # back. The power check also writes the IR report. A check whose failure
 # has its key in signoff/pending is reported as open; check_floorplan
 # reads that list itself, item by item.
-OWN_CHECKS := scan_flush four_state check_floorplan power sram_selects slvt views views_check
+OWN_CHECKS := scan_flush four_state gate_checks gate_mutants check_floorplan power sram_selects slvt views views_check
 OPEN_KEYS := power=partial_power
 .PHONY: signoff
 signoff: gds

@@ -145,6 +145,52 @@ five failures of a gate are printed and the rest are counted. After
 every job with FIELDS below 8, and at the end of every idle window, the
 checker prints how many cycles it held those gates closed.
 
+Running the gate checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's bench leaves the checker out, so two make targets
+run it in the four-state simulator. Both are own checks of ``make
+signoff``, and ``make gate_checks`` is also a CI step.
+
+=======================  ===================================================
+Target                   Runs
+=======================  ===================================================
+``make gate_checks``     The twelve runs on rtl/, built from the bench's
+                         file list, logs in build/gate_checks/
+``make gate_mutants``    The twelve runs on a copy of rtl/, then on a fresh
+                         copy for each patch in tests/cases/gate_mutants/,
+                         logs in build/gate_mutants/
+=======================  ===================================================
+
+A run passes when its log ends in ``BENCH PASS`` within 120 s, the
+checker has announced its 11 unit gates and 97 bank gates, and the
+simulator has printed no error, fatal stop or failed assertion. The RTL's
+own assertions stay on. ``make gate_checks`` prints the result of each
+run as it ends and fails if any run fails. The twelve runs take about
+11 s one after another.
+
+``make gate_mutants`` first requires the unchanged copy to pass all
+twelve runs. Each patch must then apply to a fresh copy and change it,
+and at least one run of the patched copy must print a failure of the gate
+checker (``BENCH FAIL gate``, or a failed idle window). A patched copy
+that fails only other checks counts as a survivor, because the target
+stands in for the gate checker alone. For each mutant the target prints
+the runs that caught it and the first gate failure, and it fails on any
+survivor. Seven copies take about 85 s.
+
+A patch holds a one-line description of the change, a blank line and a
+unified diff of rtl/ (``a/rtl/FILE`` against ``b/rtl/FILE``), named by the
+change it makes. These variables point the targets at other inputs:
+
+=====================  =========================================  ============================
+Variable               Meaning                                    Default
+=====================  =========================================  ============================
+``GATE_RTL_DIR``       RTL that both targets run or copy          rtl/
+``GATE_MUTANT_CASES``  Folder of the mutant patches               tests/cases/gate_mutants/
+``GATE_CHECKS_DIR``    Run folder of ``gate_checks``              build/gate_checks/
+``GATE_MUTANTS_DIR``   Run folder of ``gate_mutants``             build/gate_mutants/
+=====================  =========================================  ============================
+
 Results
 -------
 
@@ -225,44 +271,101 @@ Enable forced to 1                                  Run       Failure printed
 Mutants
 ~~~~~~~
 
-On commit adad713 the sign-off command drew 30 mutants over all modules
-and 20 in control logic and caught 26 and 19, which meets its bars of 26
-and 14. It set aside one more, a constant in a column macro's write
-enable that changes only the macro's idle pins, and drew another in its
-place. Five survived. Its bench has no gate checker, so four of them,
-which change only clock gate enables, cannot fail there. Each of the
-four was applied by hand to a copy of the RTL and run through the twelve
-runs built from the bench's file list, with the RTL's own assertions off
-as in the sign-off command:
+In its last run on the gated RTL the sign-off command drew 30 mutants
+over all modules and caught 25, one short of its bar of 26, and 20 in
+control logic, of which it caught 18 against a bar of 14. These seven
+survived (line numbers of the current RTL):
 
-==============================================  ==============================================  ============
-Survivor                                        First gate check that fails                     Runs failed
-==============================================  ==============================================  ============
-``u_offsets.enable_next`` stuck at 1            ``u_gate_offsets`` open without work            12 of 12
-Reset stuck at 1 in ``u_parser.output_enable``  ``u_parser.g_output[0].u_gate_output`` open     12 of 12
-                                                without the clear or bytes
-Column 5's ``c0_valid`` set by reset and clear  ``g_column[5].u_column.u_gate_open_row`` open   12 of 12
-                                                without a merge
-``active && !done_q`` stuck at 1 in egress's    ``u_gate_egress`` open with no pending work     11 of 12,
-``pending``                                                                                     not idle
-==============================================  ==============================================  ============
+======  =======  ========================  ==================================================
+Mutant  Draw     Line                      Change
+======  =======  ========================  ==================================================
+7       all      rtl/r2c_offsets.sv:200    ``u_offsets.enable_next`` stuck at 1
+12      all      rtl/r2c_parser.sv:326     Reset stuck at 1 in ``reset | clear`` of
+                                           ``u_parser.output_enable``
+13      all      rtl/r2c_ingress.sv:153    Bit 5 of the earlier slots' value stuck at 0 in
+                                           ``new_data``
+24      all      rtl/r2c_column.sv:99      ``g_column[5].u_column.c0_valid`` loaded with 1
+                                           on reset or clear
+29      all      rtl/r2c_egress.sv:228     ``reset || clear`` inverted in
+                                           ``u_egress.g_source[2].stored_enable``
+93      control  rtl/r2c_ingress.sv:427    ``reset | clear`` inverted in
+                                           ``u_ingress.waiting_enable``
+103     control  rtl/r2c_egress.sv:840     ``active && !done_q`` stuck at 1 in the done
+                                           term of ``u_egress.pending``
+======  =======  ========================  ==================================================
 
-The fifth survivor holds bit 5 of one lane at 0 in the running OR of
-ingress's slot selection (``new_data``), on the value that the earlier
-slots give. It changes nothing at the ports or in any specified
-behaviour. The current-slot select of each lane is one-hot, so that
-value is 0 in every cycle in which the mutated OR is taken, and no test
-can tell the mutant from the design.
+All but mutant 13 change only the cycles in which a clock gate is open.
+An extra edge loads the value that a bank already holds, and where a
+reset term is inverted, the bank still loads in every cycle in which its
+input moves, so it reaches the same values without the reset load.
+Mutant 24 also merges stale bytes into column 5's open row, at lanes
+that every later slice overwrites before the row is written or that the
+last row's strobes leave out. No port shows any of these. The sign-off command then tries
+to prove each survivor equal to the design at its outputs, and on a
+design of this size that proof does not finish, so the mutants stay
+survivors. Its bench has no gate checker, and it builds its mutants from
+a flattened copy of the RTL in which the checker's names do not exist,
+so the gate checks cannot count there even as an additional bench.
+
+``make gate_mutants`` stands in for the sign-off command on the six
+gating survivors. Each is a patch in tests/cases/gate_mutants/ that makes
+exactly the change listed above, and each is caught by the gate checker
+with the RTL's own assertions on:
+
+======  ===============================================  ========  ============================================
+Mutant  Patch                                            Runs      First gate failure (workload run)
+                                                         failed
+======  ===============================================  ========  ============================================
+7       ``offsets_enable_next_stuck_at_1``               12 of 12  ``u_gate_offsets`` open at cycle 31 with
+                                                                   none of its record, read request, O0,
+                                                                   macro or read data bits set
+12      ``parser_output_enable_reset_stuck_at_1``        12 of 12  ``u_parser.g_output[0].u_gate_output``
+                                                                   open at cycle 30 without the clear or
+                                                                   bytes for its column
+24      ``column5_c0_valid_set_on_reset``                12 of 12  ``g_column[5].u_column.u_gate_open_row``
+                                                                   open at cycle 30 without a merge
+29      ``egress_source2_stored_enable_reset_inverted``  12 of 12  ``u_egress.g_source[2].u_gate_stored``
+                                                                   open at cycle 30 without the clear or a
+                                                                   change of the source's stored rows
+93      ``ingress_waiting_enable_reset_inverted``        12 of 12  ``u_ingress.u_gate_waiting`` open at
+                                                                   cycle 30 without the clear, a handshake
+                                                                   or a beat that the loop starts
+103     ``egress_pending_done_term_stuck_at_1``          11 of 12  ``u_gate_egress`` open at cycle 6121 with
+                                                                   no pending work in the cycle before
+======  ===============================================  ========  ============================================
+
+Mutant 103 passes the idle run, because no job starts there. Mutants 7
+and 24 also trip the RTL's own assertions (``offsets: gate open without
+work``, and ``column 5: gate closed with work`` and ``row done disagrees
+with fill and count``), but they count only through the gate checker.
+
+Mutant 13 has no patch, because no test can tell it from the design.
+It holds bit 5 at 0 of the value that the earlier slots give in the
+running OR of ingress's slot selection, ``new_data[8*lane +: 8] |
+window_data[slot][8*lane +: 8]`` under ``if (new_select[lane][slot])``.
+Each lane's ``new_select`` is either its copy of ``window_current`` or
+that copy rotated by one slot (``held_select``). Every copy of
+``window_current`` is set to ``4'b0001`` by reset and clear and only
+rotates afterwards, so ``new_select`` is one-hot in every lane. The OR
+of a lane is therefore taken for exactly one slot, while the value that
+the earlier slots give is still the 0 that the loop starts from, and a
+bit held at 0 in that value changes nothing. Only a scan load can break
+the one-hot pointer, and the data path is not in use in scan shift. The
+same change written as a patch passes all twelve runs of ``make
+gate_mutants``, which then reports it as a survivor and fails.
+
+On commit adad713 the sign-off command caught 26 of 30 mutants over all
+modules and 19 of 20 in control logic, after setting aside a constant in
+a column macro's write enable that changes only the macro's idle pins.
+Its five survivors were the changes of mutants 7, 12, 13, 24 and 103
+above. The four gating ones failed the same runs by hand then, with the
+RTL's own assertions off as in the sign-off command.
 
 The two survivors of the previous draw were applied by hand to the
 gated RTL in the same way. Inverting ``step_flush`` in the front end's
 busy term fails all twelve runs on the ``u_gate_front`` rule, and an
 egress ``pending`` that also follows ``job_running`` fails the eleven
 runs that start a job on the ``u_gate_egress`` rule.
-
-The sign-off command builds its mutants from a flattened copy of the
-RTL, in which the checker's names do not exist, so the gate checks
-cannot count there even as an additional bench.
 
 Before the clock gating (RTL of commit 863d33e), the sign-off command
 drew 30 mutants over all modules and 20 in control logic and caught all
