@@ -491,6 +491,11 @@ proc source_of {net} {
       set net [[$inst findITerm A] getNet]
       continue
     }
+    # Pass the AND that lets a chain end through only while scan_en is high
+    if {[regexp {^AND2} $master_name] && [source_of [[$inst findITerm B] getNet]] eq "scan_en"} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
     return [expr {$inverted ? "" : "[$inst getName]/[[$driver getMTerm] getName]"}]
   }
   return ""

@@ -42,6 +42,11 @@ proc open_items {found} {
 # its tree, so its case analysis is lifted for the ECO. Its buffers were
 # kept from the placer's buffer removal and may now be sized.
 unset_case_analysis [get_ports scan_en]
+
+# Hold every pin to the kit's 320 ps slew, as sign-off does
+# The Liberty limits of some inputs lie above it, so the timer would not
+# count them.
+set_max_transition 320 [current_design]
 foreach inst [$block getInsts] {
   if {[string match scan_enable_* [$inst getName]]} {
     $inst setDoNotTouch 0

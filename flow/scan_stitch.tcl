@@ -163,7 +163,27 @@ puts $report "# Each chain lists its flops from scan_in to scan_out. Every flop'
 puts $report "# drives the next SI, so a bit is inverted at each stage."
 foreach chain_entry $chains {
   lassign $chain_entry chain clock flops
-  set previous [port_net "scan_in\[$chain\]"]
+
+  # Take scan_in through a port buffer and an AND with scan_en
+  # In functional mode the chain's first flop then sees no path from the
+  # port, so it stays out of the port budgets and the port registers'
+  # skew (run 10 failed it on a chain's first flop in a column).
+  set first [lindex $flops 0 0]
+  regexp {_ASAP7_75t_\w+$} [[$first getMaster] getName] flavor
+  set in_buffer [odb::dbInst_create $block [$db findMaster "BUFx2$flavor"] "scan_in_buffer_$chain"]
+  set buffered_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$in_buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+  [$in_buffer findITerm Y] connect $buffered_net
+  set in_gate [odb::dbInst_create $block [$db findMaster "AND2x2$flavor"] "scan_in_gate_$chain"]
+  set previous [odb::dbNet_create $block "scan_in_gated_$chain"]
+  [$in_gate findITerm A] connect $buffered_net
+  [$in_gate findITerm B] connect [port_net scan_en]
+  [$in_gate findITerm Y] connect $previous
+  foreach cell [list $in_buffer $in_gate] {
+    $cell setLocation [[$first getBBox] xMin] [[$first getBBox] yMin]
+    $cell setPlacementStatus PLACED
+  }
+
   foreach entry $flops {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $previous
@@ -171,7 +191,7 @@ foreach chain_entry $chains {
   }
 
   # Drive scan_out from the chain's last flop through an AND with scan_en
-  # In functional mode scan_en holds every scan_out low, as the RTL does,
+  # and a port buffer. In functional mode scan_en holds every scan_out low, as the RTL does,
   # so the chains' last flops launch no port path there and stay out of
   # the port budgets and the port registers' skew (run 9 failed it on a
   # chain's last flop in a column).
@@ -197,9 +217,15 @@ foreach chain_entry $chains {
   }
   set last [lindex $flops end 0]
   regexp {_ASAP7_75t_\w+$} [[$last getMaster] getName] flavor
-  set buffer [odb::dbInst_create $block [$db findMaster "AND2x2$flavor"] "scan_out_gate_$chain"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm B] connect [port_net scan_en]
+  set gate [odb::dbInst_create $block [$db findMaster "AND2x2$flavor"] "scan_out_gate_$chain"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [port_net scan_en]
+  [$gate findITerm Y] connect $gated_net
+  $gate setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+  $gate setPlacementStatus PLACED
+  set buffer [odb::dbInst_create $block [$db findMaster "BUFx2$flavor"] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated_net
   [$buffer findITerm Y] connect $out_net
   $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
   $buffer setPlacementStatus PLACED
