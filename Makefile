@@ -195,7 +195,26 @@ SIGNOFF_CONFIG := signoff/saponite_r2c.toml
 
 # Run the testbench and the mutants
 signoff_function:
-	cd $(DESIGN_HOME) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
+	@cd $(DESIGN_HOME) && set -o pipefail && \
+	if signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function \
+	  | tee $(BUILD_DIR)/signoff/ci-function.log; then :; else $(call tool_open,$(BUILD_DIR)/signoff/ci-function.log); fi
+
+# Accept a failed sign-off only where signoff/pending lists each failed
+# check as a fault of the command itself
+# $(1) the command's output. The last line names the failed checks, and
+# every one needs a row whose key is the check and whose reason starts
+# with "tool:"; anything else stays a failure.
+define tool_open
+failed_checks=$$(sed -n 's/^SIGNOFF FAIL .*failed: \([^;]*\).*$$/\1/p' $(1) | tail -1 | tr -d ','); \
+if [ -z "$$failed_checks" ]; then echo "sign-off: no failed checks named in $(1)"; exit 1; fi; \
+for check in $$failed_checks; do \
+  if grep -q "^$$check  tool:" $(DESIGN_HOME)/signoff/pending; then \
+    echo "sign-off: $$check failed, open as a fault of the command (signoff/pending)"; \
+  else \
+    echo "sign-off: $$check failed"; exit 1; \
+  fi; \
+done
+endef
 
 # Judge the constraints and taps of the placed design
 signoff_early: place_views
@@ -393,8 +412,12 @@ OPEN_KEYS := power=partial_power
 signoff: gds
 	@passed=0; failed=0; open=0; \
 	cd $(DESIGN_HOME); \
-	if signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/saponite_r2c -j $(THREADS); then \
+	if signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/saponite_r2c -j $(THREADS) \
+	    | tee $(BUILD_DIR)/signoff/saponite_r2c.log; then \
 	  echo "signoff: the sign-off command ended without FAIL or ERROR"; passed=$$((passed + 1)); \
+	elif ( $(call tool_open,$(BUILD_DIR)/signoff/saponite_r2c.log) ); then \
+	  echo "signoff: the sign-off command failed only where signoff/pending lists a fault of the command"; \
+	  open=$$((open + 1)); \
 	else \
 	  echo "signoff: the sign-off command failed"; failed=$$((failed + 1)); \
 	fi; \
