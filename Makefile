@@ -158,10 +158,11 @@ route: groute
 
 # ECO on the routed database
 # The script reads the extracted routes and mends what is left, or keeps
-# the routed database when nothing is; its report says which.
+# the routed database when nothing is, first in func and then in
+# scan_shift; its reports say which.
 .PHONY: eco
 eco: route
-	@$(call run_stage,eco,$(FLOW_DIR)/eco.key,$(REPORT_DIR)/5_eco.rpt,$(call flow_script,$(DESIGN_HOME)/flow/eco.tcl),--after $(FLOW_DIR)/route.key $(DESIGN_HOME)/flow/eco.tcl $(BACKEND_SETTINGS))
+	@$(call run_stage,eco,$(FLOW_DIR)/eco.key,$(REPORT_DIR)/5_eco_scan_shift.rpt,$(call flow_script,$(DESIGN_HOME)/flow/eco.tcl); ECO_MODE=scan_shift $(call flow_script,$(DESIGN_HOME)/flow/eco.tcl),--after $(FLOW_DIR)/route.key $(DESIGN_HOME)/flow/eco.tcl $(BACKEND_SETTINGS) $(DESIGN_HOME)/constraints/saponite_r2c_scan_shift.sdc)
 
 # Final database, netlist, DEF and parasitics
 final: eco

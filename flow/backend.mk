@@ -25,3 +25,4 @@ export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # fanout limit), or keeps the database when nothing is.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 0
+export SCAN_SDC_FILE = $(BACKEND_DIR)/../constraints/saponite_r2c_scan_shift.sdc

@@ -1,10 +1,24 @@
 # Timing and electrical ECO on the routed design
 
+# Read the routed design in one mode
+# The functional pass comes first. The scan shift pass follows on its
+# result, because functional mode holds scan_en low and so never times
+# the chains' paths from the scan inputs through their AND gates, which
+# only scan shift does (run 11 missed hold there).
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+if {$mode eq "func"} {
+  load_design 5_route.odb 5_route.sdc
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/5_route.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(SCAN_SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set report [open $::env(REPORTS_DIR)/5_eco.rpt w]
+set report [open $::env(REPORTS_DIR)/5_eco_$mode.rpt w]
 
 # Extract the routes and read them at both corners
 proc read_routes {name} {
@@ -16,12 +30,11 @@ proc read_routes {name} {
 }
 
 # Count what the routed design still misses
-# Setup counts at the slow corner and hold at the fast one, each against
-# the margin that the earlier stages repaired to, and every slew,
+# Setup counts at the slow corner and hold at both, and every slew,
 # capacitance and fanout limit counts, also on the constant scan enable.
 proc misses {} {
   set setup [worst_slack -max -corner slow]
-  set hold [worst_slack -min -corner fast]
+  set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
   return [dict create \
     setup_ps [format %.1f $setup] \
     hold_ps [format %.1f $hold] \
@@ -39,30 +52,34 @@ proc open_items {found} {
 
 # Judge the scan enable tree as sign-off does
 # Both modes hold scan_en constant, and the timer then checks no slew on
-# its tree, so its case analysis is lifted for the ECO. Its buffers were
-# kept from the placer's buffer removal and may now be sized.
-unset_case_analysis [get_ports scan_en]
-
-# Hold every pin to the kit's 320 ps slew, as sign-off does
-# The Liberty limits of some inputs lie above it, so the timer would not
-# count them.
-set_max_transition 320 [current_design]
-foreach inst [$block getInsts] {
-  if {[string match scan_enable_* [$inst getName]]} {
-    $inst setDoNotTouch 0
+# its tree, so the functional pass lifts its case analysis. The tree's
+# buffers were kept from the placer's buffer removal and may now be
+# sized.
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+  foreach inst [$block getInsts] {
+    if {[string match scan_enable_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+    }
   }
 }
 
-read_routes 5_route_eco_before
+# Hold every pin to 300 ps of slew
+# Sign-off allows the kit's 320 ps on every pin, also where the Liberty
+# gives an input no limit, and its extraction read up to 2% more than
+# this stage's (run 11), so the stage keeps a margin.
+set_max_transition 300 [current_design]
+
+read_routes 5_route_eco_${mode}_before
 set before [misses]
 puts $report "before $before"
-utl::info FLW 780 "Routed design before the ECO: $before."
+utl::info FLW 780 "Routed design in $mode before the ECO: $before."
 
 # Keep the database when nothing is left to mend
 if {[open_items $before] == 0} {
   puts $report "result nothing to mend, database kept"
   close $report
-  utl::info FLW 781 "Nothing to mend; 5_route.odb is kept as routed."
+  utl::info FLW 781 "Nothing to mend in $mode; 5_route.odb is kept."
   exit 0
 }
 
@@ -106,17 +123,17 @@ dict for {name net} $touched {
 }
 puts $report "touched nets [dict size $touched]"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 0
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${mode}_drc.rpt -verbose 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 
 # Judge the result on fresh extraction
-read_routes 5_route_eco_after
+read_routes 5_route_eco_${mode}_after
 set after [misses]
 puts $report "after $after"
-utl::info FLW 782 "Routed design after the ECO: $after."
+utl::info FLW 782 "Routed design in $mode after the ECO: $after."
 close $report
-file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco_$mode.odb
 write_db $::env(RESULTS_DIR)/5_route.odb
 if {[open_items $after] > 0} {
   utl::error FLW 783 "The ECO left [open_items $after] items open."

@@ -167,7 +167,9 @@ foreach chain_entry $chains {
   # Take scan_in through a port buffer and an AND with scan_en
   # In functional mode the chain's first flop then sees no path from the
   # port, so it stays out of the port budgets and the port registers'
-  # skew (run 10 failed it on a chain's first flop in a column).
+  # skew (run 10 failed it on a chain's first flop in a column). Marked
+  # dont_touch, the buffer and the gate survive the placer's buffer
+  # removal, as the output side's do.
   set first [lindex $flops 0 0]
   regexp {_ASAP7_75t_\w+$} [[$first getMaster] getName] flavor
   set in_buffer [odb::dbInst_create $block [$db findMaster "BUFx2$flavor"] "scan_in_buffer_$chain"]
@@ -182,6 +184,7 @@ foreach chain_entry $chains {
   foreach cell [list $in_buffer $in_gate] {
     $cell setLocation [[$first getBBox] xMin] [[$first getBBox] yMin]
     $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
   }
 
   foreach entry $flops {
@@ -229,6 +232,9 @@ foreach chain_entry $chains {
   [$buffer findITerm Y] connect $out_net
   $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
   $buffer setPlacementStatus PLACED
+  foreach cell [list $gate $buffer] {
+    $cell setDoNotTouch 1
+  }
 
   puts $report "chain $chain clock $clock length [llength $flops] in scan_in\[$chain\] out scan_out\[$chain\]"
   foreach entry $flops {
@@ -287,4 +293,9 @@ foreach buffer $tree {
   set_dont_touch $buffer
 }
 utl::info FLW 735 "Buffered scan_en with [llength $tree] cells, [llength [[port_net scan_en] getITerms]] loads left on the port."
+# Connect the supplies of the cells made here
+# The grid's connection rules ran at the floorplan, before these cells
+# existed.
+global_connect
+
 utl::info FLW 734 "Stitched [llength $core_flops] core flops in $core_chains chains and [llength $lite_flops] lite flops in one."
