@@ -30,12 +30,28 @@ proc read_routes {name} {
 }
 
 # Count what the routed design still misses
-# Setup counts at the slow corner and hold at both, and every slew,
-# capacitance and fanout limit counts, also on the constant scan enable.
+# Setup counts at the slow corner and hold at both, with the mode's case
+# analysis. Slew, capacitance and fanout count on every net, also on the
+# scan enable tree, which both modes hold constant and the timer then
+# leaves unchecked, so the functional pass lifts scan_en's case analysis
+# for them.
+proc lift_scan_enable {} {
+  if {$::mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
+proc hold_scan_enable {} {
+  if {$::mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
 proc misses {} {
   set setup [worst_slack -max -corner slow]
   set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
-  return [dict create \
+  lift_scan_enable
+  set found [dict create \
     setup_ps [format %.1f $setup] \
     hold_ps [format %.1f $hold] \
     setup_missed [expr {$setup < $::env(ECO_SETUP_MARGIN)}] \
@@ -43,6 +59,8 @@ proc misses {} {
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]
+  hold_scan_enable
+  return $found
 }
 
 proc open_items {found} {
@@ -50,17 +68,11 @@ proc open_items {found} {
     + [dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout]}]
 }
 
-# Judge the scan enable tree as sign-off does
-# Both modes hold scan_en constant, and the timer then checks no slew on
-# its tree, so the functional pass lifts its case analysis. The tree's
-# buffers were kept from the placer's buffer removal and may now be
-# sized.
-if {$mode eq "func"} {
-  unset_case_analysis [get_ports scan_en]
-  foreach inst [$block getInsts] {
-    if {[string match scan_enable_* [$inst getName]]} {
-      $inst setDoNotTouch 0
-    }
+# Free the scan enable tree's buffers for sizing
+# They were kept from the placer's buffer removal.
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_* [$inst getName]]} {
+    $inst setDoNotTouch 0
   }
 }
 
@@ -70,71 +82,75 @@ if {$mode eq "func"} {
 # this stage's (run 11), so the stage keeps a margin.
 set_max_transition 300 [current_design]
 
-read_routes 5_route_eco_${mode}_before
-set before [misses]
-puts $report "before $before"
-utl::info FLW 780 "Routed design in $mode before the ECO: $before."
+read_routes 5_route_eco_${mode}_0
+set found [misses]
+puts $report "before $found"
+utl::info FLW 780 "Routed design in $mode before the ECO: $found."
 
 # Keep the database when nothing is left to mend
-if {[open_items $before] == 0} {
+if {[open_items $found] == 0} {
   puts $report "result nothing to mend, database kept"
   close $report
   utl::info FLW 781 "Nothing to mend in $mode; 5_route.odb is kept."
   exit 0
 }
+file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco_$mode.odb
 
-# Mend the misses on the routed design
+# Mend the misses in up to three rounds
 # Fillers come out so that new and resized cells can be legalized, and
 # only the nets whose pins moved or changed lose their wires.
-remove_fillers
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-global_route -start_incremental
-repair_design
-if {[dict get $before setup_missed] || [dict get $before hold_missed]} {
-  repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
-}
-detailed_placement
-
-# Take the wires off every net of a new, resized or moved cell
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
-    continue
+for {set round 1} {$round <= 3 && [open_items $found] > 0} {incr round} {
+  remove_fillers
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  global_route -start_incremental
+  lift_scan_enable
+  repair_design
+  hold_scan_enable
+  if {[dict get $found setup_missed] || [dict get $found hold_missed]} {
+    repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
+  detailed_placement
+
+  # Take the wires off every net of a new, resized or moved cell
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-puts $report "touched nets [dict size $touched]"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${mode}_drc.rpt -verbose 0
-filler_placement $::env(FILL_CELLS)
-global_connect
+  puts $report "round $round touched nets [dict size $touched]"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${mode}_drc.rpt -verbose 0
+  filler_placement $::env(FILL_CELLS)
+  global_connect
 
-# Judge the result on fresh extraction
-read_routes 5_route_eco_${mode}_after
-set after [misses]
-puts $report "after $after"
-utl::info FLW 782 "Routed design in $mode after the ECO: $after."
+  # Judge the round on fresh extraction
+  read_routes 5_route_eco_${mode}_$round
+  set found [misses]
+  puts $report "after round $round $found"
+  utl::info FLW 782 "Routed design in $mode after ECO round $round: $found."
+}
 close $report
-file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco_$mode.odb
 write_db $::env(RESULTS_DIR)/5_route.odb
-if {[open_items $after] > 0} {
-  utl::error FLW 783 "The ECO left [open_items $after] items open."
+if {[open_items $found] > 0} {
+  utl::error FLW 783 "The ECO left [open_items $found] items open."
 }
