@@ -68,10 +68,12 @@ proc open_items {found} {
     + [dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout]}]
 }
 
-# Free the scan enable tree's buffers for sizing
-# They were kept from the placer's buffer removal.
+# Free the scan enable tree's buffers and the scan port cells for sizing
+# They were kept from the placer's buffer removal. A port buffer placed
+# beside its chain's end can face a long wire to its pin (320.6 ps of
+# slew at scan_out[15] in run 12).
 foreach inst [$block getInsts] {
-  if {[string match scan_enable_* [$inst getName]]} {
+  if {[regexp {^scan_(enable|in|out)_} [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }
