@@ -156,13 +156,26 @@ groute: cts
 route: groute
 	@$(call run_stage,route,$(FLOW_DIR)/route.key,$(RESULTS_DIR)/5_route.odb,$(FLOW_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; $(call report_stage,5_route),--after $(FLOW_DIR)/groute.key --settings $(BACKEND_SETTINGS) $(DESIGN_HOME)/tools/route_repair.tcl)
 
+# Start every ECO from the detailed route's own database
+# The ECO writes its result over 5_route.odb, which the final stage reads,
+# so the routed database is kept beside it under the route stage's key
+# and put back before the ECO runs again on the same route.
+define eco_start
+if [ -f $(RESULTS_DIR)/5_route_routed.odb ] && cmp -s $(FLOW_DIR)/route.key $(RESULTS_DIR)/5_route_routed.key; then \
+  cp $(RESULTS_DIR)/5_route_routed.odb $(RESULTS_DIR)/5_route.odb; \
+else \
+  cp $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route_routed.odb; \
+  cp $(FLOW_DIR)/route.key $(RESULTS_DIR)/5_route_routed.key; \
+fi
+endef
+
 # ECO on the routed database
 # The script reads the extracted routes and mends what is left, or keeps
 # the routed database when nothing is, first in func and then in
 # scan_shift; its reports say which.
 .PHONY: eco
 eco: route
-	@$(call run_stage,eco,$(FLOW_DIR)/eco.key,$(REPORT_DIR)/5_eco_scan_shift.rpt,$(call flow_script,$(DESIGN_HOME)/flow/eco.tcl); ECO_MODE=scan_shift $(call flow_script,$(DESIGN_HOME)/flow/eco.tcl),--after $(FLOW_DIR)/route.key $(DESIGN_HOME)/flow/eco.tcl $(BACKEND_SETTINGS) $(DESIGN_HOME)/constraints/saponite_r2c_scan_shift.sdc)
+	@$(call run_stage,eco,$(FLOW_DIR)/eco.key,$(REPORT_DIR)/5_eco_scan_shift.rpt,$(eco_start); $(call flow_script,$(DESIGN_HOME)/flow/eco.tcl); ECO_MODE=scan_shift $(call flow_script,$(DESIGN_HOME)/flow/eco.tcl),--after $(FLOW_DIR)/route.key $(DESIGN_HOME)/flow/eco.tcl $(BACKEND_SETTINGS) $(DESIGN_HOME)/constraints/saponite_r2c_scan_shift.sdc)
 
 # Final database, netlist, DEF and parasitics
 final: eco
