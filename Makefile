@@ -209,7 +209,7 @@ SIGNOFF_CONFIG := signoff/saponite_r2c.toml
 
 # Run the testbench and the mutants
 signoff_function:
-	@cd $(DESIGN_HOME) && set -o pipefail && \
+	@mkdir -p $(BUILD_DIR)/signoff && cd $(DESIGN_HOME) && set -o pipefail && \
 	if signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function \
 	  | tee $(BUILD_DIR)/signoff/ci-function.log; then :; else $(call tool_open,$(BUILD_DIR)/signoff/ci-function.log); fi
 
@@ -425,6 +425,7 @@ OPEN_KEYS := power=partial_power
 .PHONY: signoff
 signoff: gds
 	@passed=0; failed=0; open=0; \
+	mkdir -p $(BUILD_DIR)/signoff; \
 	cd $(DESIGN_HOME); \
 	if signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/saponite_r2c -j $(THREADS) \
 	    | tee $(BUILD_DIR)/signoff/saponite_r2c.log; then \

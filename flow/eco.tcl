@@ -12,11 +12,8 @@ if {$mode eq "func"} {
 } else {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $::env(RESULTS_DIR)/5_route.odb
-  set ::clock_tree_built 1
-  read_sdc $::env(SCAN_SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/5_eco_$mode.rpt w]
 
@@ -85,6 +82,17 @@ foreach inst [$block getInsts] {
 set_max_transition 300 [current_design]
 
 read_routes 5_route_eco_${mode}_0
+
+# Read the scan shift constraints on the extracted routes
+# Their port delays count from the register whose clock arrives nearest
+# the mean, and that register is chosen when the constraints are read, so
+# they must see the extracted clock tree (read before it, the stage passed
+# scan input paths that sign-off then failed by 69 ps in run 12).
+if {$mode ne "func"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SCAN_SDC_FILE)
+}
+set_propagated_clock [all_clocks]
 set found [misses]
 puts $report "before $found"
 utl::info FLW 780 "Routed design in $mode before the ECO: $found."
