@@ -118,11 +118,18 @@ for {set round 1} {$round <= 3 && [open_items $found] > 0} {incr round} {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  lift_scan_enable
-  repair_design
-  hold_scan_enable
-  if {[dict get $found setup_missed] || [dict get $found hold_missed]} {
-    repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+  if {$mode eq "func"} {
+    lift_scan_enable
+    repair_design
+    hold_scan_enable
+    if {[dict get $found setup_missed] || [dict get $found hold_missed]} {
+      repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+    }
+  } else {
+    # Mend hold alone in scan shift
+    # A full repair there took out the functional pass's slew buffers,
+    # and its own changes did not reach the scan input paths (run 12).
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   }
   detailed_placement
 
