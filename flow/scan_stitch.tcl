@@ -181,7 +181,22 @@ foreach chain_entry $chains {
   [$in_gate findITerm A] connect $buffered_net
   [$in_gate findITerm B] connect [port_net scan_en]
   [$in_gate findITerm Y] connect $previous
-  foreach cell [list $in_buffer $in_gate] {
+  set cells [list $in_buffer $in_gate]
+
+  # Delay the gated scan input by three hold cells
+  # Functional mode blocks this path at the AND, so no repair of the flow
+  # sees it, and in scan shift the first flop's late clock left it 69 ps
+  # short of hold at SS (run 12). Three HB4xp67 add about 200 ps at SS and
+  # 90 ps at FF, which the 10 ns shift period absorbs.
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set delay [odb::dbInst_create $block [$db findMaster "HB4xp67_ASAP7_75t_R"] "scan_in_delay_${chain}_$stage"]
+    set delayed [odb::dbNet_create $block "scan_in_delayed_${chain}_$stage"]
+    [$delay findITerm A] connect $previous
+    [$delay findITerm Y] connect $delayed
+    set previous $delayed
+    lappend cells $delay
+  }
+  foreach cell $cells {
     $cell setLocation [[$first getBBox] xMin] [[$first getBBox] yMin]
     $cell setPlacementStatus PLACED
     $cell setDoNotTouch 1
