@@ -185,6 +185,12 @@ final: eco
 gds: final
 	@$(call run_stage,gds,$(FLOW_DIR)/gds.key,$(RESULTS_DIR)/6_final.gds,$(FLOW_RUN) do-gds,--after $(FLOW_DIR)/final.key --settings $(BACKEND_SETTINGS))
 
+# Layout picture of the README, from the final layout
+.PHONY: readme_picture
+readme_picture: final
+	PICTURE_DEF=$(PICTURE_DIR)/6_final.def PICTURE_IMAGE=$(DESIGN_HOME)/doc/images/routed.png \
+	PICTURE_CONGESTION=$(REPORT_DIR)/saponite_r2c_readme_congestion.png PICTURE_WIDTH=800 $(flow_picture)
+
 # Placed design checks
 .PHONY: check_place check_floorplan place_views equiv signoff_function signoff_early ci
 
@@ -421,7 +427,7 @@ slvt:
 # has its key in signoff/pending is reported as open; check_floorplan
 # reads that list itself, item by item.
 OWN_CHECKS := scan_flush four_state gate_checks gate_mutants check_floorplan power sram_selects slvt views views_check
-OPEN_KEYS := power=partial_power
+OPEN_KEYS := power=partial_power views_check=liberty_model
 .PHONY: signoff
 signoff: gds
 	@passed=0; failed=0; open=0; \

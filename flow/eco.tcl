@@ -44,6 +44,28 @@ proc hold_scan_enable {} {
   }
 }
 
+# Find the input ports that drive logic with no buffer between
+# Registers, buffers and inverters at a port are what sign-off expects, and the
+# unbuffering of setup repair took one port buffer out in run 13.
+proc bare_ports {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $name in {core_clk lite_clk core_rst_n lite_rst_n scan_en}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB|INV|SDF|DFF|ASYNC|DHL|DLL|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend found $name
+        break
+      }
+    }
+  }
+  return $found
+}
+
 proc misses {} {
   set setup [worst_slack -max -corner slow]
   set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
@@ -55,14 +77,16 @@ proc misses {} {
     hold_missed [expr {$hold < $::env(ECO_HOLD_MARGIN)}] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count]]
+    fanout [sta::max_fanout_violation_count] \
+    bare_ports [llength [bare_ports]]]
   hold_scan_enable
   return $found
 }
 
 proc open_items {found} {
   return [expr {[dict get $found setup_missed] + [dict get $found hold_missed] \
-    + [dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout]}]
+    + [dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] \
+    + [dict get $found bare_ports]}]
 }
 
 # Free the scan enable tree's buffers and the scan port cells for sizing
@@ -119,6 +143,9 @@ for {set round 1} {$round <= 3 && [open_items $found] > 0} {incr round} {
   }
   global_route -start_incremental
   if {$mode eq "func"} {
+    foreach port [bare_ports] {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $port -buffer_name port_buffer -net_name port_buffer
+    }
     lift_scan_enable
     repair_design
     hold_scan_enable

@@ -12,6 +12,7 @@ proc env_or {name default} {
 set def [env_or PICTURE_DEF $::env(RESULTS_DIR)/3_place.odb.def]
 set image [env_or PICTURE_IMAGE $::env(REPORTS_DIR)/saponite_r2c_place.png]
 set congestion [env_or PICTURE_CONGESTION $::env(REPORTS_DIR)/saponite_r2c_congestion.png]
+set width [env_or PICTURE_WIDTH 1600]
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) [env_or ADDITIONAL_LEFS ""]] {
   read_lef $lef
@@ -24,11 +25,11 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground} {
   lappend hidden -display_option [list $control false]
 }
-save_image -width 1600 {*}$hidden $image
+save_image -width $width {*}$hidden $image
 puts "Wrote $image."
 
 # Draw the estimated routing congestion over the placement
 # The macros show as congested, since their obstructions take M1 to M4.
-save_image -width 1600 {*}$hidden \
+save_image -width $width {*}$hidden \
   -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $congestion
 puts "Wrote $congestion."
