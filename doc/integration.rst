@@ -10,9 +10,9 @@ interface document, and the design and its budgets in the specification.
 These notes give what you need to place, clock, reset, power and test the
 block in the chip.
 
-Figures marked (run 3) come from the views of run 3. The die changes from
-275.724 x 174.960 um in run 3 to 276.480 x 172.800 um, so every figure of
-the layout must be taken again from the views of the final run.
+The figures of the layout in these notes come from run 13, the final
+layout, which the release is built from. A figure from another run names
+its run.
 
 Placement
 ---------
@@ -24,9 +24,9 @@ configuration bus. Do not mirror it, because the fabric switch and the
 block share the pin order from west to east.
 
 =========================  ===============================================
-Quantity                   Value
+Quantity                   Value (run 13)
 =========================  ===============================================
-Die, width x height        276.480 x 172.800 um (275.724 x 174.960 in run 3)
+Die, width x height        276.480 x 172.800 um
 Signal layers              M1 to M7, obstructed over the whole block
 Supply layers              M8 and M9, pins under the bumps
 =========================  ===============================================
@@ -53,23 +53,23 @@ southern half, and the two clock pins at its middle.
    * - Pins
      - Edge
      - Layers
-     - Place (run 3)
+     - Pin centres (run 13)
    * - ``s_axis_*``
      - south
      - M3 and M5, alternating
-     - 2.988 to 137.340 um from the west edge, 0.463 um apart on average
+     - 2.988 to 137.724 um from the west edge, 0.465 um apart on average
    * - ``m_axi_*``
      - south
      - M3 and M5, alternating
-     - 138.357 to 272.709 um, 0.382 um apart on average
+     - 138.753 to 273.465 um from the west edge, 0.383 um apart on average
    * - Register port, ``irq``, resets, scan
      - west
      - M4 and M6
-     - Southern half
+     - 2.988 to 59.408 um from the south edge
    * - ``core_clk``, ``lite_clk``
      - west
      - M6
-     - 86.224 and 88.784 um from the south edge
+     - 85.136 and 87.696 um from the south edge
 
 The south pin order view (``saponite_r2c_south_pins.txt``) lists every
 south pin in order with its layer and the position of its centre. The pin
@@ -95,26 +95,27 @@ Clocks
        coincide with every other rising edge of ``core_clk`` at the ports.
 
 The two clocks are related. The block has no synchronizer between them, and
-its constraints time the paths between them as ordinary synchronous paths of
-one core period. Inside the block both trees are balanced together. You must
-deliver the two clocks so that their rising edges reach the two ports at
-most 30 ps apart, at every corner. The block's constraints allow for that
-skew on every path between the two clocks, in both directions and in both
+its constraints time the paths between them on the block's built clock
+trees as ordinary synchronous paths of one core period. You must deliver
+the two clocks so that their rising edges reach the two ports at most
+30 ps apart, at every corner. The block's constraints allow for that skew
+on every path between the two clocks, in both directions and in both
 modes, with 57 ps of setup and 38 ps of hold uncertainty against the
 ordinary 27 and 8 ps.
 
 In the ``scan_shift`` mode both clock ports run at 10 ns.
 
-The Liberty timing model gives the insertion delay of each tree from its
-port to the registers (``min_clock_tree_path`` and ``max_clock_tree_path``
-on the clock pins), which your own tree must balance against. The values
-below are for a sharp edge at the port and hold no derate.
+The Liberty timing models give the insertion delay of each tree from its
+port to the registers, as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on the clock pins, and your own tree must balance
+against it. The values below are for a rising edge with no transition at
+the port and hold no derate.
 
 =========  ==============  ==============  ==============
-Clock      SS (run 3)      TT (run 3)      FF (run 3)
+Clock      SS (run 13)     TT (run 13)     FF (run 13)
 =========  ==============  ==============  ==============
-core_clk   291 to 375 ps   211 to 278 ps   164 to 221 ps
-lite_clk   306 to 320 ps   215 to 227 ps   163 to 175 ps
+core_clk   343 to 489 ps   242 to 334 ps   184 to 247 ps
+lite_clk   172 to 179 ps   127 to 133 ps   100 to 105 ps
 =========  ==============  ==============  ==============
 
 Resets
@@ -155,7 +156,6 @@ ports are in reset then and must ignore them.
 A core reset alone leaves the register port closed until it ends, and the
 port answers any access that it had accepted with SLVERR. A lite reset alone
 leaves a running job going. The interface document, Resets, gives the rest.
-
 Port budgets
 ------------
 
@@ -214,12 +214,13 @@ The SDC views give these budgets counted from the clock ports instead, as
 numbers for each mode and corner. Each clock's budgets are moved by the
 clock arrival at the register nearest its mean arrival, which the head of
 each file names. A maximum input delay and a minimum output delay take that
-register's late arrival, and the other two its early one. At SS (run 3) the
-stream inputs get 741.220 ps of maximum input delay and the write outputs
-26.769 ps of maximum output delay. Read with the views, a path at a port
-can be up to that register's spread of early and late arrival worse than
-the block's own constraints give (58 ps at SS in run 3), because the
-numbers cannot credit the clock path that the two registers share.
+register's late arrival, and the other two its early one. At SS (run 13)
+the stream inputs get 783.691 ps of maximum input delay and the write
+outputs -4.456 ps of maximum output delay. Read with the views, a path at a
+port can be up to that register's spread of early and late arrival worse
+than the block's own constraints give, because the numbers cannot credit
+the clock path that the two registers share. At SS that spread is 69.2 ps
+(run 13), and the readback found port slacks at most 26.7 ps worse.
 
 Stream and write ports
 ----------------------
@@ -251,87 +252,139 @@ Scan
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
 Chains 0 to 14 hold the core flops, and chain 15 holds the ``lite_clk``
-flops. ``scan_en`` is 1 in shift and 0 in functional operation, and every
-clock gate takes it on its test enable, so every gated flop shifts. Shift
-runs at 100 MHz with both clock ports at 10 ns, and every port then has 2 ns
-on each side. Hold both resets high during shift, because the first two
-flops of each reset synchronizer are not on a chain. The kit's scan flops
-have only an inverted output, so the data is inverted at every flop along a
-chain.
+flops. ``scan_en`` is 1 in shift and 0 in functional operation. Shift runs
+at 100 MHz with both clock ports at 10 ns, and every port then has 2 ns on
+each side.
 
 =======  ============  ================  =============
-Chains   Clock         Flops (run 3)     Balance
+Chains   Clock         Flops (run 13)    Balance
 =======  ============  ================  =============
-0 to 14  ``core_clk``  1,058 or 1,059    within 1%
+0 to 14  ``core_clk``  974 or 975        within 1%
 15       ``lite_clk``  89                not balanced
 =======  ============  ================  =============
 
-The chain length follows from the flop count. A pattern takes one chain
-length of shift cycles, 10.6 us for the 1,059 flops of run 3. The scan
-stitching step writes the chain description with the order of every chain
-beside the flow's results.
+A pattern takes one chain length of shift cycles, so 9.75 us of shift for
+the 975 flops of the longest chain. The scan stitching step writes the chain
+description with the order of every chain beside the flow's results.
+
+Each ``scan_in`` pin passes a port buffer and then an AND with ``scan_en``
+before the first flop of its chain, and each chain's last flop drives an AND
+with ``scan_en`` and then a port buffer to its ``scan_out`` pin. In
+functional operation the chains are therefore cut off from the pins, every
+``scan_out`` is held low, and no chain end is a port register. The clock
+is gated at two levels, by 11 unit gates and 97 bank gates, and every gate
+takes ``scan_en`` on its test enable, so every gated flop shifts.
+
+Hold both resets high during shift, because the first two flops of each
+reset synchronizer are not on a chain. The kit's scan flops have only an
+inverted output, so the data is inverted at every flop along a chain.
 
 Power and IR
 ------------
 
 The block takes its supply from VDD and VSS bumps that alternate on a 50 um
 pitch over it, each taken as a 16 um pad. The bump grid is centred on the
-die, with a VDD bump nearest the lower left corner. In run 3 that gave six
-columns and four rows, 12 bumps a rail, with the first VDD bump at 12.862,
-12.480 um from the lower left corner. Your bump map must put bumps of the
-right rail at these sites, because the grid and the IR figures assume them.
-The abstract's supply pins lie under them, on each M9 strap under a bump
-over the span of its three feed points, and on each M8 strap that crosses
-that span.
+die, with a VDD bump nearest the lower left corner. Your bump map must put
+bumps of the right rail at these sites, because the grid and the IR figures
+assume them.
+
+=========================  ===============================================
+Quantity                   Value (run 13)
+=========================  ===============================================
+Bumps                      6 columns by 4 rows, 12 a rail
+Bump centres, x            13.240 um from the west edge, then every 50 um
+Bump centres, y            11.400 um from the south edge, then every 50 um
+First VDD bump             13.240, 11.400 um
+Feed points                108 a rail, three on each M9 strap under a bump
+Supply pins of a rail      36 on M9 and 21 on M8
+=========================  ===============================================
+
+The power grid stage of the flow lays the bumps out from the die
+(``flow/bumps.tcl``) and writes their feed points on the M9 straps beside
+the results (``bump_sources.toml``), which the IR analysis and the
+abstract both read. The abstract's supply pins lie under the bumps, on each
+M9 strap under a bump over the span of its three feed points, and on each
+M8 strap that crosses that span.
 
 The static drop limit is 3% per rail at 1.25 times full-load power, which
 sign-off holds as 2.4% at the full-load workload's power. The block is flat,
 so its grid takes the whole share from the bumps down to the cells. Drops
-above the bumps are yours to budget. Sign-off read 0.96% (6.7 mV) at the
-full-load workload's 96.6 mW (run 3).
+above the bumps are yours to budget.
+
+The sign-off command found the following static drop at the full-load
+workload's 79.7 mW, which includes the 46 mW of macro estimates below
+(run 13).
+
+====  ===============  =============  =====
+Rail  Worst drop       Of 0.70 V      Limit
+====  ===============  =============  =====
+VDD   6.1 mV           0.88%          2.4%
+VSS   5.8 mV           0.83%          2.4%
+====  ===============  =============  =====
+
+For IR the macros count at one access a cycle, 5 mW for each of the eight
+64x256 macros and 3 mW for each of the two 256x128, 46 mW in all. These
+macro figures, and every figure that includes them, are estimates, because
+the SRAM model is typical only.
 
 The power budgets are ratios of standard-cell power at TT on the routed
-design: idle at most 15% and partial load at most 45% of full load. The
-power runs on the routed design, with the activity of the full-load,
-partial-load and idle workloads, give the figures in milliwatts, and the IR
-check gives the drop. For IR the macros count at one access a cycle, 5 mW
-for each of the eight 64x256 macros and 3 mW for each of the two 256x128,
-46 mW in all. These macro figures, and every figure that includes them, are
-estimates, because the SRAM model is typical only.
+design, idle at most 15% and partial load at most 45% of full load. The
+project's power check simulates the routed netlist under the full-load,
+partial-load and idle workloads and reads the activity of each steady
+window into the routed design. Its IR check, from the same bump points,
+read at most 0.945% at 1.25 times full-load power against 3% (run 13).
+
+============  ====================  =============  ===========
+Workload      Cells at TT (run 13)  Of full load   Limit
+============  ====================  =============  ===========
+Full load     23.25 mW              100%
+Partial load  12.61 mW              54.2%          at most 45%
+Idle          1.02 mW               4.4%           at most 15%
+============  ====================  =============  ===========
 
 Timing model
 ------------
 
-The Liberty model holds the block as one cell at each corner, written from
-the routed design with its extracted parasitics and the ``func``
-constraints of that corner, each corner on its own. It gives the setup and
-hold of every input and the clock to output of every output against
-``core_clk`` or ``lite_clk``, the insertion delays, the minimum period and
-pulse widths of both clocks, and the pin loads.
+The Liberty models hold the block as one cell, ``saponite_r2c``, one model
+for each of SS, TT and FF. Each model was written in a timing run of its
+own from the routed design with its extracted parasitics and the
+``func`` constraints of that corner. It gives the setup and hold of every
+input and the clock to output of every output against ``core_clk`` or
+``lite_clk``, the insertion delays, the minimum period and pulse widths of
+both clocks, and the pin capacitances.
 
-======  ===================  ==========================================
-Corner  Conditions           ``core_clk`` minimum period in the model
-                             (run 3)
-======  ===================  ==========================================
-SS      0.63 V, 100 C        875 ps
-TT      0.70 V, 25 C         634 ps
-FF      0.77 V, 0 C          504 ps
-======  ===================  ==========================================
+======  ===================  =================  =================
+Corner  Conditions           ``core_clk``       ``lite_clk``
+                             minimum period     minimum period
+======  ===================  =================  =================
+SS      0.63 V, 100 C        874 ps (run 13)    852 ps (run 13)
+TT      0.70 V, 25 C         625 ps (run 13)    566 ps (run 13)
+FF      0.77 V, 0 C          517 ps (run 13)    409 ps (run 13)
+======  ===================  =================  =================
 
-The model holds no derate. Apply your own derates to it, as the block's
-constraints apply 5% early and late to cells and nets. The model was
-written without the port drivers, so your drivers at the block's pins
-count once. Read into a top with the block as its only instance, with the
-derates applied, it gave every port's slack within 1.6 ps of the routed
-block under the same constraints (run 3). The clock and reset ports are
-not compared, because their slack in the block is that of paths inside it.
+The models hold no derate. Apply your own derates to them, as the block's
+constraints apply 5% early and late to cells and nets. The models were
+written without the port drivers, so your drivers at the block's pins count
+once. All three models name the cell ``saponite_r2c`` (in the libraries
+``saponite_r2c_ss``, ``saponite_r2c_tt`` and ``saponite_r2c_ff``), so you
+must read each corner in a timing run of its own, never two models in one.
+
+The readback reads each model into a top with the block as its only
+instance, applies the derates, and compares every port's slack with the
+routed block under the same numeric constraints. The clock and reset ports
+are not compared, because their slack in the block is that of paths inside
+it. In run 13 the models missed the readback's 3 ps bound at the register
+port's write data inputs at every corner (see Open items).
 
 Hand-off views
 --------------
 
 ``make views`` writes every view from the final results into
 ``build/views/``, and ``make views_check`` reads each one back against the
-routed design.
+routed design and leaves the slacks that it compares in
+``build/views/check/``. The final results are those of the ECO stage that
+follows the detailed route, which judges and mends timing in the ``func``
+and ``scan_shift`` modes.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +398,7 @@ routed design.
    * - Abstract LEF (``lef/``)
      - Outline, signal pins, supply pins under the bumps and obstructions,
        for placement and routing at the chip level.
-   * - Liberty timing model (``lib/``)
+   * - Liberty timing models (``lib/``)
      - The block's timing at its ports, one model each for SS, TT and FF.
    * - Routed netlist (``netlist/``)
      - The final gate-level netlist with the scan chains, with and without
@@ -355,17 +408,18 @@ routed design.
    * - SDC (``sdc/``)
      - Constraints of the ``func`` and ``scan_shift`` modes at each corner,
        with port delays as numbers.
-   * - South pin order
+   * - South pin order (``saponite_r2c_south_pins.txt``)
      - The south edge's pins in order with their routed positions.
 
 The power and IR figures come from ``make signoff``, which runs the
-sign-off and the project's own power checks, not from ``make views``.
+sign-off and the project's own power checks, and from ``make power``, not
+from ``make views``.
 
 What the views rest on
 ----------------------
 
-The two SRAM macros have a typical view only, which stands in at SS, TT and
-FF with a 10% derate. The timing models, the numbers of the SDC views and
+Both SRAM macro types have a typical view only, which stands in at SS, TT
+and FF with a 10% derate. The timing models, the numbers of the SDC views and
 every slack and period in these notes rest on it wherever a macro lies on a
 path or in a clock tree, and are estimates there. The kit has one set of
 extraction rules, so the SPEF is the same at every corner, and the wires'
@@ -375,10 +429,26 @@ the pin order depend on neither.
 Open items
 ----------
 
-- The die changes to 276.480 x 172.800 um. Every figure marked (run 3),
-  and every view, must be taken again from the final run.
-- With the 30 ps clock port skew allowance, hold at FF misses by 0.44 ps
-  in both modes on the run 3 layout, from ``core_clk`` to ``lite_clk``
-  (``u_control.irq_level`` to ``u_regs.interrupt``). Run 3 was repaired
-  without the allowance, and the next run must repair it.
-- The partial-load power is 68.8% of full load against 45% (run 3).
+Three items are open at sign-off:
+
+- Partial load draws 54.2% of full-load standard-cell power against 45%
+  (12.61 of 23.25 mW at TT, run 13). Partial load carries 0.55 of full
+  load's beats, and only the column captures scale below that (review row
+  Q1). Two-level gating (run 8, 57.3%) and holding the front end's slot
+  select and egress's source state between beats (run 9, 54.6%) were the
+  measured attempts, and what remains follows the beat rate in the front
+  end and egress.
+- The sign-off command's mutant check catches 25 of 30 mutants over all
+  modules against 26. The five survivors change only clock gate enables
+  (7, 12, 24 and 29) or an OR operand that a one-hot select holds at zero
+  (13), which no port shows, and the command's proof that they change no
+  output stopped at its time limit with no verdict. ``make gate_mutants``
+  stands in and shows the testbench's gate checker catching 7, 12, 24 and
+  29 and the control survivors 93 and 103. This is held as a fault of the
+  command.
+- The Liberty models read the register port's inputs up to 4.4 ps away
+  from the block's own timing (``s_axil_wdata``, setup at FF), 3.8 ps at
+  SS, and hold 4.1 ps better than the block at TT, against the 3 ps that
+  the views readback allows (run 13). The models are written by the
+  router's timing-model writer. At TT they are optimistic on hold, so if
+  you time hold at those ports you must keep 4.1 ps in hand.

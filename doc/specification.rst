@@ -1366,14 +1366,14 @@ The chain length follows from the flop count, and no cap is set on it. The
 core domain has 15 chains balanced within 1%, and the lite domain one chain
 (``scan_in[15]`` to ``scan_out[15]``) that is not held to the balance. Run 3
 has 15,875 core flops, so each core chain holds 1,058 or 1,059, and 91 lite
-flops. The clock gating change adds about 140 core flops and the channel
-read registers remove 1,536 (estimate), which gives about 14,480 and core
-chains of about 965. The chains are recounted
-from the netlist after the change.
+flops. The clock gating change added flops and the channel read registers
+removed 1,536, and synthesis of the changed RTL gives 14,618 core flops
+(run 10), so each core chain holds 974 or 975, and the lite chain 89 of
+the 91 lite flops (the reset synchronizer's asynchronous flops stay out).
 
 A pattern takes one chain length of cycles of the 100 MHz shift clock, so
-the shift time per pattern is the chain length x 10 ns, 10.6 us for 1,059
-flops and about 9.7 us after the change.
+the shift time per pattern is the chain length x 10 ns, 9.75 us for the
+975 flops of the longest chain (10.6 us for the 1,059 of run 3).
 
 Most of the flops are wide data banks. Three 256-bit registers in each
 column (capture, open row, macro write data) make 6,144 flops, the two

@@ -12,6 +12,12 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 2    861c424  detailed placement  +5.8       0        -10.8 (b)  0.099 (c)       46,312 (56.4%)
 3    e3ed7ef  GDS, sign-off       +22.4 (d)  0        +10.2 (d)  608 (e)    0    46,312 (57%)
 4    a8ad48c  GDS, trial (f)      +21.5      0        +12.8                      46,312 (59%)
+8    cfeaeb4  GDS, sign-off       +20.3 (d)  0        +11.5 (d)  18, 7 (g)  0    45,854 (58%)
+9    918fa14  GDS, sign-off       +29.1 (d)  0        +12.0 (d)  4, 2 (g)   0    45,854 (57%)
+10   e3a08e3  GDS, sign-off (h)   +11.5      0        +12.9      4, 1 (g)        45,854
+11   4340693  GDS, sign-off (h)   +13.9      0        +13.2      2, 1 (g)   0    45,854
+12   0c8cbcd  GDS, sign-off       +25.4 (d)  0        -68.8 (i)  4, 2 (g)   0    45,854
+13   e788362  GDS, sign-off       +23.1 (d)  0        +12.3 (d)  4, 2 (g)   0    45,854 (57%)
 ===  =======  ==================  =========  =======  =========  =========  ===  ==========================
 
 (a) Ideal clocks and no wire load; placement repair closes it.
@@ -22,6 +28,12 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
     real track count.
 (f) Inferred clock gates in a separate checkout, stage reports only, not
     adopted.
+(g) Edges over the router's reserve after the first global route, and
+    after repair at that stage.
+(h) Stopped once the sign-off failures that the next run fixes were known;
+    the slack is the ECO stage's after its repairs.
+(i) Hold in scan_shift at SS, on the paths from the scan inputs through
+    their AND gates; functional hold at FF was met.
 
 Each run has its record in this folder under its number and title. Runs
 5 to 7 are analyses without a flow run of their own, so they have no row:

@@ -1,0 +1,67 @@
+Saponite-R2C release notes
+==========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the block as chip integration receives it: the routed
+layout with its hand-off views, the power and IR reports of the three
+workloads, and the integration notes. ``make views`` and ``make power``
+build them from a clean checkout, and ``make signoff`` builds everything
+and judges it. The release's figures and its open items are in the README.
+
+Changes since the first full pass
+---------------------------------
+
+The first full pass (run 3) routed the frozen RTL and gave SIGNOFF PASS
+from the sign-off command, but partial load drew 68.8% of full-load cell
+power against the specification's 45%. Release 1.0 changes the following.
+
+Power
+  The core clock is gated at two levels. Eleven unit gates take their
+  enables from registers on the free clock, and egress is enabled by its
+  pending work instead of the job. 97 bank gates clock the wide banks only
+  in the cycles in which they load, each beat is written once into one of
+  four window slots, and a column captures the beat only when it receives
+  bytes. The change was specified and reviewed before its RTL was written
+  (review rows P1 to P4 and Q1 to Q5). Partial load fell to the figure the
+  README gives, which still misses 45%: partial load carries 0.55 of full
+  load's beats, and only the column captures scale below that (review row
+  Q1).
+
+Read path and congestion
+  The four column macros of each channel share one read data register, so
+  256 wires instead of 1,024 leave each channel, and 1,536 flops are gone.
+  With a band of lower density below the lower macro row during global
+  placement, the global route's edges over the router's reserve fell from
+  818 (the old RTL in the new outline) to the figure the README gives.
+
+Outline
+  The die, which is the outline handed to the chip, is a 1.6:1 rectangle
+  of 276.480 x 172.800 um (47,776 um2, against the frozen 48,241 um2). It
+  was 275.724 x 174.960 um, because the core had been sized to 1.6:1.
+
+Clocks
+  Paths between ``core_clk`` and ``lite_clk`` take a 30 ps allowance for
+  skew between the two clock ports on their setup and hold uncertainty,
+  and the integration notes require the chip to deliver the two clocks
+  within 30 ps of each other.
+
+Scan
+  The 800-flop chain cap is withdrawn. The 15 core chains hold the flop
+  count in balance within 1%, about 975 flops each.
+
+Verification
+  The throughput figure is bounded by construction (its ideal count now
+  follows the record-start loop's rule, run 7). New cases cover a bad
+  TKEEP on a record boundary, a job after a long idle period, input gaps
+  longer than egress takes to drain, one-beat jobs and the column byte
+  counts, and a checker holds every clock gate to its rule in every run.
+
+Flow and hand-off
+  An ECO stage reads the extracted routes after the detailed route and
+  mends what is left. ``make views`` writes the routed netlists, the
+  abstract LEF, Liberty models at SS, TT and FF, SPEF, the SDC of each
+  mode as the chip reads it and the south pin order, and ``make
+  views_check`` reads each back. ``make power`` reports cell power by unit
+  and class and the static IR drop at 1.25 times each workload's power.
