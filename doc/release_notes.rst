@@ -59,8 +59,9 @@ Verification
   counts, and a checker holds every clock gate to its rule in every run.
 
 Flow and hand-off
-  An ECO stage reads the extracted routes after the detailed route and
-  mends what is left. ``make views`` writes the routed netlists, the
+  An ECO stage reads the extracted routes after the detailed route, in
+  both modes, and mends what is left; in a run from scratch its edits do
+  not yet reach the final layout (see the README). ``make views`` writes the routed netlists, the
   abstract LEF, Liberty models at SS, TT and FF, SPEF, the SDC of each
   mode as the chip reads it and the south pin order, and ``make
   views_check`` reads each back. ``make power`` reports cell power by unit

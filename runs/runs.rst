@@ -18,6 +18,7 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 11   4340693  GDS, sign-off (h)   +13.9      0        +13.2      2, 1 (g)   0    45,854
 12   0c8cbcd  GDS, sign-off       +25.4 (d)  0        -68.8 (i)  4, 2 (g)   0    45,854
 13   e788362  GDS, sign-off       +23.1 (d)  0        +12.3 (d)  4, 2 (g)   0    45,854 (57%)
+14   31b451c  GDS, sign-off (j)   +23.1 (d)  0        +12.3 (d)  4, 2 (g)   0    45,854 (57%)
 ===  =======  ==================  =========  =======  =========  =========  ===  ==========================
 
 (a) Ideal clocks and no wire load; placement repair closes it.
@@ -34,6 +35,7 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
     the slack is the ECO stage's after its repairs.
 (i) Hold in scan_shift at SS, on the paths from the scan inputs through
     their AND gates; functional hold at FF was met.
+(j) Clean make signoff of release 1.0 in a fresh clone.
 
 Each run has its record in this folder under its number and title. Runs
 5 to 7 are analyses without a flow run of their own, so they have no row:
