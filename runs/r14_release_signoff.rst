@@ -29,9 +29,11 @@ violations on the scan enable tree and mended them in its own result::
 Yet the routed database that the final stage read was byte for byte the
 detailed route's copy, so none of those edits reached the layout. The
 slew misses were below sign-off's 320 ps anyway, but the port buffer is
-missing. In the incremental make of the working build the same stages
-kept the ECO's result, so the step that puts the routed database back in
-a run from scratch is not yet found; signoff/pending lists it.
+missing. Run afterwards on the same clone as three separate make calls (route,
+eco, final), the stages kept the ECO's result: the routed database grew
+from 173,275,584 to 175,396,156 bytes and the final stage's input took it.
+The loss therefore happens only when one make call runs the stages in a
+row, and its cause is not yet found; signoff/pending lists it.
 
 The own checks then gave 8 passed, 2 open, 1 failed, the failure being
 the sign-off command's:
