@@ -69,15 +69,25 @@ def add_settings():
         first = not stages or "All stages" in stages
         if stage in stages or (stage == "floorplan" and (first or "synth" in stages)):
             wanted.append(name)
+    # The flow's make without a target runs its default goal, the whole
+    # flow by file dates, so a stage with no setting asks it nothing (the
+    # GDS stage's key rebuilt every stage up to the final report, and so
+    # undid the ECO, in run 15's first build).
+    if not wanted:
+        return
     command = os.environ["FLOW_PRINT"] + " " + " ".join("print-" + name for name in wanted)
     printed = subprocess.run(command, shell=True, check=True, capture_output=True, text=True).stdout
+    found = set()
     for line in printed.splitlines():
         name, _, value = line.partition(": ")
         if name in wanted:
+            found.add(name)
             add_text(line)
             for word in value.split():
                 if word.startswith(home + "/") and not word.startswith(results) and os.path.isfile(word):
                     add_file(word)
+    if found != set(wanted):
+        sys.exit("stage key: the flow printed no value of " + " ".join(sorted(set(wanted) - found)))
 
 arguments = sys.argv[2:]
 while arguments:
