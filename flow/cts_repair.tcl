@@ -183,6 +183,50 @@ dict for {key members} $groups {
 }
 utl::info FLW 755 "Buffered the test enables of [llength $gate_pins] clock gates with $enable_buffers cells, removed $removed cells of the old tree."
 
+# Buffer the data inputs beside their pins
+# Placement's setup repair turned the buffers of the register port's
+# write data and strobe inputs into inverters and buffers 40 to 86 um
+# from their pins (run 15). Those ports then showed the chip up to 12.6 fF
+# of wire, and the hand-off Liberty models, which lump a pin's load, read
+# them up to 4.4 ps away from the block's own timing (runs 13 and 15).
+# Every data input whose net does not end in a single cell within 5 um of
+# its pin gets a buffer at the pin, which later repair leaves in place.
+# Clocks, resets and the scan ports have trees and buffers of their own,
+# and an input that drives nothing needs none.
+set core [$block getCoreArea]
+set inset [expr {round(0.5 * $dbu)}]
+set reach [expr {round(5.0 * $dbu)}]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"
+      || $name in {core_clk lite_clk core_rst_n lite_rst_n} || [string match scan_* $name]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  if {[llength $iterms] == 1} {
+    set load [[lindex $iterms 0] getBBox]
+    set distance [expr {abs(([$load xMin] + [$load xMax]) / 2 - $pin_x) + abs(([$load yMin] + [$load yMax]) / 2 - $pin_y)}]
+    if {$distance <= $reach} {
+      continue
+    }
+  }
+  set x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$bterm getNet] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name input_pin -net_name input_pin]
+  set_dont_touch $buffer
+  lappend port_buffers $name
+}
+utl::info FLW 758 "Buffered [llength $port_buffers] data inputs at their pins: [join $port_buffers {, }]."
+
 # Read the constraints again on the built tree
 # Port delays then count from the mean clock arrival at the registers.
 set ::clock_tree_built 1
