@@ -437,7 +437,7 @@ slvt:
 # has its key in signoff/pending is reported as open; check_floorplan
 # reads that list itself, item by item.
 OWN_CHECKS := scan_flush four_state gate_checks gate_mutants check_floorplan power sram_selects slvt views views_check
-OPEN_KEYS := power=partial_power views_check=liberty_model
+OPEN_KEYS := power=partial_power
 .PHONY: signoff
 signoff: gds
 	@passed=0; failed=0; open=0; \
