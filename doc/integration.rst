@@ -10,7 +10,7 @@ interface document, and the design and its budgets in the specification.
 These notes give what you need to place, clock, reset, power and test the
 block in the chip.
 
-The figures of the layout in these notes come from run 13, the final
+The figures of the layout in these notes come from run 16, the final
 layout, which the release is built from. A figure from another run names
 its run.
 
@@ -24,7 +24,7 @@ configuration bus. Do not mirror it, because the fabric switch and the
 block share the pin order from west to east.
 
 =========================  ===============================================
-Quantity                   Value (run 13)
+Quantity                   Value (run 16)
 =========================  ===============================================
 Die, width x height        276.480 x 172.800 um
 Signal layers              M1 to M7, obstructed over the whole block
@@ -53,7 +53,7 @@ southern half, and the two clock pins at its middle.
    * - Pins
      - Edge
      - Layers
-     - Pin centres (run 13)
+     - Pin centres (run 16)
    * - ``s_axis_*``
      - south
      - M3 and M5, alternating
@@ -112,10 +112,10 @@ against it. The values below are for a rising edge with no transition at
 the port and hold no derate.
 
 =========  ==============  ==============  ==============
-Clock      SS (run 13)     TT (run 13)     FF (run 13)
+Clock      SS (run 16)     TT (run 16)     FF (run 16)
 =========  ==============  ==============  ==============
-core_clk   343 to 489 ps   242 to 334 ps   184 to 247 ps
-lite_clk   172 to 179 ps   127 to 133 ps   100 to 105 ps
+core_clk   343 to 473 ps   246 to 327 ps   188 to 247 ps
+lite_clk   139 to 150 ps   105 to 113 ps   83 to 92 ps
 =========  ==============  ==============  ==============
 
 Resets
@@ -156,6 +156,7 @@ ports are in reset then and must ignore them.
 A core reset alone leaves the register port closed until it ends, and the
 port answers any access that it had accepted with SLVERR. A lite reset alone
 leaves a running job going. The interface document, Resets, gives the rest.
+
 Port budgets
 ------------
 
@@ -204,6 +205,11 @@ that the block's constraints assume, and your side must not be weaker.
      - BUFx2_ASAP7_75t_R
      - 4 fF
 
+Every data input enters the block through one buffer placed at its pin,
+so your drivers see a buffer's input and a short wire: the TT model gives
+the data inputs at most 1.36 fF (run 16). The clock, reset and scan
+enable pins drive their trees and synchronizers directly.
+
 The stream and write ports leave about 480 ps inside the block to the first
 register and about 400 ps from the last register to the pin, because the
 fabric switch is adjacent. The register port leaves 861 ps on each side,
@@ -214,13 +220,14 @@ The SDC views give these budgets counted from the clock ports instead, as
 numbers for each mode and corner. Each clock's budgets are moved by the
 clock arrival at the register nearest its mean arrival, which the head of
 each file names. A maximum input delay and a minimum output delay take that
-register's late arrival, and the other two its early one. At SS (run 13)
-the stream inputs get 783.691 ps of maximum input delay and the write
-outputs -4.456 ps of maximum output delay. Read with the views, a path at a
+register's late arrival, and the other two its early one. At SS (run 16)
+the stream inputs get 783.043 ps of maximum input delay and the write
+outputs -5.482 ps of maximum output delay. Read with the views, a path at a
 port can be up to that register's spread of early and late arrival worse
 than the block's own constraints give, because the numbers cannot credit
-the clock path that the two registers share. At SS that spread is 69.2 ps
-(run 13), and the readback found port slacks at most 26.7 ps worse.
+the clock path that the two registers share. At SS that spread is 67.6 ps
+(run 16), and the readback found port slacks at most 36.9 ps worse in
+``func`` (``s_axis_tready``, hold) and 56.1 ps in ``scan_shift``.
 
 Stream and write ports
 ----------------------
@@ -257,7 +264,7 @@ at 100 MHz with both clock ports at 10 ns, and every port then has 2 ns on
 each side.
 
 =======  ============  ================  =============
-Chains   Clock         Flops (run 13)    Balance
+Chains   Clock         Flops (run 16)    Balance
 =======  ============  ================  =============
 0 to 14  ``core_clk``  974 or 975        within 1%
 15       ``lite_clk``  89                not balanced
@@ -289,7 +296,7 @@ bumps of the right rail at these sites, because the grid and the IR figures
 assume them.
 
 =========================  ===============================================
-Quantity                   Value (run 13)
+Quantity                   Value (run 16)
 =========================  ===============================================
 Bumps                      6 columns by 4 rows, 12 a rail
 Bump centres, x            13.240 um from the west edge, then every 50 um
@@ -312,13 +319,13 @@ so its grid takes the whole share from the bumps down to the cells. Drops
 above the bumps are yours to budget.
 
 The sign-off command found the following static drop at the full-load
-workload's 79.7 mW, which includes the 46 mW of macro estimates below
-(run 13).
+workload's 79.4 mW, which includes the 46 mW of macro estimates below
+(run 16).
 
 ====  ===============  =============  =====
 Rail  Worst drop       Of 0.70 V      Limit
 ====  ===============  =============  =====
-VDD   6.1 mV           0.88%          2.4%
+VDD   7.6 mV           1.08%          2.4%
 VSS   5.8 mV           0.83%          2.4%
 ====  ===============  =============  =====
 
@@ -332,14 +339,17 @@ design, idle at most 15% and partial load at most 45% of full load. The
 project's power check simulates the routed netlist under the full-load,
 partial-load and idle workloads and reads the activity of each steady
 window into the routed design. Its IR check, from the same bump points,
-read at most 0.945% at 1.25 times full-load power against 3% (run 13).
+read at most 1.20% at 1.25 times full-load power against 3% (run 16).
+The worst spot on VDD, at sign-off and in the project's check alike, is
+a BUFx24 clock leaf buffer at the end of a row beside column 6's macro,
+whose drop changes little with the workload (0.94% at idle).
 
 ============  ====================  =============  ===========
-Workload      Cells at TT (run 13)  Of full load   Limit
+Workload      Cells at TT (run 16)  Of full load   Limit
 ============  ====================  =============  ===========
-Full load     23.25 mW              100%
-Partial load  12.61 mW              54.2%          at most 45%
-Idle          1.02 mW               4.4%           at most 15%
+Full load     22.94 mW              100%
+Partial load  12.45 mW              54.3%          at most 45%
+Idle          1.05 mW               4.6%           at most 15%
 ============  ====================  =============  ===========
 
 Timing model
@@ -357,9 +367,9 @@ both clocks, and the pin capacitances.
 Corner  Conditions           ``core_clk``       ``lite_clk``
                              minimum period     minimum period
 ======  ===================  =================  =================
-SS      0.63 V, 100 C        874 ps (run 13)    852 ps (run 13)
-TT      0.70 V, 25 C         625 ps (run 13)    566 ps (run 13)
-FF      0.77 V, 0 C          517 ps (run 13)    409 ps (run 13)
+SS      0.63 V, 100 C        871 ps (run 16)    767 ps (run 16)
+TT      0.70 V, 25 C         623 ps (run 16)    525 ps (run 16)
+FF      0.77 V, 0 C          515 ps (run 16)    389 ps (run 16)
 ======  ===================  =================  =================
 
 The models hold no derate. Apply your own derates to them, as the block's
@@ -373,8 +383,11 @@ The readback reads each model into a top with the block as its only
 instance, applies the derates, and compares every port's slack with the
 routed block under the same numeric constraints. The clock and reset ports
 are not compared, because their slack in the block is that of paths inside
-it. In run 13 the models missed the readback's 3 ps bound at the register
-port's write data inputs at every corner (see Open items).
+it. In run 16 the largest difference was 2.6 ps, at ``s_axil_rresp[1]``
+(setup, SS), against the readback's 3 ps bound. In run 13 the models had
+missed it by up to 1.4 ps at the register port's write data inputs, whose
+first cells then lay 40 to 86 um from their pins; every data input now
+enters through a buffer at its pin.
 
 Hand-off views
 --------------
@@ -429,26 +442,25 @@ the pin order depend on neither.
 Open items
 ----------
 
-Three items are open at sign-off:
+Two items are open at sign-off:
 
-- Partial load draws 54.2% of full-load standard-cell power against 45%
-  (12.61 of 23.25 mW at TT, run 13). Partial load carries 0.55 of full
+- Partial load draws 54.3% of full-load standard-cell power against 45%
+  (12.45 of 22.94 mW at TT, run 16). Partial load carries 0.55 of full
   load's beats, and only the column captures scale below that (review row
   Q1). Two-level gating (run 8, 57.3%) and holding the front end's slot
   select and egress's source state between beats (run 9, 54.6%) were the
   measured attempts, and what remains follows the beat rate in the front
   end and egress.
-- The sign-off command's mutant check catches 25 of 30 mutants over all
-  modules against 26. The five survivors change only clock gate enables
-  (7, 12, 24 and 29) or an OR operand that a one-hot select holds at zero
-  (13), which no port shows, and the command's proof that they change no
-  output stopped at its time limit with no verdict. ``make gate_mutants``
-  stands in and shows the testbench's gate checker catching 7, 12, 24 and
-  29 and the control survivors 93 and 103. This is held as a fault of the
-  command.
-- The Liberty models read the register port's inputs up to 4.4 ps away
-  from the block's own timing (``s_axil_wdata``, setup at FF), 3.8 ps at
-  SS, and hold 4.1 ps better than the block at TT, against the 3 ps that
-  the views readback allows (run 13). The models are written by the
-  router's timing-model writer. At TT they are optimistic on hold, so if
-  you time hold at those ports you must keep 4.1 ps in hand.
+- The sign-off command's mutant check caught 26 of 30 mutants over all
+  modules in run 16, as in runs 13 and 14, but 25 in run 12 and in one CI
+  run, against 26. The survivors change only clock gate enables (7, 12,
+  24 and 29) or an OR operand that a one-hot select holds at zero (13),
+  which no port shows, and whether the command's proof of mutant 13 ends
+  within its time limit decides the count. ``make gate_mutants`` stands in
+  and shows the testbench's gate checker catching 7, 12, 24 and 29 and the
+  control survivors 93 and 103. This is held as a fault of the command.
+
+Hold inside the block is +6.7 ps at FF (run 16), on a column register's
+path to its macro's write data. If you time the block flat, keep your
+own margin for the difference between your timing of its inner paths and
+the block's.

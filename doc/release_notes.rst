@@ -1,6 +1,41 @@
 Saponite-R2C release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 changes the layout flow only; the RTL, the constraints and
+the outline are those of release 1.0. Its figures and its open items are
+in the README.
+
+ECO edits reach the layout
+  In release 1.0 the key of the GDS stage ran the flow's whole default
+  goal with its output hidden, which rebuilt the route and undid the ECO
+  stage's edits, so the final layout lacked a port buffer that the ECO had
+  put back (run 15). The key no longer does, and the sign-off command's
+  port buffer check passes.
+
+Data inputs buffered at their pins
+  Every data input whose first cell lay more than 5 um from its pin gets a
+  buffer at the pin after the clock tree, held from later repair (83
+  ports). The register port's write data pins showed up to 12.6 fF of
+  wire before; the data inputs now show at most 1.36 fF, and the Liberty
+  models come within 2.6 ps of the block's own timing at every port,
+  inside the views readback's 3 ps.
+
+Global route
+  Global placement holds cell density to 40% beside the column macros'
+  pin edges and to 45% where the register port's wires cross the logic.
+  The global route's first pass leaves 1 edge one track over the
+  router's reserve (4 before), its stage ends with none, and the routed
+  stage's hold repair, whose incremental route had left 2 edges over,
+  has nothing to add.
+
+Figures that moved
+  Setup at SS +22.1 ps (+23.1), hold +6.7 ps (+12.3), partial-load power
+  54.3% (54.2%), idle 4.6% (4.4%), static drop at 1.25 times full load
+  1.20% (0.95%).
+
 Release 1.0
 -----------
 
@@ -60,8 +95,8 @@ Verification
 
 Flow and hand-off
   An ECO stage reads the extracted routes after the detailed route, in
-  both modes, and mends what is left; in a run from scratch its edits do
-  not yet reach the final layout (see the README). ``make views`` writes the routed netlists, the
+  both modes, and mends what is left (its edits reached the final layout
+  only from release 1.1 on). ``make views`` writes the routed netlists, the
   abstract LEF, Liberty models at SS, TT and FF, SPEF, the SDC of each
   mode as the chip reads it and the south pin order, and ``make
   views_check`` reads each back. ``make power`` reports cell power by unit

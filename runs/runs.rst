@@ -19,6 +19,9 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 12   0c8cbcd  GDS, sign-off       +25.4 (d)  0        -68.8 (i)  4, 2 (g)   0    45,854
 13   e788362  GDS, sign-off       +23.1 (d)  0        +12.3 (d)  4, 2 (g)   0    45,854 (57%)
 14   31b451c  GDS, sign-off (j)   +23.1 (d)  0        +12.3 (d)  4, 2 (g)   0    45,854 (57%)
+15   9c07c7c  GDS (k)             +14.5      0        +12.3      4, 0 (l)        45,854
+16   c840810  GDS, sign-off       +22.1 (d)  0        +6.7 (d)   1, 0 (l)   0    45,854 (57%)
+17   f7947d3  GDS, sign-off (m)   +22.1 (d)  0        +6.7 (d)   1, 0 (l)   0    45,854 (57%)
 ===  =======  ==================  =========  =======  =========  =========  ===  ==========================
 
 (a) Ideal clocks and no wire load; placement repair closes it.
@@ -36,6 +39,14 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 (i) Hold in scan_shift at SS, on the paths from the scan inputs through
     their AND gates; functional hold at FF was met.
 (j) Clean make signoff of release 1.0 in a fresh clone.
+(k) Clean builds to GDS of e34a57a and 9c07c7c, to find the lost ECO
+    edits; the slack is the ECO stage's.
+(l) Edges over the router's reserve after the first global route, and at
+    the end of the global route stage. In runs 13 and 14 the second
+    figure of (g) was that of the routed stage's incremental route after
+    its hold repair; the global route stage itself had ended with none
+    (run 16's record).
+(m) Clean make signoff of release 1.1 in a fresh clone; SIGNOFF PASS.
 
 Each run has its record in this folder under its number and title. Runs
 5 to 7 are analyses without a flow run of their own, so they have no row:
