@@ -1,7 +1,10 @@
 # Saponite-R2C synthesis
 
-lassign $argv output_dir threads split
+lassign $argv output_dir threads split rtl_dir
 set design_home [file normalize [file dirname [info script]]/..]
+if {$rtl_dir eq ""} {
+  set rtl_dir $design_home/rtl
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $output_dir
 set_thread_count $threads
@@ -47,7 +50,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the RTL
-read_rtl -top saponite_r2c -ignore_assertions [lsort [glob $design_home/rtl/*.sv]]
+read_rtl -top saponite_r2c -ignore_assertions [lsort [glob $rtl_dir/*.sv]]
 if {$split eq "units"} {
   set_keep_hierarchy -in_place {r2c_ingress r2c_parser r2c_column r2c_offsets r2c_egress r2c_regs r2c_control}
 }

@@ -12,6 +12,10 @@ SYNTH_RUN     = $(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json \
                 $(DESIGN_HOME)/tools/synth.tcl $(SYNTH_DIR) $(THREADS)
 SYNTH_UNITS   = $(GATESYN) $(DESIGN_HOME)/tools/synth.tcl $(SYNTH_DIR)/units $(THREADS) units
 
+# Synthesis of ECO 1's patched copy, flat as the release
+ECO1_SYNTH_RUN = $(GATESYN) --run-record $(ECO1_DIR)/synth/synth.run.json \
+                 $(DESIGN_HOME)/tools/synth.tcl $(ECO1_DIR)/synth $(THREADS) flat $(ECO1_SOURCES)/rtl
+
 # Place and route, through the stock flow's own stage targets
 FLOW_VERSION = $(LAYPNR) --version
 FLOW_RUN     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -25,6 +29,10 @@ FLOW_RUN     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The flow's command target runs this line in place of its interactive
 # session, so a script sees every variable that the stages see.
 flow_script = $(FLOW_RUN) command \
+              OPENROAD_NO_EXIT_CMD="$(LAYPNR) -exit -no_init -threads $(THREADS) $(1)"
+
+# Scripts on ECO 1's results, in the stock flow's environment
+eco1_script = $(FLOW_RUN) FLOW_VARIANT=eco1 command \
               OPENROAD_NO_EXIT_CMD="$(LAYPNR) -exit -no_init -threads $(THREADS) $(1)"
 
 # Pictures, drawn by OpenROAD without a display
