@@ -85,14 +85,17 @@ and IRQ_STATUS act on a write only if WSTRB[0] is 1.
 =========  ==================  ======  ===========  =====================================
 Address    Name                Access  Reset        Description
 =========  ==================  ======  ===========  =====================================
-0x000      ID                  RO      0x52324301   Block identifier
+0x000      ID                  RO      0x52324302   Block identifier, revision in bits 7:0
 0x004      CONTROL             WO      0            Bit 0 START: writing 1 starts a job,
                                                     reads as 0
 0x008      STATUS              RO      0            Bit 0 BUSY, bit 1 DONE, bit 2 ERROR,
                                                     bits 11:8 ERROR_CODE
 0x00C      FIELDS              RW      8            Bits 3:0, fields per record (1 to 8)
-0x010      IRQ_ENABLE          RW      0            Bit 0 enables ``irq`` on DONE
-0x014      IRQ_STATUS          RW1C    0            Bit 0 set at the end of every job
+0x010      IRQ_ENABLE          RW      0            Bit 0 enables ``irq`` on IRQ_STATUS
+                                                    bit 0, bit 1 on IRQ_STATUS bit 1
+0x014      IRQ_STATUS          RW1C    0            Bit 0 DONE, set at the end of every
+                                                    job. Bit 1 ERROR, set at the end of
+                                                    a job with ERROR_CODE not 0
 0x020      OFFSET_BASE_LO      RW      0            Bits 31:5 of the offsets base address
 0x024      OFFSET_BASE_HI      RW      0            Bits 15:0 are address bits 47:32
 0x040+8c   COLUMN_BASE_LO[c]   RW      0            Bits 31:5 of column c's base address,
@@ -114,6 +117,20 @@ is 32-byte aligned. The counters and COLUMN_BYTES are 32 bits, wrap
 around, are cleared when a job starts and keep their values after it
 ends. STATUS.ERROR is 1 exactly when ERROR_CODE is not 0.
 
+The ID register gives the revision of the register map in its low byte.
+Release 1.1 reads 0x52324301 and has bit 0 alone in IRQ_ENABLE and
+IRQ_STATUS, where bit 1 reads as 0 and ignores writes. Release 1.2 (ECO
+1) reads 0x52324302 and has bit 1 in both registers as well. A driver
+should check the low byte of ID before it uses bit 1.
+
+Software written for release 1.1 runs unchanged on release 1.2 if it
+writes 0 to IRQ_ENABLE bits 31:1, tests IRQ_STATUS bit 0 alone, and
+clears IRQ_STATUS with 0x1 or with the value that it read. A driver that
+writes 0xFFFFFFFF to IRQ_ENABLE and clears with 0x1 is interrupted
+again without end after a job with an error, because bit 1 stays set.
+A driver that waits for IRQ_STATUS to be non-zero returns early after
+such a job, for the same reason.
+
 An access to an address that is not in the table is answered with SLVERR.
 A read then returns 0, and a write changes nothing. A write to a
 read-only register changes nothing and is answered with OKAY.
@@ -126,10 +143,29 @@ CONTROL.START. The block clears its data path, the counters, DONE and
 ERROR_CODE, sets BUSY, and then accepts stream beats. The job ends when
 the beat with TLAST has been processed, every column's last row has been
 written and every write has its response. BUSY then falls and DONE and
-IRQ_STATUS bit 0 are set in the same cycle.
+IRQ_STATUS bit 0 are set in the same cycle. IRQ_STATUS bit 1 is set at
+the same edge exactly when the ERROR_CODE that STATUS shows together with
+DONE is not 0, for every code from 1 to 7. ERROR_CODE has its final value
+at least one core cycle before that edge, also for an error in the job's
+last write response. A job that ends without an error leaves bit 1 as it
+was, and START does not clear it. ERROR_CODE belongs to the last job
+started and is cleared by START, so a handler must read STATUS before the
+next START to learn why a job failed.
 
-``irq`` is IRQ_STATUS bit 0 AND IRQ_ENABLE bit 0, launched by a
-``lite_clk`` register. You clear it by writing 1 to IRQ_STATUS bit 0.
+``irq`` is (IRQ_STATUS bit 0 AND IRQ_ENABLE bit 0) OR (IRQ_STATUS bit 1
+AND IRQ_ENABLE bit 1). The OR is registered on ``core_clk`` and then
+launched to the pin by a ``lite_clk`` register. ``irq`` therefore takes
+the new value at the second ``core_clk`` edge after the edge that changes
+IRQ_STATUS or IRQ_ENABLE when that second edge is also a ``lite_clk``
+edge, and at the third otherwise. For a register write this is the
+``lite_clk`` edge at which BVALID rises or the next one, so a handler that
+must see ``irq`` low before it returns reads IRQ_STATUS back first.
+
+Each status bit is cleared by a write with WSTRB[0] set and a 1 in that
+bit, and a 0 leaves its bit unchanged. An interrupt handler reads
+IRQ_STATUS, then STATUS for the code, and writes back the IRQ_STATUS
+value that it read. Clear IRQ_STATUS before you set IRQ_ENABLE bit 1,
+because a bit 1 left from an earlier job raises ``irq`` at once.
 
 ``s_axis_tready`` is low whenever no job is running, and from the cycle
 after the TLAST beat's transfer to the end of the job. Beats sent before
@@ -239,8 +275,33 @@ Write to FIELDS or a base register while BUSY  Ignored, answered with SLVERR
 START while BUSY                               Ignored, answered with SLVERR, the running
                                                job is unchanged
 START with FIELDS 0 or above 8                 The job starts and ends with code 7
-Write of 1 to IRQ_STATUS in the cycle in       The job end wins, and bit 0 stays set
-which a job ends
+Write of 1 to IRQ_STATUS bit 0 in the cycle    The job end wins, and bit 0 stays set
+in which a job ends
+Write of 1 to IRQ_STATUS bit 1 in the cycle    The job end wins when the job ends with
+in which a job ends                            an error, and bit 1 stays set. When it
+                                               ends without one, bit 1 is cleared
+Write to IRQ_ENABLE in the cycle in which a    The new enables and the new status bits
+job ends                                       are both taken, and ``irq`` follows
+                                               them as for any change of the two
+Write response error on the job's last burst   ERROR_CODE is 6 before DONE is set, and
+                                               IRQ_STATUS bit 1 is set with bit 0
+START after a job that ended with an error,    ERROR_CODE is cleared and IRQ_STATUS
+before the handler has run                     bit 1 stays set, so the failed job's
+                                               code is lost
+``core_rst_n`` alone at the end of a job      The reset wins. Whether the job ended
+                                               just before the reset took effect or
+                                               was aborted by it, IRQ_STATUS and
+                                               IRQ_ENABLE are 0 after the reset.
+                                               ``irq`` can pulse for one ``lite_clk``
+                                               cycle after the pin falls, and is low
+                                               from the third ``lite_clk`` edge after
+                                               it
+``lite_rst_n`` alone while a job ends          The job ends and sets IRQ_STATUS as
+                                               usual. ``irq`` is low from the third
+                                               ``lite_clk`` edge after the pin falls,
+                                               and follows IRQ_STATUS and IRQ_ENABLE
+                                               again from the fifth ``lite_clk`` edge
+                                               after it rises
 Read of a counter while BUSY                   The value at one core cycle during the
                                                access, each register read on its own
 A write and a read both waiting on the         The write is carried out first
