@@ -201,6 +201,88 @@ readme_picture: final
 	PICTURE_DEF=$(PICTURE_DIR)/6_final.def PICTURE_IMAGE=$(DESIGN_HOME)/doc/images/routed.png \
 	PICTURE_CONGESTION=$(REPORT_DIR)/saponite_r2c_readme_congestion.png PICTURE_WIDTH=800 $(flow_picture)
 
+# ECO 1 sources
+# The released RTL, model, SRAM models and testbench are copied under
+# build/ and the patches in eco/ are applied to the copy, so the released
+# files stay as they are. The copy is made afresh on every call.
+ECO1_DIR     := $(BUILD_DIR)/eco1
+ECO1_SOURCES ?= $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard $(DESIGN_HOME)/eco/*.patch))
+
+.PHONY: eco1_sources
+eco1_sources:
+	@rm -rf $(ECO1_SOURCES)
+	@mkdir -p $(ECO1_SOURCES)
+	@cp -r $(DESIGN_HOME)/rtl $(DESIGN_HOME)/model $(DESIGN_HOME)/tb $(DESIGN_HOME)/sim $(ECO1_SOURCES)/
+	@for patch in $(ECO1_PATCHES); do \
+	  echo "eco1_sources: applying $$(basename $$patch)"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SOURCES) < $$patch || exit 1; \
+	done
+
+# Synthesize the patched copy
+# Its netlist is the ECO level's reference for equivalence and the source
+# of the changed registers' fan-in cones.
+.PHONY: eco1_synth
+eco1_synth: eco1_sources
+	@$(call run_stage,eco1_synth,$(ECO1_DIR)/synth/stage.key,$(ECO1_DIR)/synth/saponite_r2c.v,$(ECO1_SYNTH_RUN),--text "$$($(SYNTH_VERSION))" $$(ls $(ECO1_SOURCES)/rtl/*.sv) $(DESIGN_HOME)/tools/synth.tcl $(FUNC_SDC))
+
+# ECO 1 on the released routed design
+# The changed registers' fan-in cones are planned from the patched
+# netlist against release 1.1's final netlist, then added to its final
+# database, placed, clocked, stitched and routed by script.
+ECO1_RESULTS := $(FLOW_DIR)/results/asap7/saponite_r2c/eco1
+ECO1_REPORTS := $(FLOW_DIR)/reports/asap7/saponite_r2c/eco1
+ECO1_LOGS    := $(FLOW_DIR)/logs/asap7/saponite_r2c/eco1
+ECO1_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO1_LIBS     = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+                  $(firstword $(wildcard $(ECO1_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))) \
+                $(ECO1_LIB_DIR)/fakeram7_64x256.lib $(ECO1_LIB_DIR)/fakeram_256x128.lib
+ECO1_REGISTERS := 'u_control.irq_error$$_SDFFE_PP0P_' 'u_control.irq_error_enable$$_SDFFE_PP0P_' \
+                  'u_control.irq_level$$_SDFF_PP0_' 'u_regs.core_read_data[0]$$_DFF_P_' \
+                  'u_regs.core_read_data[1]$$_DFF_P_'
+ECO1_ENV = ECO_START_DB=$(RESULTS_DIR)/6_final.odb ECO_START_CHAINS=$(RESULTS_DIR)/scan_chains.txt \
+           ECO_PLAN=$(ECO1_DIR)/plan/plan.tcl ECO_CHAINS=$(ECO1_RESULTS)/scan_chains.txt \
+           ECO_OUTPUT_DB=$(ECO1_RESULTS)/5_eco1_edit.odb ECO_REPORT=$(ECO1_REPORTS)/5_eco1_edit.rpt \
+           ECO_RELEASED_NAMES=$(ECO1_RESULTS)/released_names.txt
+
+.PHONY: eco1_plan eco1_edit
+eco1_plan: eco1_synth gds
+	@mkdir -p $(ECO1_DIR)/plan $(FLOW_DIR)/objects/asap7/saponite_r2c/eco1
+	@$(call run_stage,eco1_plan,$(ECO1_DIR)/plan/stage.key,$(ECO1_DIR)/plan/plan.tcl,\
+	  ECO_START_DB=$(RESULTS_DIR)/6_final.odb ECO_NET_SLACKS=$(ECO1_DIR)/plan/net_slacks.txt \
+	    $(call eco1_script,$(DESIGN_HOME)/flow/eco1/net_slacks.tcl) && \
+	  $(PYTHON) $(DESIGN_HOME)/flow/eco1/cones.py --new $(ECO1_DIR)/synth/saponite_r2c.v --old $(RESULTS_DIR)/6_final.v \
+	    --liberty $(ECO1_LIBS) --slacks $(ECO1_DIR)/plan/net_slacks.txt \
+	    --expect $(ECO1_REGISTERS) --plan $(ECO1_DIR)/plan/plan.tcl --report $(ECO1_DIR)/plan/cones.rpt,\
+	  --after $(ECO1_DIR)/synth/stage.key --after $(FLOW_DIR)/gds.key $(DESIGN_HOME)/flow/eco1/cones.py \
+	  $(DESIGN_HOME)/flow/eco1/net_slacks.tcl $(DESIGN_HOME)/flow/eco1/session.tcl $(FUNC_SDC) --text "$(ECO1_REGISTERS)")
+
+eco1_edit: eco1_plan
+	@mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS) $(ECO1_LOGS) $(FLOW_DIR)/objects/asap7/saponite_r2c/eco1
+	@$(call run_stage,eco1_edit,$(ECO1_RESULTS)/edit.key,$(ECO1_RESULTS)/5_eco1_edit.odb,$(ECO1_ENV) $(call eco1_script,$(DESIGN_HOME)/flow/eco1/eco.tcl),--after $(ECO1_DIR)/plan/stage.key $(DESIGN_HOME)/flow/eco1/eco.tcl $(DESIGN_HOME)/flow/eco1/session.tcl)
+
+# Repair the ECO's endpoints in func, then in scan shift
+ECO1_REPAIR_ENV = ECO_RELEASED_NAMES=$(ECO1_RESULTS)/released_names.txt ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN)
+ECO1_HOLD_MARGIN ?= 15
+
+.PHONY: eco1_repair eco1_final eco1_gds
+eco1_repair: eco1_edit
+	@$(call run_stage,eco1_repair,$(ECO1_RESULTS)/repair.key,$(ECO1_RESULTS)/5_route.odb,\
+	  $(ECO1_REPAIR_ENV) ECO_MODE=func ECO_INPUT_DB=$(ECO1_RESULTS)/5_eco1_edit.odb ECO_OUTPUT_DB=$(ECO1_RESULTS)/5_eco1_func.odb \
+	    ECO_REPORT=$(ECO1_REPORTS)/5_eco1_func.rpt $(call eco1_script,$(DESIGN_HOME)/flow/eco1/repair.tcl) && \
+	  $(ECO1_REPAIR_ENV) ECO_MODE=scan_shift ECO_INPUT_DB=$(ECO1_RESULTS)/5_eco1_func.odb ECO_OUTPUT_DB=$(ECO1_RESULTS)/5_route.odb \
+	    ECO_REPORT=$(ECO1_REPORTS)/5_eco1_scan_shift.rpt $(call eco1_script,$(DESIGN_HOME)/flow/eco1/repair.tcl) && \
+	  cp $(RESULTS_DIR)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc,\
+	  --after $(ECO1_RESULTS)/edit.key --text "$(ECO1_HOLD_MARGIN)" $(DESIGN_HOME)/flow/eco1/repair.tcl $(DESIGN_HOME)/flow/eco1/session.tcl $(BACKEND_SETTINGS) \
+	  $(FUNC_SDC) $(DESIGN_HOME)/constraints/saponite_r2c_scan_shift.sdc)
+
+# Final database, netlist, DEF, parasitics and GDS of the ECO
+eco1_final: eco1_repair
+	@$(call run_stage,eco1_final,$(ECO1_RESULTS)/final.key,$(ECO1_RESULTS)/6_final.def,$(FLOW_RUN) FLOW_VARIANT=eco1 do-finish,--after $(ECO1_RESULTS)/repair.key)
+
+eco1_gds: eco1_final
+	@$(call run_stage,eco1_gds,$(ECO1_RESULTS)/gds.key,$(ECO1_RESULTS)/6_final.gds,$(FLOW_RUN) FLOW_VARIANT=eco1 do-gds && cp $(RESULTS_DIR)/bump_sources.toml $(ECO1_RESULTS)/,--after $(ECO1_RESULTS)/final.key)
+
 # Placed design checks
 .PHONY: check_place check_floorplan place_views equiv signoff_function signoff_early ci
 
@@ -223,32 +305,24 @@ equiv: place_views
 # Sign-off
 SIGNOFF_CONFIG := signoff/saponite_r2c.toml
 
-# Run the testbench and the mutants
-signoff_function:
-	@mkdir -p $(BUILD_DIR)/signoff && cd $(DESIGN_HOME) && set -o pipefail && \
-	if signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function \
-	  | tee $(BUILD_DIR)/signoff/ci-function.log; then :; else $(call tool_open,$(BUILD_DIR)/signoff/ci-function.log); fi
+# Run the testbench and the mutants of each level
+# The make step passes when the sign-off command ends without FAIL or
+# ERROR, as its exit status says.
+ECO1_CONFIG := signoff/saponite_r2c_eco1.toml
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+signoff_function: eco1_sources
+	@mkdir -p $(BUILD_DIR)/signoff && cd $(DESIGN_HOME) && \
+	failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/ci-function || failed=1; \
+	signoff run $(ECO1_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/ci-function-eco1 || failed=1; \
+	exit $$failed
 
-# Accept a failed sign-off only where signoff/pending lists each failed
-# check as a fault of the command itself
-# $(1) the command's output. The last line names the failed checks, and
-# every one needs a row whose key is the check and whose reason starts
-# with "tool:"; anything else stays a failure.
-define tool_open
-failed_checks=$$(sed -n 's/^SIGNOFF FAIL .*failed: \([^;]*\).*$$/\1/p' $(1) | tail -1 | tr -d ','); \
-if [ -z "$$failed_checks" ]; then echo "sign-off: no failed checks named in $(1)"; exit 1; fi; \
-for check in $$failed_checks; do \
-  if grep -q "^$$check  tool:" $(DESIGN_HOME)/signoff/pending; then \
-    echo "sign-off: $$check failed, open as a fault of the command (signoff/pending)"; \
-  else \
-    echo "sign-off: $$check failed"; exit 1; \
-  fi; \
-done
-endef
-
-# Judge the constraints and taps of the placed design
-signoff_early: place_views
+# Judge the constraints and taps of the placed design, and the ECO
+# level's constraints on its synthesized netlist, since CI builds no
+# layout of the ECO
+signoff_early: place_views eco1_synth
 	cd $(DESIGN_HOME) && signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def --out $(BUILD_DIR)/signoff/ci-early
+	cd $(DESIGN_HOME) && signoff run $(ECO1_CONFIG) --early $(ECO1_DIR)/synth/saponite_r2c.v --out $(BUILD_DIR)/signoff/ci-early-eco1
 
 # Continuous integration
 # Every step runs after a failed one too, but those that read the placed
@@ -334,7 +408,7 @@ POWER_DIR           ?= $(BUILD_DIR)/power
 POWER_FINAL_DIR     ?= $(RESULTS_DIR)
 POWER_NETLIST       ?= $(POWER_FINAL_DIR)/6_final.v
 POWER_WORKLOADS     := workload partial idle
-POWER_LIMITS        := $(DESIGN_HOME)/signoff/saponite_r2c.limits.toml
+POWER_LIMITS        ?= $(DESIGN_HOME)/signoff/saponite_r2c.limits.toml
 
 # Limits in percent
 # The power budgets, the share of simulated pins and the SLVT share are the
@@ -348,7 +422,9 @@ SLVT_LIMIT          ?= 28
 
 POWER_SCRIPTS       := $(DESIGN_HOME)/scripts/power
 POWER_STAGE         ?= final
-POWER_ENV = POWER_DIR=$(POWER_DIR) POWER_FINAL_DIR=$(POWER_FINAL_DIR) POWER_NETLIST=$(POWER_NETLIST) \
+POWER_DESIGN        ?= $(DESIGN_HOME)/design.json
+POWER_BENCH_DIR     ?= $(DESIGN_HOME)
+POWER_ENV = POWER_DIR=$(POWER_DIR) POWER_FINAL_DIR=$(POWER_FINAL_DIR) POWER_NETLIST=$(POWER_NETLIST) POWER_DESIGN=$(POWER_DESIGN) \
             POWER_WORKLOADS="$(POWER_WORKLOADS)" POWER_FULL_LOAD=workload POWER_LIMITS=$(POWER_LIMITS) \
             POWER_SDC=$(FUNC_SDC) POWER_STAGE=$(POWER_STAGE)
 
@@ -356,8 +432,8 @@ POWER_ENV = POWER_DIR=$(POWER_DIR) POWER_FINAL_DIR=$(POWER_FINAL_DIR) POWER_NETL
 # Each workload runs twice, once whole with the testbench's checks and the
 # SRAM select counts, and once more up to the end of its steady window,
 # recording the window's activity.
-ACTIVITY_INPUTS = $(POWER_NETLIST) $(DESIGN_HOME)/design.json $(wildcard $(DESIGN_HOME)/sim/*.v) \
-                  $(wildcard $(DESIGN_HOME)/tb/*.sv $(DESIGN_HOME)/model/*.sv) \
+ACTIVITY_INPUTS = $(POWER_NETLIST) $(POWER_DESIGN) $(wildcard $(DESIGN_HOME)/sim/*.v) \
+                  $(wildcard $(POWER_BENCH_DIR)/tb/*.sv $(POWER_BENCH_DIR)/model/*.sv) \
                   $(POWER_SCRIPTS)/activity.tcl $(POWER_SCRIPTS)/power_monitor.sv
 activity:
 	@$(call final_netlist,$(POWER_NETLIST))
@@ -430,43 +506,73 @@ slvt:
 	@$(POWER_ENV) SLVT_LIMIT=$(SLVT_LIMIT) POWER_MACROS="fakeram7_64x256 fakeram_256x128" \
 	  tclsh $(POWER_SCRIPTS)/slvt.tcl
 
-# Whole sign-off
-# The sign-off command judges the GDS and everything before it, then the
-# project's own checks run, and the hand-off views are written and read
-# back. The power check also writes the IR report. A check whose failure
-# has its key in signoff/pending is reported as open; check_floorplan
-# reads that list itself, item by item.
-OWN_CHECKS := scan_flush four_state gate_checks gate_mutants check_floorplan power sram_selects slvt views views_check
-OPEN_KEYS := power=partial_power
+# Whole sign-off of both levels
+# For each level the sign-off command judges the GDS and everything
+# before it, then the project's own checks run, and the hand-off views are
+# written and read back. The command's step passes when it ends without
+# FAIL or ERROR. An own check whose failure has its key in signoff/pending
+# is reported as open; check_floorplan reads that list itself, item by
+# item.
+OWN_CHECKS      := scan_flush four_state gate_checks gate_mutants check_floorplan power sram_selects slvt views views_check
+ECO1_OWN_CHECKS := eco1_scan_flush eco1_four_state eco1_check_floorplan eco1_power eco1_sram_selects eco1_slvt \
+                   eco1_views eco1_views_check
+OPEN_KEYS := power=partial_power eco1_power=partial_power
+
+# $(1) configuration, $(2) level, $(3) own checks
+define level_signoff
+echo "signoff: $(2)"; \
+if signoff run $(1) --out $(BUILD_DIR)/signoff/$(2) -j $(THREADS) | tee $(BUILD_DIR)/signoff/$(2).log; then \
+  echo "signoff: $(2): the sign-off command ended without FAIL or ERROR"; passed=$$((passed + 1)); \
+else \
+  echo "signoff: $(2): the sign-off command failed"; failed=$$((failed + 1)); \
+fi; \
+for check in $(3); do \
+  echo "signoff: $$check"; \
+  if $(MAKE) --no-print-directory $$check; then \
+    passed=$$((passed + 1)); \
+  else \
+    key=; for pair in $(OPEN_KEYS); do [ "$${pair%%=*}" = $$check ] && key=$${pair#*=}; done; \
+    if [ -n "$$key" ] && grep -q "^$$key " signoff/pending; then \
+      echo "signoff: $$check open, listed as $$key"; open=$$((open + 1)); \
+    else \
+      echo "signoff: $$check failed"; failed=$$((failed + 1)); \
+    fi; \
+  fi; \
+done
+endef
+
 .PHONY: signoff
-signoff: gds
+signoff: gds eco1_gds
 	@passed=0; failed=0; open=0; \
 	mkdir -p $(BUILD_DIR)/signoff; \
 	cd $(DESIGN_HOME); \
-	if signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/saponite_r2c -j $(THREADS) \
-	    | tee $(BUILD_DIR)/signoff/saponite_r2c.log; then \
-	  echo "signoff: the sign-off command ended without FAIL or ERROR"; passed=$$((passed + 1)); \
-	elif ( $(call tool_open,$(BUILD_DIR)/signoff/saponite_r2c.log) ); then \
-	  echo "signoff: the sign-off command failed only where signoff/pending lists a fault of the command"; \
-	  open=$$((open + 1)); \
-	else \
-	  echo "signoff: the sign-off command failed"; failed=$$((failed + 1)); \
-	fi; \
-	for check in $(OWN_CHECKS); do \
-	  echo "signoff: $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    key=; for pair in $(OPEN_KEYS); do [ "$${pair%%=*}" = $$check ] && key=$${pair#*=}; done; \
-	    if [ -n "$$key" ] && grep -q "^$$key " signoff/pending; then \
-	      echo "signoff: $$check open, listed as $$key"; open=$$((open + 1)); \
-	    else \
-	      echo "signoff: $$check failed"; failed=$$((failed + 1)); \
-	    fi; \
-	  fi; \
-	done; \
+	$(call level_signoff,$(SIGNOFF_CONFIG),saponite_r2c,$(OWN_CHECKS)); \
+	$(call level_signoff,$(ECO1_CONFIG),saponite_r2c_eco1,$(ECO1_OWN_CHECKS)); \
 	echo "signoff: $$passed passed, $$open open, $$failed failed"; \
 	[ $$failed = 0 ]
+
+# Own checks of the ECO layout
+# The same targets run on the ECO's results, its patched RTL and bench,
+# its chain file and its limits.
+ECO1_CHECK_VARS = SCAN_NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_CHAINS=$(ECO1_RESULTS)/scan_chains.txt \
+                  SCAN_FLUSH_DIR=$(ECO1_DIR)/scan_flush FOUR_STATE_NETLIST=$(ECO1_RESULTS)/6_final.v \
+                  FOUR_STATE_RTL_DIR=$(ECO1_SOURCES)/rtl FOUR_STATE_DIR=$(ECO1_DIR)/four_state \
+                  POWER_DIR=$(ECO1_DIR)/power POWER_FINAL_DIR=$(ECO1_RESULTS) \
+                  POWER_DESIGN=$(DESIGN_HOME)/designs/saponite_r2c_eco1.json POWER_BENCH_DIR=$(ECO1_SOURCES) \
+                  POWER_LIMITS=$(DESIGN_HOME)/signoff/saponite_r2c_eco1.limits.toml \
+                  VIEWS_SOURCE=$(ECO1_RESULTS) VIEWS_DIR=$(BUILD_DIR)/views_eco1
+
+.PHONY: eco1_scan_flush eco1_four_state eco1_power eco1_sram_selects eco1_slvt eco1_views eco1_views_check \
+        eco1_check_floorplan
+eco1_scan_flush eco1_four_state eco1_power eco1_sram_selects eco1_slvt eco1_views eco1_views_check: eco1_gds
+	@$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) $(patsubst eco1_%,%,$@)
+
+# Hold the ECO layout to the floorplan and scan targets
+# Its utilization counts the cells of the ECO's synthesized netlist.
+eco1_check_floorplan: eco1_gds
+	CHECK_DESIGN=$(ECO1_RESULTS)/6_final.odb CHECK_NETLIST=$(ECO1_DIR)/synth/saponite_r2c.v \
+	  LIMITS_FILE=$(DESIGN_HOME)/signoff/saponite_r2c_eco1.limits.toml \
+	  $(call eco1_script,$(DESIGN_HOME)/flow/check_floorplan.tcl)
 
 # Hand-off views
 # The views are written from the final results, or from the saved results

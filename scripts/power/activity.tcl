@@ -53,7 +53,8 @@ proc simulate {name line log status} {
   return [list $code $ended]
 }
 
-foreach path [list $netlist $design_home/design.json] {
+set design_file [expr {[info exists ::env(POWER_DESIGN)] ? $::env(POWER_DESIGN) : "$design_home/design.json"}]
+foreach path [list $netlist $design_file] {
   if {![file exists $path]} {
     fail "$path is missing"
   }
@@ -74,7 +75,7 @@ foreach path [split [string trim $listing] \n] {
 write_file $folder/cells.v $text
 
 # List the sources
-set design [json::json2dict [read_file $design_home/design.json]]
+set design [json::json2dict [read_file $design_file]]
 set sources [lsort [glob $design_home/sim/*.v]]
 lappend sources $netlist
 foreach path [dict get $design bench files] {
