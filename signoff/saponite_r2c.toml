@@ -5,6 +5,11 @@
 include = ["signoff/saponite_r2c.limits.toml", "signoff/saponite_r2c.bumps.toml"]
 design = "design.json"
 
+# Time-outs of the checks' tools, five times the command's own, for a
+# design of this size. The mutant check's proofs keep a 20 s CPU limit
+# whatever this value is (the mutants row of signoff/pending).
+patience = 5
+
 # The AXI4-Lite clock is the core clock divided by two outside the block,
 # with its rising edges on every other core edge, so paths between the two
 # are ordinary synchronous paths.
