@@ -195,29 +195,33 @@ final: eco
 gds: final
 	@$(call run_stage,gds,$(FLOW_DIR)/gds.key,$(RESULTS_DIR)/6_final.gds,$(FLOW_RUN) do-gds,--after $(FLOW_DIR)/final.key --settings $(BACKEND_SETTINGS))
 
-# Layout picture of the README, from the final layout
-.PHONY: readme_picture
-readme_picture: final
-	PICTURE_DEF=$(PICTURE_DIR)/6_final.def PICTURE_IMAGE=$(DESIGN_HOME)/doc/images/routed.png \
-	PICTURE_CONGESTION=$(REPORT_DIR)/saponite_r2c_readme_congestion.png PICTURE_WIDTH=800 $(flow_picture)
 
 # ECO 1 sources
 # The released RTL, model, SRAM models and testbench are copied under
 # build/ and the patches in eco/ are applied to the copy, so the released
-# files stay as they are. The copy is made afresh on every call.
+# files stay as they are. The copy is made in a folder of its own and
+# replaces the last one only where it differs, so runs that read the last
+# one are not disturbed.
 ECO1_DIR     := $(BUILD_DIR)/eco1
 ECO1_SOURCES ?= $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard $(DESIGN_HOME)/eco/*.patch))
 
 .PHONY: eco1_sources
 eco1_sources:
-	@rm -rf $(ECO1_SOURCES)
-	@mkdir -p $(ECO1_SOURCES)
-	@cp -r $(DESIGN_HOME)/rtl $(DESIGN_HOME)/model $(DESIGN_HOME)/tb $(DESIGN_HOME)/sim $(ECO1_SOURCES)/
+	@rm -rf $(ECO1_SOURCES).new
+	@mkdir -p $(ECO1_SOURCES).new
+	@cp -r $(DESIGN_HOME)/rtl $(DESIGN_HOME)/model $(DESIGN_HOME)/tb $(DESIGN_HOME)/sim $(ECO1_SOURCES).new/
 	@for patch in $(ECO1_PATCHES); do \
 	  echo "eco1_sources: applying $$(basename $$patch)"; \
-	  patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SOURCES) < $$patch || exit 1; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SOURCES).new < $$patch || exit 1; \
 	done
+	@if [ -d $(ECO1_SOURCES) ] && diff -r -q $(ECO1_SOURCES).new $(ECO1_SOURCES) > /dev/null; then \
+	  rm -rf $(ECO1_SOURCES).new; \
+	else \
+	  rm -rf $(ECO1_SOURCES); \
+	  mv $(ECO1_SOURCES).new $(ECO1_SOURCES); \
+	  echo "eco1_sources: the patched copy is new"; \
+	fi
 
 # Synthesize the patched copy
 # Its netlist is the ECO level's reference for equivalence and the source
@@ -282,6 +286,22 @@ eco1_final: eco1_repair
 
 eco1_gds: eco1_final
 	@$(call run_stage,eco1_gds,$(ECO1_RESULTS)/gds.key,$(ECO1_RESULTS)/6_final.gds,$(FLOW_RUN) FLOW_VARIANT=eco1 do-gds && cp $(RESULTS_DIR)/bump_sources.toml $(ECO1_RESULTS)/,--after $(ECO1_RESULTS)/final.key)
+
+# Layout picture of the README, from release 1.2's final layout
+.PHONY: readme_picture
+readme_picture: eco1_gds
+	PICTURE_DEF=$(ECO1_RESULTS)/6_final.def PICTURE_IMAGE=$(DESIGN_HOME)/doc/images/routed.png \
+	PICTURE_CONGESTION=$(ECO1_REPORTS)/saponite_r2c_readme_congestion.png PICTURE_WIDTH=800 $(flow_picture)
+
+# Report the worst setup and hold of the ECO's own register pins in both
+# modes, with the parasitics that the ECO level's sign-off extracted
+.PHONY: eco1_endpoints
+eco1_endpoints:
+	@test -f $(BUILD_DIR)/signoff/saponite_r2c_eco1/parasitics/FF.spef || \
+	  { echo "eco1_endpoints: FAIL no sign-off parasitics of the ECO level"; exit 1; }
+	ECO_REPORT=$(ECO1_REPORTS)/eco1_endpoints.rpt ECO_RELEASED_NAMES=$(ECO1_RESULTS)/released_names.txt \
+	  ECO_SPEF_DIR=$(BUILD_DIR)/signoff/saponite_r2c_eco1/parasitics \
+	  $(call eco1_script,$(DESIGN_HOME)/flow/eco1/endpoints.tcl) | tee $(ECO1_REPORTS)/eco1_endpoints.log
 
 # Placed design checks
 .PHONY: check_place check_floorplan place_views equiv signoff_function signoff_early ci

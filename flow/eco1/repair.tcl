@@ -38,7 +38,7 @@ proc eco_objects {} {
   set endpoints {}
   set open_nets {}
   foreach inst [$::block getInsts] {
-    if {![is_released inst [$inst getName]]} {
+    if {![is_released inst [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
       lappend cells $inst
     }
   }
