@@ -5,13 +5,7 @@ set eco_database $::env(ECO_INPUT_DB)
 set report [open $::env(ECO_REPORT) w]
 source [file dirname [info script]]/session.tcl
 
-# Read the names of release 1.1's instances and nets
-set released [dict create]
-set names [open $::env(ECO_RELEASED_NAMES)]
-while {[gets $names line] >= 0} {
-  dict set released $line 1
-}
-close $names
+set released [read_released $::env(ECO_RELEASED_NAMES)]
 
 proc is_released {kind name} {
   return [dict exists $::released [list $kind $name]]

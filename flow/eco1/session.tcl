@@ -17,6 +17,17 @@ proc note {text} {
   utl::info FLW 800 $text
 }
 
+# Read the names of release 1.1's instances and nets
+proc read_released {path} {
+  set released [dict create]
+  set names [open $path]
+  while {[gets $names line] >= 0} {
+    dict set released $line 1
+  }
+  close $names
+  return $released
+}
+
 # Extract the routes and read them at both corners
 proc read_routes {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
