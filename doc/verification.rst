@@ -73,6 +73,74 @@ reset_lite    lite reset in mid-job, swept over an access, both resets  R4, S2
               together
 ============  ========================================================  ==============
 
+ECO 1 bench
+-----------
+
+The ECO level's bench is the release bench with the patch in eco/, which
+changes the model and three bench files and keeps the same twelve runs.
+Its model has both ID values and the two bits of IRQ_STATUS and
+IRQ_ENABLE. In every run a monitor checks ``irq`` in each core cycle
+against those registers as the bench last set them. ``irq`` may move only
+once for each cause, never before it, and must show the modelled level
+within two ``lite_clk`` cycles of the write's response or of DONE.
+
+============  ==========================================================
+Run           What the patch adds
+============  ==========================================================
+every run     IRQ_ENABLE steps through 0 to 3 from job to job, and the
+              handler reads IRQ_STATUS, then STATUS, and writes back the
+              value that it read
+errors        a code 6 job leaves bit 1 set, and a clean job after it
+              with IRQ_ENABLE 2 keeps ``irq`` high; code 7 through FIELDS
+              0 and 9; SLVERR on the job's last write response, in a job
+              of 13 bursts and in a job of one, with the slave answering
+              at once: STATUS 0x606, IRQ_STATUS 3 and ``irq`` high under
+              IRQ_ENABLE 2; the run fails if an enable setting missed a
+              job with or without an error
+registers     each status bit cleared alone under every enable, writes of
+              0, with WSTRB[0] low and to bits above 1 clear nothing, the
+              ID of release 1.2 (a read of release 1.1's value fails);
+              writes in the job-end cycle, below
+reset_core    ``core_rst_n`` swept over a job's end: IRQ_STATUS,
+              IRQ_ENABLE and STATUS read 0, ``irq`` low from the first
+              ``lite_clk`` edge after the reset has taken effect
+reset_lite    ``lite_rst_n`` swept over a job's end: ``irq`` low through
+              the reset and the fourth ``lite_clk`` edge after it, right
+              at the fifth, and IRQ_STATUS reads 3
+============  ==========================================================
+
+A write that meets a job's end is aimed from the ports. The write slave
+holds the response of a one-beat job's only burst, and the bench releases
+it one core cycle later at each step while a FIELDS write is offered at a
+fixed point. The step at which that write's answer turns from SLVERR to
+OKAY marks the job-end cycle, since the job is still BUSY in that cycle.
+Five cases then place a write one cycle before, in and one cycle after
+the job end: a clear of bit 0 on a clean job, of bit 1 on an error job,
+of both bits, of bit 1 already set on a clean job (which clears it), and
+an IRQ_ENABLE write (taken with the new status bits).
+
+The bench was seen to fail on deliberately wrong copies of the patched
+RTL, none of them committed: the old ID, ERROR set without an error or
+with its condition inverted, ERROR not set for code 7, the clear winning
+over the set for either bit, ``irq`` ignoring IRQ_ENABLE bit 1 in three
+forms, a clean job clearing bit 1, bit 1 cleared by data bit 0 or
+without WSTRB[0] or never, either new flop losing its reset, IRQ_ENABLE
+bit 1 not written, stuck at 1 or read as 0, IRQ_STATUS bit 1 read as 0,
+``irq`` not reset by ``lite_rst_n``, ``irq`` one ``lite_clk`` cycle
+late, bit 1 set from the error code of one cycle earlier, egress's done
+flag one cycle early, and an error on the last response dropped. The last
+three pass the bench without the last-response jobs. One copy passed: an ``irq`` one core cycle early, with the OR not
+registered on ``core_clk``. It still meets the two ``lite_clk`` cycles
+that the specification allows, so no test at the ports tells it apart.
+
+On the patched sources, before the last-response jobs, the sign-off
+command measured 100% of lines and 99.7% of branches, the missed branch
+being release 1.1's second error while an error job drains. Its mutant
+check caught 25 of 30 over all modules in one run, with the survivors 7,
+12, 13, 24 and 29 of the release, and 26 in another (run 18), where 13 was
+not a survivor. Both drew two mutants inside the ECO's logic and caught
+them.
+
 Clock gate checks
 -----------------
 
@@ -390,9 +458,9 @@ Limits
   start they can fire in the first cycles, before the reset synchronizer
   has acted, so random starts are run on the netlists, which carry no
   assertions (the sign-off command's gate-level check).
-- Whether a write to IRQ_STATUS in the very cycle in which a job ends
-  loses the event cannot be aimed at from the ports; the register unit's
-  own bench forced that cycle.
+- The release bench does not aim a write at the very cycle in which a
+  job ends. The ECO bench does, through the held write response above,
+  and relies on a write in that cycle seeing BUSY still set.
 - The sign-off command's bench sees the block only at its ports. The
   gate checker observes every clock gate, but on the RTL only, in the
   runs built from the bench's file list. It holds every gate closed in

@@ -32,6 +32,46 @@
          end
        end
  
+@@ -143,10 +147,15 @@
+     longint unsigned stall_until = 0;
+     int              error_burst = -1;
+ 
++    // SLVERR also on the burst that ends at this count of the job's write beats, none while 0
++    int unsigned     error_beat_count = 0;
++
+     // counts since begin_job
+     int unsigned     bursts = 0;
+     int unsigned     write_beats = 0;
+     int unsigned     responses = 0;
++    int unsigned     paired_beats = 0;
++    int              failed_burst = -1;
+     longint unsigned last_response_cycle = 0;
+     longint unsigned last_write_cycle = 0;
+ 
+@@ -183,6 +192,8 @@
+       bursts = 0;
+       write_beats = 0;
+       responses = 0;
++      paired_beats = 0;
++      failed_burst = -1;
+       last_response_cycle = 0;
+     endfunction
+ 
+@@ -230,10 +241,13 @@
+         end
+         board.write(burst.address + longint'(beat_index) * 32, beat.data, beat.strobe, beat_index == 0);
+         beat_index++;
++        paired_beats++;
+         if (final_beat) begin
+           response_t response;
++          bit failing = int'(burst.serial) == error_burst || (error_beat_count > 0 && paired_beats == error_beat_count);
+           response.due = cycle + (response_delay_max > 0 ? random.below(response_delay_max + 1) : 0);
+-          response.response = int'(burst.serial) == error_burst ? 2'b10 : 2'b00;
++          response.response = failing ? 2'b10 : 2'b00;
++          if (failing) failed_burst = burst.serial;
+           due_responses.push_back(response);
+           void'(open_bursts.pop_front());
+           beat_index = 0;
 --- a/tb/r2c_tests_pkg.sv
 +++ b/tb/r2c_tests_pkg.sv
 @@ -24,7 +24,6 @@
@@ -421,7 +461,7 @@
        if (mode == CHECK_LOOSE) begin
          reg_read(REG_RECORDS, value);
          if (value > result.records) fail($sformatf("RECORDS reads %0d of %0d records", value, result.records));
-@@ -334,25 +581,16 @@
+@@ -334,30 +581,21 @@
          check_column_total(c, value, result, mode);
        end
  
@@ -451,9 +491,28 @@
      endtask
  
      // Run one job from settings and stream to the final checks
-@@ -381,7 +619,9 @@
+     task run_job(r2c_job job, r2c_stream stream, input string name, input bit early = 0,
+-                 input bit watch = 0, input int error_burst = -1);
++                 input bit watch = 0, input int error_burst = -1, input bit error_last = 0);
+       r2c_result result = r2c_model::run(job, stream);
+       int unsigned code = result.error_code;
+       check_mode_e mode;
+@@ -367,6 +605,10 @@
+       if (error_burst >= 0) begin
+         code = ERROR_WRITE_RESPONSE;
+         mode = CHECK_LOOSE;
++      end else if (error_last) begin
++        // Check the rows exactly, because every row is out before the last response returns
++        code = ERROR_WRITE_RESPONSE;
++        mode = CHECK_EXACT;
+       end else begin
+         case (code)
+           ERROR_NONE: mode = CHECK_EXACT;
+@@ -380,8 +622,11 @@
+       trace.stall_exact = !early;
        trace.config_ended_early = 0;
        slave.error_burst = error_burst;
++      slave.error_beat_count = error_last ? result.write_beats : 0;
        program_job(job);
 -      set_reg(REG_IRQ_ENABLE, 32'h1);
 +      set_reg(REG_IRQ_ENABLE, job_irq_enable >= 0 ? job_irq_enable : (jobs_run + jobs_run / 4) % 4);
@@ -462,7 +521,7 @@
        board.begin_job(job, result, mode);
        slave.begin_job();
        source.begin_job();
-@@ -398,6 +638,7 @@
+@@ -398,6 +643,7 @@
          if (!lite.data_of[id][0]) begin
            trace.config_ended_early = 1;
            trace.done_seen = lite.response_cycle_of[id];
@@ -470,7 +529,15 @@
            $display("[%0d]   the configuration error ended the job at START", vif.cycle);
            if (early) fail("the job ended without taking the beats that were waiting");
          end
-@@ -914,8 +1155,14 @@
+@@ -409,6 +655,7 @@
+       end
+       check_job(job, result, code, mode, trace, 1);
+       slave.error_burst = -1;
++      slave.error_beat_count = 0;
+       $display("[%0d]   job %s checked (%0d bursts, stream stalled %0d cycles)", vif.cycle, name, slave.bursts,
+                source.stall_total - trace.stall_at_start);
+     endtask
+@@ -914,8 +1161,43 @@
        stream = new;
        add_uniform(stream, 30, 4, 60, 300, random);
        stream.pack();
@@ -483,10 +550,39 @@
 +      job_irq_enable = 2;
 +      clean_job("after code 6, IRQ_STATUS bit 1 still set");
 +      job_irq_enable = -1;
++
++      // code 6 from SLVERR on the last burst, answered at once, with IRQ_ENABLE 2
++      set_traffic(GAP_NONE, 0, 100, 0);
++      job_irq_enable = 2;
++      irq_keep_bits = IRQ_BITS;
++      for (int k = 0; k < 2; k++) begin
++        string name = k == 0 ? "SLVERR on the last burst" : "SLVERR on the only burst";
++        job = new_job(k == 0 ? 5 : 7);
++        stream = new;
++        if (k == 0) begin
++          add_uniform(stream, 20, 5, 40, 200, random);
++        end else begin
++          // one header-only record writes a single offsets row, so its burst is the first and the last
++          stream.add_record(repeated(0, 7), random);
++        end
++        stream.pack();
++        run_job(job, stream, name, .error_last(1));
++        $display("[%0d]   SLVERR given on burst %0d of %0d", vif.cycle, slave.failed_burst, slave.bursts);
++        if (slave.failed_burst < 0 || slave.failed_burst != int'(slave.bursts) - 1) begin
++          fail($sformatf("%s: SLVERR went to burst %0d of %0d", name, slave.failed_burst, slave.bursts));
++        end
++        reg_expect(REG_IRQ_STATUS, IRQ_BITS, {"IRQ_STATUS after ", name});
++        if (vif.irq !== 1'b1) fail($sformatf("irq low after %s with IRQ_ENABLE 2", name));
++        reg_write(REG_IRQ_STATUS, IRQ_BITS);
++        expect_irq(1'b0, {"after ", name, " once IRQ_STATUS was cleared"});
++      end
++      irq_keep_bits = '0;
++      job_irq_enable = -1;
++      set_traffic(GAP_RANDOM, 10, 90, 2);
  
        // code 7 from START with FIELDS 0 and 9
        job = new_job(0);
-@@ -930,6 +1177,245 @@
+@@ -930,6 +1212,245 @@
        stream.pack();
        run_job(job, stream, "FIELDS 9");
        clean_job("after code 7 with FIELDS 9");
@@ -732,7 +828,7 @@
      endtask
  
      // registers
-@@ -948,7 +1434,7 @@
+@@ -948,7 +1469,7 @@
  
        // register table
        rw.push_back('{REG_FIELDS, 32'h0000_000f, "FIELDS"});
@@ -741,7 +837,7 @@
        rw.push_back('{REG_OFFSET_BASE_LO, 32'hffff_ffe0, "OFFSET_BASE_LO"});
        rw.push_back('{REG_OFFSET_BASE_HI, 32'h0000_ffff, "OFFSET_BASE_HI"});
        for (int c = 0; c < COLUMNS; c++) begin
-@@ -961,7 +1447,7 @@
+@@ -961,7 +1482,7 @@
  
        // reset values, address bits 1:0 ignored
        $display("[%0d] reset values", vif.cycle);
@@ -750,7 +846,7 @@
        reg_expect(REG_ID | 12'h3, ID_VALUE, "ID at a misaligned address");
        reg_expect(REG_CONTROL, 32'h0, "CONTROL");
        reg_expect(REG_STATUS, 32'h0, "STATUS");
-@@ -988,7 +1474,7 @@
+@@ -988,7 +1509,7 @@
        // read-only registers take writes with OKAY and keep their value
        $display("[%0d] read-only and unmapped addresses", vif.cycle);
        foreach (read_only[i]) reg_write(read_only[i], 32'hffff_ffff);
@@ -759,7 +855,7 @@
        foreach (read_only[i]) if (read_only[i] != REG_ID) reg_expect(read_only[i], 32'h0, "counter after a write");
  
        // unmapped addresses answer SLVERR, reading 0 and changing nothing
-@@ -1163,13 +1649,17 @@
+@@ -1163,13 +1684,17 @@
        source.load(stream);
        wait_done(trace, 40000);
        check_job(job, result, 0, CHECK_EXACT, trace);
@@ -778,7 +874,7 @@
        reg_expect(REG_STATUS, 32'h0, {"STATUS ", when});
        reg_expect(REG_FIELDS, 32'h8, {"FIELDS ", when});
        if (!skip_irq_enable) reg_expect(REG_IRQ_ENABLE, 32'h0, {"IRQ_ENABLE ", when});
-@@ -1208,8 +1698,11 @@
+@@ -1208,8 +1733,11 @@
        longint unsigned begin_cycle;
        lite_edge();
        begin_cycle = vif.cycle;
@@ -790,7 +886,7 @@
        cycles = int'(lite.response_cycle_of[id] - begin_cycle);
        $display("[%0d] one register write takes %0d core cycles", vif.cycle, cycles);
      endtask
-@@ -1260,6 +1753,62 @@
+@@ -1260,6 +1788,62 @@
        hammer_running = 0;
      endtask
  
@@ -853,7 +949,7 @@
      task run_reset_core();
        r2c_job job;
        r2c_stream stream;
-@@ -1290,6 +1839,7 @@
+@@ -1290,6 +1874,7 @@
        hammer_on = 1;
        hammer_rise = 0;
        hammer_enable_after_rise = 0;
@@ -861,7 +957,7 @@
        fork
          hammer();
        join_none
-@@ -1304,6 +1854,7 @@
+@@ -1304,6 +1889,7 @@
        check_reset_values("after a core reset in mid-burst", 1);
        reg_expect(REG_IRQ_ENABLE, hammer_enable_after_rise ? 32'h1 : 32'h0, "IRQ_ENABLE after the core reset");
        reg_write(REG_IRQ_ENABLE, 32'h0);
@@ -869,7 +965,7 @@
        if (vif.tready !== 1'b0) fail("TREADY high after the core reset");
        set_traffic(GAP_NONE, 0, 100, 0);
        job = new_job(8);
-@@ -1327,6 +1878,7 @@
+@@ -1327,6 +1913,7 @@
          reg_expect(REG_STATUS, 32'h0, "STATUS after a START caught by a core reset");
          if (vif.tready !== 1'b0) fail("TREADY high after a START caught by a core reset");
        end
@@ -877,7 +973,7 @@
  
        // sweep the reset's start over the cycles of one access
        measure_access(access_cycles);
-@@ -1530,6 +2082,8 @@
+@@ -1530,6 +2117,8 @@
          end
        end
  
@@ -886,7 +982,7 @@
        // both resets together, swept over a write
        $display("[%0d] both resets swept over a register write", vif.cycle);
        for (int unsigned k = 0; k <= access_cycles + 4; k += 2) begin
-@@ -1572,6 +2126,10 @@
+@@ -1572,6 +2161,10 @@
          default: cycle_limit = 100000;
        endcase
        power_on_reset();
@@ -897,7 +993,7 @@
        case (test)
          "workload": run_workload();
          "idle": run_idle();
-@@ -1588,6 +2146,7 @@
+@@ -1588,6 +2181,7 @@
          default: fail($sformatf("unknown test %s", test));
        endcase
        repeat (20) @(negedge vif.core_clk);
