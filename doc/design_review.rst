@@ -330,3 +330,119 @@ simulation and the four-state simulation after reset.
        to spare) cannot absorb. Burst work is counted in the measured
        split.
      - Per-unit power of ``partial``; ``workload`` throughput figure.
+
+ECO 1 review
+------------
+
+ECO 1 adds IRQ_STATUS bit 1, IRQ_ENABLE bit 1 and revision 2 of the ID
+register to release 1.1 as a change on its routed layout. Rows E1 to E4
+come from the review of the plan's ECO section, and rows F1 to F6 from a
+review of the changed interface specification by a reviewer who was given
+only the statement of work, the specification and the change. Every row
+held. The interface specification and the ECO stage include each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A write of 0x2 to IRQ_ENABLE or IRQ_STATUS, or a read of ID, sends
+       ``lite_clk`` register outputs into new core registers. The core
+       tree reaches its registers about 200 ps after the lite tree, so a
+       few gates placed beside their fan-in miss hold by 100 to 180 ps.
+     - high
+     - The ECO stage times both modes on its extracted layout and repairs
+       hold and setup on its own endpoints with every released cell and
+       net held. Hold is repaired to 15 ps, above the 3.7 ps by which the
+       sign-off extraction read hold worse than the flow's in run 16. The
+       hold buffers count in the cells-added goal.
+     - ECO level sign-off slack in both modes (run 18).
+   * - E2
+     - The nearest ``core_clk`` leaf can be a gated one. On the
+       configuration gate's leaf IRQ_STATUS bit 1 gets no edge at a job's
+       end, and on a counter's leaf an IRQ_ENABLE write is lost.
+     - medium
+     - Each new flop takes the clock net that the resynthesized copy gives
+       its register (the free core clock for IRQ_STATUS bit 1, the
+       configuration gate for IRQ_ENABLE bit 1), at that net's nearest
+       leaf.
+     - ECO level equivalence and gate-level simulation; the bench's
+       interrupt cases in ``registers`` and ``errors``.
+   * - E3
+     - The register block's own scan chain is chain 15 on ``lite_clk``.
+       Two core flops in it break the one-clock-per-chain rule and miss
+       shift hold by about 200 ps, which the zero-delay scan flush does
+       not show.
+     - medium
+     - Each new flop is stitched into the core chain whose band holds it,
+       between the two adjacent flops of that chain nearest to it. The
+       chain file and the integration notes give the new lengths.
+     - Scan flush and floorplan check on the ECO layout; ``scan_shift``
+       hold at sign-off.
+   * - E4
+     - Listing new gates under the frozen check's exceptions fails it,
+       because the placement item compares only the start database's
+       cells and an exception must match a change.
+     - low
+     - Only the two new flops are listed as added clock sinks, and the
+       other new cells are bounded by goals. The gates that the ECO sweeps
+       are removals of start cells, which the placement item does count,
+       so they are listed by name too.
+     - ECO level frozen check and goals.
+   * - F1
+     - Release 1.1 lets software write 1 to unlisted bits. A driver that
+       writes 0xFFFFFFFF to IRQ_ENABLE and clears with 0x1 is interrupted
+       without end after a job with an error on release 1.2, and one that
+       waits for IRQ_STATUS to be non-zero returns early.
+     - high
+     - The interface specification states the conditions under which
+       release 1.1 software runs unchanged, and tells a driver to check
+       the ID's revision and to clear IRQ_STATUS before it sets IRQ_ENABLE
+       bit 1.
+     - None needed, a statement of the specification.
+   * - F2
+     - An error in the job's last write response reaches ERROR_CODE and
+       DONE by paths of different length. If the code were written at the
+       edge that sets DONE, logic reading the register would leave bit 1
+       at 0 while STATUS shows the error.
+     - high
+     - The specification defines bit 1 by the ERROR_CODE that STATUS shows
+       with DONE and states that the code is in place at least a cycle
+       before that edge. In the RTL the write error reaches ERROR_CODE at
+       the same edge as egress's own done flag, one edge before DONE.
+     - ``errors``, with an error response on the last burst.
+   * - F3
+     - START clears ERROR_CODE but not IRQ_STATUS bit 1, so a handler that
+       runs after the next START reads another job's code.
+     - medium
+     - The specification states that ERROR_CODE belongs to the last job
+       started and that a handler must read STATUS before the next START.
+     - ``registers``, bit 1 held across a job without an error.
+   * - F4
+     - The change gave ``irq`` a delay of two ``lite_clk`` cycles, which
+       the registered path never has exactly, and ``irq`` can fall one
+       ``lite_clk`` cycle after BVALID of the clearing write.
+     - medium
+     - The specification gives the delay in core cycles and against
+       BVALID, and tells a handler that must see ``irq`` low to read
+       IRQ_STATUS back first.
+     - ``registers``, ``irq`` checked after each write.
+   * - F5
+     - ``irq`` can pulse for one ``lite_clk`` cycle after ``core_rst_n``
+       falls at a job's end, which the first wording ruled out.
+     - low
+     - The specification states when ``irq`` is low under each reset.
+     - ``reset_core`` and ``reset_lite`` at a job's end.
+   * - F6
+     - The specification did not say where the two new flops go on the
+       chains or which clock they take, so a scan simulation written from
+       it expects the release's chain lengths.
+     - low
+     - The integration notes give the ECO's chain lengths and clocks, and
+       the chain file is rewritten by the ECO stage.
+     - Scan flush on the ECO layout (run 18).

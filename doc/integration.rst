@@ -10,9 +10,11 @@ interface document, and the design and its budgets in the specification.
 These notes give what you need to place, clock, reset, power and test the
 block in the chip.
 
-The figures of the layout in these notes come from run 16, the final
-layout, which the release is built from. A figure from another run names
-its run.
+These notes describe release 1.2, which is release 1.1 with ECO 1 made
+on its routed layout. The ECO keeps the outline, the pins, the placement
+of every released cell and the clock tree, so the figures of the layout
+come from run 16, the final layout of release 1.1, except where the ECO
+changed them (run 18). A figure from another run names its run.
 
 Placement
 ---------
@@ -250,9 +252,12 @@ Interrupt
 ---------
 
 ``irq`` is a level, active high, launched by a ``lite_clk`` register. It is
-IRQ_STATUS bit 0 AND IRQ_ENABLE bit 0. IRQ_STATUS bit 0 is set at the end of
-every job, and software clears it by writing 1 to it. Sample ``irq`` with
-``lite_clk`` or pass it through a synchronizer of the receiving clock.
+(IRQ_STATUS bit 0 AND IRQ_ENABLE bit 0) OR (IRQ_STATUS bit 1 AND
+IRQ_ENABLE bit 1). IRQ_STATUS bit 0 is set at the end of every job and bit
+1 at the end of a job with an error, and software clears each by writing
+1 to it. Release 1.1 has bit 0 alone, and its ID reads 0x52324301 against
+0x52324302 in release 1.2. Sample ``irq`` with ``lite_clk`` or pass it
+through a synchronizer of the receiving clock.
 
 Scan
 ----
@@ -263,16 +268,20 @@ flops. ``scan_en`` is 1 in shift and 0 in functional operation. Shift runs
 at 100 MHz with both clock ports at 10 ns, and every port then has 2 ns on
 each side.
 
-=======  ============  ================  =============
-Chains   Clock         Flops (run 16)    Balance
-=======  ============  ================  =============
-0 to 14  ``core_clk``  974 or 975        within 1%
-15       ``lite_clk``  89                not balanced
-=======  ============  ================  =============
+=======  ============  ====================  ====================  =============
+Chains   Clock         Flops, release 1.1    Flops, release 1.2    Balance
+=======  ============  ====================  ====================  =============
+0 to 14  ``core_clk``  974 or 975            974 to 976            within 1%
+15       ``lite_clk``  89                    89                    not balanced
+=======  ============  ====================  ====================  =============
 
-A pattern takes one chain length of shift cycles, so 9.75 us of shift for
-the 975 flops of the longest chain. The scan stitching step writes the chain
-description with the order of every chain beside the flow's results.
+ECO 1 stitches IRQ_STATUS bit 1 into chain 6 (975 flops) and IRQ_ENABLE
+bit 1 into chain 7 (976 flops), each between the two adjacent flops of
+that chain nearest to it. A pattern takes one chain length of shift
+cycles, so 9.76 us of shift for the longest chain of release 1.2. The scan
+stitching step writes the chain description with the order of every chain
+beside the flow's results, and the ECO stage writes release 1.2's beside
+its own.
 
 Each ``scan_in`` pin passes a port buffer and then an AND with ``scan_en``
 before the first flop of its chain, and each chain's last flop drives an AND
@@ -392,10 +401,13 @@ enters through a buffer at its pin.
 Hand-off views
 --------------
 
-``make views`` writes every view from the final results into
-``build/views/``, and ``make views_check`` reads each one back against the
-routed design and leaves the slacks that it compares in
-``build/views/check/``. The final results are those of the ECO stage that
+``make eco1_views`` writes every view of release 1.2 from the ECO's final
+results into ``build/views_eco1/``, under the same file names as release
+1.1's, which ``make views`` writes into ``build/views/``. ``make
+eco1_views_check`` and ``make views_check`` read each one back against the
+routed design and leave the slacks that they compare in the folder's
+``check/``. Ports, pin order, outline, grid and clocks are the same in
+both, so release 1.2's views replace release 1.1's one for one. The final results are those of the ECO stage that
 follows the detailed route, which judges and mends timing in the ``func``
 and ``scan_shift`` modes.
 
@@ -445,22 +457,24 @@ Open items
 Two items are open at sign-off:
 
 - Partial load draws 54.3% of full-load standard-cell power against 45%
-  (12.45 of 22.94 mW at TT, run 16). Partial load carries 0.55 of full
+  (12.45 of 22.94 mW at TT in run 16, 12.46 of 22.95 mW on the ECO
+  level's layout in run 18). Partial load carries 0.55 of full
   load's beats, and only the column captures scale below that (review row
   Q1). Two-level gating (run 8, 57.3%) and holding the front end's slot
   select and egress's source state between beats (run 9, 54.6%) were the
   measured attempts, and what remains follows the beat rate in the front
   end and egress.
-- The sign-off command's mutant check caught 26 of 30 mutants over all
-  modules in run 16, as in runs 13 and 14, but 25 in run 12 and in one CI
-  run, against 26. The survivors change only clock gate enables (7, 12,
-  24 and 29) or an OR operand that a one-hot select holds at zero (13),
-  which no port shows, and whether the command's proof of mutant 13 ends
-  within its time limit decides the count. ``make gate_mutants`` stands in
-  and shows the testbench's gate checker catching 7, 12, 24 and 29 and the
+- The sign-off command's mutant check catches 25 or 26 of 30 mutants over
+  all modules, against its bar of 26, at both levels (runs 17 and 18).
+  The survivors change only clock gate enables (7, 12, 24 and 29) or an
+  OR operand that a one-hot select holds at zero (13), which no port
+  shows, and whether the command's proof of mutant 13 ends within its
+  20 s CPU limit decides the count. ``make gate_mutants`` stands in and
+  shows the testbench's gate checker catching 7, 12, 24 and 29 and the
   control survivors 93 and 103. This is held as a fault of the command.
 
-Hold inside the block is +6.7 ps at FF (run 16), on a column register's
-path to its macro's write data. If you time the block flat, keep your
-own margin for the difference between your timing of its inner paths and
-the block's.
+Hold inside the block is +6.7 ps at FF (runs 16 and 18), on a column
+register's path to its macro's write data, and at least 22.5 ps on the
+register pins that ECO 1 added or rewired (run 18). If you time the block
+flat, keep your own margin for the difference between your timing of its
+inner paths and the block's.

@@ -288,7 +288,7 @@ Write response error on the job's last burst   ERROR_CODE is 6 before DONE is se
 START after a job that ended with an error,    ERROR_CODE is cleared and IRQ_STATUS
 before the handler has run                     bit 1 stays set, so the failed job's
                                                code is lost
-``core_rst_n`` alone at the end of a job      The reset wins. Whether the job ended
+``core_rst_n`` alone at the end of a job       The reset wins. Whether the job ended
                                                just before the reset took effect or
                                                was aborted by it, IRQ_STATUS and
                                                IRQ_ENABLE are 0 after the reset.

@@ -1,6 +1,49 @@
 Saponite-R2C release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, an error interrupt and a new
+revision of the ID register. The change was made on release 1.1's final
+routed layout, whose ports, pins, outline, cell placement and clock tree
+it keeps. Release 1.1 is still built and signed off from the same
+checkout, unchanged. The figures and open items of both are in the
+README.
+
+=======================  ==============================================
+Register or port         Change
+=======================  ==============================================
+ID (0x000)               Reads 0x52324302, revision 2 (0x52324301 in
+                         release 1.1)
+IRQ_ENABLE (0x010)       Bit 1 enables ``irq`` on IRQ_STATUS bit 1
+IRQ_STATUS (0x014)       Bit 1 ERROR is set with bit 0 when a job ends
+                         with ERROR_CODE not 0, and is cleared by
+                         writing 1 with WSTRB[0]
+``irq``                  (IRQ_STATUS[0] AND IRQ_ENABLE[0]) OR
+                         (IRQ_STATUS[1] AND IRQ_ENABLE[1])
+=======================  ==============================================
+
+Software written for release 1.1 runs unchanged if it writes 0 to
+IRQ_ENABLE bits 31:1 and tests IRQ_STATUS bit 0 alone. The interface
+specification gives the full rules.
+
+Layout
+  The ECO adds two flops and 39 gates of the changed registers' fan-in,
+  83 buffers that carry the new loads of released nets from beside their
+  drivers, and 30 repair and hold buffers (154 cells), and removes the
+  35 gates that drove only the old inputs. No released cell moved or
+  changed size, and 356 nets were routed again.
+
+Scan chains
+  IRQ_STATUS bit 1 joins chain 6 and IRQ_ENABLE bit 1 chain 7, so the
+  core chains hold 974 to 976 flops.
+
+Sign-off
+  ``make signoff`` signs off both levels, and the make step of each takes
+  the sign-off command's exit status as its verdict. The mutant check's
+  open row is now listed under the key that the command reads.
+
 Release 1.1
 -----------
 
