@@ -348,7 +348,9 @@ design, idle at most 15% and partial load at most 45% of full load. The
 project's power check simulates the routed netlist under the full-load,
 partial-load and idle workloads and reads the activity of each steady
 window into the routed design. Its IR check, from the same bump points,
-read at most 1.20% at 1.25 times full-load power against 3% (run 16).
+read at most 1.20% at full-load power and 1.50% at 1.25 times it, against
+3% (runs 16 and 18). Release 1.1's notes gave the 1.20% as the figure at
+1.25 times full load, which was a misreading of its report.
 The worst spot on VDD, at sign-off and in the project's check alike, is
 a BUFx24 clock leaf buffer at the end of a row beside column 6's macro,
 whose drop changes little with the workload (0.94% at idle).

@@ -12,4 +12,18 @@ saponite_r2c,power_mw,79.393
 saponite_r2c,setup_slack_ns,0.022105
 saponite_r2c,synth_cells,55733
 saponite_r2c,timed_endpoints,64576
-saponite_r2c,wire_length_um,7.13e+05
+saponite_r2c,wire_length_um,713000
+saponite_r2c_eco1,bench_throughput_permille,960
+saponite_r2c_eco1,cell_area_um2,10822.2
+saponite_r2c_eco1,core_area_um2,45853.5
+saponite_r2c_eco1,die_area_um2,47775.7
+saponite_r2c_eco1,excepted_endpoints,16
+saponite_r2c_eco1,exceptions,6
+saponite_r2c_eco1,hold_slack_ns,0.006744
+saponite_r2c_eco1,max_delays_ns,0.444
+saponite_r2c_eco1,period_ns,0.889
+saponite_r2c_eco1,power_mw,79.3857
+saponite_r2c_eco1,setup_slack_ns,0.01617
+saponite_r2c_eco1,synth_cells,55587
+saponite_r2c_eco1,timed_endpoints,64584
+saponite_r2c_eco1,wire_length_um,714667
