@@ -533,7 +533,8 @@ slvt:
 # FAIL or ERROR. An own check whose failure has its key in signoff/pending
 # is reported as open; check_floorplan reads that list itself, item by
 # item.
-OWN_CHECKS      := scan_flush four_state gate_checks gate_mutants check_floorplan power sram_selects slvt views views_check
+OWN_CHECKS      := scan_flush four_state gate_checks gate_mutants check_floorplan power sram_selects slvt \
+                   release_views release_views_check
 ECO1_OWN_CHECKS := eco1_scan_flush eco1_four_state eco1_check_floorplan eco1_power eco1_sram_selects eco1_slvt \
                    eco1_views eco1_views_check
 OPEN_KEYS := power=partial_power eco1_power=partial_power
@@ -584,8 +585,11 @@ ECO1_CHECK_VARS = SCAN_NETLIST=$(ECO1_RESULTS)/6_final.v SCAN_CHAINS=$(ECO1_RESU
 
 .PHONY: eco1_scan_flush eco1_four_state eco1_power eco1_sram_selects eco1_slvt eco1_views eco1_views_check \
         eco1_check_floorplan
-eco1_scan_flush eco1_four_state eco1_power eco1_sram_selects eco1_slvt eco1_views eco1_views_check: eco1_gds
+eco1_scan_flush eco1_four_state eco1_power eco1_sram_selects eco1_slvt: eco1_gds
 	@$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) $(patsubst eco1_%,%,$@)
+
+eco1_views eco1_views_check: eco1_gds
+	@$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) $(patsubst eco1_%,%_level,$@)
 
 # Hold the ECO layout to the floorplan and scan targets
 # Its utilization counts the cells of the ECO's synthesized netlist.
@@ -595,9 +599,18 @@ eco1_check_floorplan: eco1_gds
 	  $(call eco1_script,$(DESIGN_HOME)/flow/check_floorplan.tcl)
 
 # Hand-off views
-# The views are written from the final results, or from the saved results
-# of another run given as VIEWS_SOURCE, which the flow then leaves alone.
-.PHONY: views views_check
+# make views writes the views of both levels, release 1.1's into
+# build/views/ and release 1.2's into build/views_eco1/, and make
+# views_check reads each back once. The level targets write and read one
+# set from the final results, or from the saved results of another run
+# given as VIEWS_SOURCE, which the flow then leaves alone.
+.PHONY: views views_check views_level views_check_level release_views release_views_check
+views: release_views eco1_views
+views_check: release_views_check eco1_views_check
+
+release_views release_views_check: gds
+	@$(MAKE) --no-print-directory $(patsubst release_%,%_level,$@)
+
 VIEWS_SOURCE  ?= $(RESULTS_DIR)
 VIEWS_DIR     ?= $(BUILD_DIR)/views
 VIEWS_CORNERS := ss tt ff
@@ -608,7 +621,7 @@ VIEWS_ENV      = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR) \
 
 # Write the GDS, netlists, abstract, parasitics, constraints, timing
 # models and south pin order
-views:
+views_level:
 	@if [ "$(VIEWS_SOURCE)" = "$(RESULTS_DIR)" ]; then $(MAKE) --no-print-directory gds; fi
 	@for file in 6_final.odb 6_final.def 6_final.spef 6_final.gds bump_sources.toml; do \
 	  test -f $(VIEWS_SOURCE)/$$file || { echo "views: FAIL $(VIEWS_SOURCE)/$$file is missing"; exit 1; }; \
@@ -631,7 +644,7 @@ views:
 
 # Read every view back and compare it with the routed design
 # VIEWS_LEF=FILE reads that abstract back in place of the written one.
-views_check:
+views_check_level:
 	@mkdir -p $(VIEWS_DIR)/check
 	@failed=0; \
 	step() { echo "views_check: $$1"; shift; if "$$@"; then :; else echo "views_check: FAIL"; failed=$$((failed + 1)); fi; }; \

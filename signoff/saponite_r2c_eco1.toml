@@ -93,11 +93,13 @@ except = [
 ]
 reason = "the two new registers of ECO 1 are added sinks of the clock tree, and the listed gates drove only the rewired registers' old inputs and were swept"
 
-# Bounds on the ECO's edits, set from the plan before the first run: the
+# Bounds on the ECO's edits, from the plan's estimate of each kind: the
 # cones' gates and two flops (about 45), a buffer for the new loads of each
 # released net that they read (up to 90), and hold buffers on the new paths
 # from lite_clk registers (up to 60); no released cell moved or resized;
 # the nets of new cells and the released nets that gained or lost a pin.
+# They were written after the stage's trials and before the recorded
+# sign-off of run 18.
 [[goal]]
 figure = "cells_added"
 max = 200
