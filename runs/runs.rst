@@ -23,6 +23,7 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 16   c840810  GDS, sign-off       +22.1 (d)  0        +6.7 (d)   1, 0 (l)   0    45,854 (57%)
 17   f7947d3  GDS, sign-off (m)   +22.1 (d)  0        +6.7 (d)   1, 0 (l)   0    45,854 (57%)
 18   579cf61  ECO, sign-off (n)   +16.2 (d)  0        +6.7 (d)              0    45,854 (57%)
+19   f5d408f  GDS, sign-off (o)   +16.2 (d)  0        +6.7 (d)   1, 0 (l)   0    45,854 (57%)
 ===  =======  ==================  =========  =======  =========  =========  ===  ==========================
 
 (a) Ideal clocks and no wire load; placement repair closes it.
@@ -50,6 +51,9 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 (m) Clean make signoff of release 1.1 in a fresh clone; SIGNOFF PASS.
 (n) ECO 1 on run 17's database, level ``saponite_r2c_eco1``, with its
     whole sign-off recorded; the ECO routes only its touched nets.
+(o) Clean make signoff of release 1.2 in a fresh clone, both levels;
+    SIGNOFF PASS at each. The slack is the ECO level's; release 1.1's
+    repeated run 17's figures.
 
 Each run has its record in this folder under its number and title. Runs
 5 to 7 are analyses without a flow run of their own, so they have no row:
