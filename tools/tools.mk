@@ -9,7 +9,7 @@ LAYPNR  ?= $(shell command -v laypnr)
 # Synthesis
 SYNTH_VERSION = $(GATESYN) --version
 SYNTH_RUN     = $(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json \
-                $(DESIGN_HOME)/tools/synth.tcl $(SYNTH_DIR) $(THREADS)
+                $(DESIGN_HOME)/tools/synth.tcl $(SYNTH_DIR) $(THREADS) flat $(RTL_DIR)
 SYNTH_UNITS   = $(GATESYN) $(DESIGN_HOME)/tools/synth.tcl $(SYNTH_DIR)/units $(THREADS) units
 
 # Synthesis of ECO 1's patched copy, flat as the release
@@ -23,7 +23,7 @@ FLOW_RUN     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_HOME=$(DESIGN_HOME) \
                WORK_HOME=$(FLOW_DIR) \
                OPENROAD_EXE=$(LAYPNR) \
-               NUM_CORES=$(THREADS)
+               NUM_CORES=$(THREADS) $(LEVEL_FLOW_ARGS)
 
 # Scripts on a saved stage, in the stock flow's environment
 # The flow's command target runs this line in place of its interactive
@@ -95,7 +95,7 @@ SIM_FAILURE = ERROR|FATAL|assertion failed
 POWER_SIM_RUN    = $(POPPY) sim --threads $(THREADS) --build-threads $(THREADS) --seed $(SIM_SEED) \
                    -initreg random:$(SIM_SEED) -nospecify --timescale 1ns/1ps \
                    --top saponite_r2c_tb --top power_monitor -v @CELLS@ -f @FILES@ +test=@TEST@ \
-                   --status @STATUS@ --status-ended
+                   $(if $(SIM_PERIOD_NS),+period_ns=$(SIM_PERIOD_NS)) --status @STATUS@ --status-ended
 POWER_SIM_RECORD = --activity @SAIF@ --activity-scope saponite_r2c_tb.dut \
                    --activity-from @FROM@ -timeout @UNTIL@
 POWER_SIM_VERSION = $(POPPY) --version
