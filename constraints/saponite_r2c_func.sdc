@@ -1,12 +1,26 @@
 # Saponite-R2C functional mode
 
+# Core clock period of the level
+# Releases 1.1 and 1.2 run at 889 ps. The speed grade sets CORE_CLK_PERIOD
+# to 833 ps.
+set core_period 889
+if {[info exists ::env(CORE_CLK_PERIOD)]} {
+  set core_period $::env(CORE_CLK_PERIOD)
+}
+
 # Core and register port clocks
 # lite_clk is core_clk divided by two outside the block, with its rising
 # edges on every other core edge, so the two are timed as related clocks.
-create_clock -name core_clk -period 889 [get_ports core_clk]
-create_clock -name lite_clk -period 1778 [get_ports lite_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name lite_clk -period [expr {2 * $core_period}] [get_ports lite_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold every clock pin to the level's clock slew limit
+# The speed grade sets CLOCK_PATH_SLEW to 160 ps. The releases set none.
+if {[info exists ::env(CLOCK_PATH_SLEW)]} {
+  set_max_transition -clock_path $::env(CLOCK_PATH_SLEW) [all_clocks]
+}
 
 # Allow 30 ps of skew between the two clock ports
 # Both clocks enter on their own ports from a divider outside the block, so
@@ -86,13 +100,13 @@ set_output_delay {*}$lite_outside -min 0 $register_outputs
 # The chains move only in scan shift, which has its own budget. Here each
 # end gets half its clock period on the outside, so that the chain heads
 # and tails stay timed without binding the placement.
-set_input_delay {*}$core_outside -max 444 $core_scan_inputs
+set_input_delay {*}$core_outside -max [expr {$core_period / 2}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 444 $core_scan_outputs
+set_output_delay {*}$core_outside -max [expr {$core_period / 2}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$lite_outside -max 889 $lite_scan_input
+set_input_delay {*}$lite_outside -max $core_period $lite_scan_input
 set_input_delay {*}$lite_outside -min 0 $lite_scan_input
-set_output_delay {*}$lite_outside -max 889 $lite_scan_output
+set_output_delay {*}$lite_outside -max $core_period $lite_scan_output
 set_output_delay {*}$lite_outside -min 0 $lite_scan_output
 
 # Asynchronous resets
@@ -100,7 +114,7 @@ set_output_delay {*}$lite_outside -min 0 $lite_scan_output
 # assert asynchronously and release on the clock, so the pin has no clock
 # of its own. Bound the wire from the west edge to those flops to half a
 # core period instead.
-set_max_delay 444 -ignore_clock_latency -from [get_ports {core_rst_n lite_rst_n}]
+set_max_delay [expr {$core_period / 2}] -ignore_clock_latency -from [get_ports {core_rst_n lite_rst_n}]
 
 # Skip the reset pins' hold check because no clock edge launches them
 set_false_path -hold -from [get_ports {core_rst_n lite_rst_n}]

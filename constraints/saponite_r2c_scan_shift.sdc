@@ -1,5 +1,13 @@
 # Saponite-R2C scan shift mode
 
+# Functional core clock period of the level
+# The reset pins' bound below is half of it. Releases 1.1 and 1.2 run at
+# 889 ps, and the speed grade sets CORE_CLK_PERIOD to 833 ps.
+set core_period 889
+if {[info exists ::env(CORE_CLK_PERIOD)]} {
+  set core_period $::env(CORE_CLK_PERIOD)
+}
+
 # Shift clocks
 # The tester drives both clock ports at 100 MHz in step, so the two are
 # timed as related clocks of one period.
@@ -7,6 +15,12 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name lite_clk -period 10000 [get_ports lite_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold every clock pin to the level's clock slew limit
+# The speed grade sets CLOCK_PATH_SLEW to 160 ps. The releases set none.
+if {[info exists ::env(CLOCK_PATH_SLEW)]} {
+  set_max_transition -clock_path $::env(CLOCK_PATH_SLEW) [all_clocks]
+}
 
 # Allow 30 ps of skew between the two clock ports
 # The two ports keep their own branches from the chip's clock network in
@@ -72,7 +86,7 @@ set_output_delay {*}$lite_outside -min 0 $lite_outputs
 # assert asynchronously and release on the clock, so the pin has no clock
 # of its own. Bound the wire from the west edge to those flops as in the
 # functional mode.
-set_max_delay 444 -ignore_clock_latency -from [get_ports {core_rst_n lite_rst_n}]
+set_max_delay [expr {$core_period / 2}] -ignore_clock_latency -from [get_ports {core_rst_n lite_rst_n}]
 
 # Skip the reset pins' hold check because no clock edge launches them
 set_false_path -hold -from [get_ports {core_rst_n lite_rst_n}]
