@@ -2,18 +2,39 @@
 
 DESIGN_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR   := $(DESIGN_HOME)/build
-SYNTH_DIR   := $(BUILD_DIR)/synth
 FLOW_DIR    := $(BUILD_DIR)/flow
-RESULTS_DIR := $(FLOW_DIR)/results/asap7/saponite_r2c/base
 THREADS     ?= 8
 PYTHON      ?= python3
+
+# Level
+# The stages below build release 1.1, saponite_r2c, by default. Another
+# level that is laid out from synthesis, the speed grade, runs the same
+# stages and scripts with LEVEL=NAME. Its own settings (results folder,
+# sources, clock period, threshold voltages) stand in flow/NAME.mk, and
+# its netlist, stage keys and results lie in folders of its own.
+LEVEL ?= saponite_r2c
+RELEASE_RESULTS := $(FLOW_DIR)/results/asap7/saponite_r2c/base
+ifeq ($(LEVEL),saponite_r2c)
+LEVEL_VARIANT   := base
+LEVEL_SETTINGS  :=
+RTL_DIR         := $(DESIGN_HOME)/rtl
+SYNTH_DIR       := $(BUILD_DIR)/synth
+KEY_DIR         := $(FLOW_DIR)
+else
+LEVEL_SETTINGS  := $(DESIGN_HOME)/flow/$(LEVEL).mk
+include $(LEVEL_SETTINGS)
+SYNTH_DIR       := $(BUILD_DIR)/$(LEVEL_VARIANT)/synth
+KEY_DIR         := $(FLOW_DIR)/keys/$(LEVEL_VARIANT)
+LEVEL_FLOW_ARGS := FLOW_VARIANT=$(LEVEL_VARIANT) SYNTH_NETLIST_FILES=$(SYNTH_DIR)/saponite_r2c.v $(LEVEL_FLOW_SETTINGS)
+endif
+RESULTS_DIR := $(FLOW_DIR)/results/asap7/saponite_r2c/$(LEVEL_VARIANT)
 
 include $(DESIGN_HOME)/tools/tools.mk
 
 SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
 
-RTL_FILES   := $(sort $(wildcard $(DESIGN_HOME)/rtl/*.sv))
+RTL_FILES    = $(sort $(wildcard $(RTL_DIR)/*.sv))
 NETLIST     := $(SYNTH_DIR)/saponite_r2c.v
 FUNC_SDC    := $(DESIGN_HOME)/constraints/saponite_r2c_func.sdc
 
@@ -122,8 +143,15 @@ fi
 endef
 
 # Synthesis
+# A level other than the release reads its sources from a copy that is
+# made first, so its files are listed when the stage runs.
+ifeq ($(LEVEL_SETTINGS),)
 synth:
 	@$(call run_stage,synth,$(SYNTH_DIR)/stage.key,$(NETLIST),$(SYNTH_RUN),--text "$$($(SYNTH_VERSION))" $(RTL_FILES) $(DESIGN_HOME)/tools/synth.tcl $(FUNC_SDC))
+else
+synth: $(LEVEL_SOURCES)
+	@$(call run_stage,synth,$(SYNTH_DIR)/stage.key,$(NETLIST),$(SYNTH_RUN),--text "$$($(SYNTH_VERSION))" $$(LC_ALL=C ls $(RTL_DIR)/*.sv) $(DESIGN_HOME)/tools/synth.tcl $(FUNC_SDC) $(LEVEL_SETTINGS))
+endif
 
 # Cell count by unit, from a run that keeps the units as modules
 synth_units: synth
@@ -131,17 +159,17 @@ synth_units: synth
 
 # Floorplan, from the netlist to the power grid
 floorplan: synth
-	@$(call run_stage,floorplan,$(FLOW_DIR)/floorplan.key,$(RESULTS_DIR)/2_floorplan.odb,$(FLOW_RUN) do-yosys do-1_synth do-floorplan,--text "$$($(FLOW_VERSION))" --settings)
+	@$(call run_stage,floorplan,$(KEY_DIR)/floorplan.key,$(RESULTS_DIR)/2_floorplan.odb,$(FLOW_RUN) do-yosys do-1_synth do-floorplan,--text "$$($(FLOW_VERSION))" --settings $(LEVEL_SETTINGS))
 
 # Placement, global and detailed
 place: floorplan
-	@$(call run_stage,place,$(FLOW_DIR)/place.key,$(RESULTS_DIR)/3_place.odb,$(FLOW_RUN) do-place,--after $(FLOW_DIR)/floorplan.key --settings)
+	@$(call run_stage,place,$(KEY_DIR)/place.key,$(RESULTS_DIR)/3_place.odb,$(FLOW_RUN) do-place,--after $(KEY_DIR)/floorplan.key --settings)
 
 # Stage reports and pictures
 # $(1) saved stage. Paths, slack at both corners, clock skew and slew go
 # to REPORT_DIR/STAGE.timing.rpt, the layout and its congestion to PNGs.
-REPORT_DIR := $(FLOW_DIR)/reports/asap7/saponite_r2c/base
-PICTURE_DIR := $(FLOW_DIR)/objects/asap7/saponite_r2c/base
+REPORT_DIR := $(FLOW_DIR)/reports/asap7/saponite_r2c/$(LEVEL_VARIANT)
+PICTURE_DIR := $(FLOW_DIR)/objects/asap7/saponite_r2c/$(LEVEL_VARIANT)
 define report_stage
 REPORT_STAGE=$(1) $(call flow_script,$(DESIGN_HOME)/flow/stage_report.tcl); \
 PICTURE_DEF=$(PICTURE_DIR)/$(1).def \
@@ -156,26 +184,26 @@ BACKEND_SETTINGS := $(DESIGN_HOME)/flow/backend.mk
 # Clock tree, with timing repaired on the built tree
 CTS_HOOKS := $(DESIGN_HOME)/flow/cts_roots.tcl $(DESIGN_HOME)/flow/cts_repair.tcl
 cts: place
-	@$(call run_stage,cts,$(FLOW_DIR)/cts.key,$(RESULTS_DIR)/4_cts.odb,$(FLOW_RUN) do-cts; $(call report_stage,4_cts),--after $(FLOW_DIR)/place.key --settings $(BACKEND_SETTINGS) $(CTS_HOOKS) $(FUNC_SDC))
+	@$(call run_stage,cts,$(KEY_DIR)/cts.key,$(RESULTS_DIR)/4_cts.odb,$(FLOW_RUN) do-cts; $(call report_stage,4_cts),--after $(KEY_DIR)/place.key --settings $(BACKEND_SETTINGS) $(CTS_HOOKS) $(FUNC_SDC))
 
 # Global route, with timing repaired on its parasitics
 groute: cts
-	@$(call run_stage,grt,$(FLOW_DIR)/groute.key,$(RESULTS_DIR)/5_1_grt.odb,$(FLOW_RUN) do-5_1_grt; $(call report_stage,5_1_grt),--after $(FLOW_DIR)/cts.key --settings $(BACKEND_SETTINGS))
+	@$(call run_stage,grt,$(KEY_DIR)/groute.key,$(RESULTS_DIR)/5_1_grt.odb,$(FLOW_RUN) do-5_1_grt; $(call report_stage,5_1_grt),--after $(KEY_DIR)/cts.key --settings $(BACKEND_SETTINGS))
 
 # Detailed route, antenna repair and filler cells
 route: groute
-	@$(call run_stage,route,$(FLOW_DIR)/route.key,$(RESULTS_DIR)/5_route.odb,$(FLOW_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; $(call report_stage,5_route),--after $(FLOW_DIR)/groute.key --settings $(BACKEND_SETTINGS) $(DESIGN_HOME)/tools/route_repair.tcl)
+	@$(call run_stage,route,$(KEY_DIR)/route.key,$(RESULTS_DIR)/5_route.odb,$(FLOW_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc; $(call report_stage,5_route),--after $(KEY_DIR)/groute.key --settings $(BACKEND_SETTINGS) $(DESIGN_HOME)/tools/route_repair.tcl)
 
 # Start every ECO from the detailed route's own database
 # The ECO writes its result over 5_route.odb, which the final stage reads,
 # so the routed database is kept beside it under the route stage's key
 # and put back before the ECO runs again on the same route.
 define eco_start
-if [ -f $(RESULTS_DIR)/5_route_routed.odb ] && cmp -s $(FLOW_DIR)/route.key $(RESULTS_DIR)/5_route_routed.key; then \
+if [ -f $(RESULTS_DIR)/5_route_routed.odb ] && cmp -s $(KEY_DIR)/route.key $(RESULTS_DIR)/5_route_routed.key; then \
   cp $(RESULTS_DIR)/5_route_routed.odb $(RESULTS_DIR)/5_route.odb; \
 else \
   cp $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route_routed.odb; \
-  cp $(FLOW_DIR)/route.key $(RESULTS_DIR)/5_route_routed.key; \
+  cp $(KEY_DIR)/route.key $(RESULTS_DIR)/5_route_routed.key; \
 fi
 endef
 
@@ -185,15 +213,15 @@ endef
 # scan_shift; its reports say which.
 .PHONY: eco
 eco: route
-	@$(call run_stage,eco,$(FLOW_DIR)/eco.key,$(REPORT_DIR)/5_eco_scan_shift.rpt,$(eco_start); $(call flow_script,$(DESIGN_HOME)/flow/eco.tcl); ECO_MODE=scan_shift $(call flow_script,$(DESIGN_HOME)/flow/eco.tcl),--after $(FLOW_DIR)/route.key $(DESIGN_HOME)/flow/eco.tcl $(BACKEND_SETTINGS) $(DESIGN_HOME)/constraints/saponite_r2c_scan_shift.sdc)
+	@$(call run_stage,eco,$(KEY_DIR)/eco.key,$(REPORT_DIR)/5_eco_scan_shift.rpt,$(eco_start); $(call flow_script,$(DESIGN_HOME)/flow/eco.tcl); ECO_MODE=scan_shift $(call flow_script,$(DESIGN_HOME)/flow/eco.tcl),--after $(KEY_DIR)/route.key $(DESIGN_HOME)/flow/eco.tcl $(BACKEND_SETTINGS) $(DESIGN_HOME)/constraints/saponite_r2c_scan_shift.sdc)
 
 # Final database, netlist, DEF and parasitics
 final: eco
-	@$(call run_stage,final,$(FLOW_DIR)/final.key,$(RESULTS_DIR)/6_final.def,$(FLOW_RUN) do-finish; $(call report_stage,6_final),--after $(FLOW_DIR)/eco.key --settings $(BACKEND_SETTINGS))
+	@$(call run_stage,final,$(KEY_DIR)/final.key,$(RESULTS_DIR)/6_final.def,$(FLOW_RUN) do-finish; $(call report_stage,6_final),--after $(KEY_DIR)/eco.key --settings $(BACKEND_SETTINGS))
 
 # GDS, merged with the cells' layouts by the platform's layer map
 gds: final
-	@$(call run_stage,gds,$(FLOW_DIR)/gds.key,$(RESULTS_DIR)/6_final.gds,$(FLOW_RUN) do-gds,--after $(FLOW_DIR)/final.key --settings $(BACKEND_SETTINGS))
+	@$(call run_stage,gds,$(KEY_DIR)/gds.key,$(RESULTS_DIR)/6_final.gds,$(FLOW_RUN) do-gds,--after $(KEY_DIR)/final.key --settings $(BACKEND_SETTINGS))
 
 
 # ECO 1 sources
@@ -244,7 +272,7 @@ ECO1_LIBS     = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO O
 ECO1_REGISTERS := 'u_control.irq_error$$_SDFFE_PP0P_' 'u_control.irq_error_enable$$_SDFFE_PP0P_' \
                   'u_control.irq_level$$_SDFF_PP0_' 'u_regs.core_read_data[0]$$_DFF_P_' \
                   'u_regs.core_read_data[1]$$_DFF_P_'
-ECO1_ENV = ECO_START_DB=$(RESULTS_DIR)/6_final.odb ECO_START_CHAINS=$(RESULTS_DIR)/scan_chains.txt \
+ECO1_ENV = ECO_START_DB=$(RELEASE_RESULTS)/6_final.odb ECO_START_CHAINS=$(RELEASE_RESULTS)/scan_chains.txt \
            ECO_PLAN=$(ECO1_DIR)/plan/plan.tcl ECO_CHAINS=$(ECO1_RESULTS)/scan_chains.txt \
            ECO_OUTPUT_DB=$(ECO1_RESULTS)/5_eco1_edit.odb ECO_REPORT=$(ECO1_REPORTS)/5_eco1_edit.rpt \
            ECO_RELEASED_NAMES=$(ECO1_RESULTS)/released_names.txt
@@ -253,9 +281,9 @@ ECO1_ENV = ECO_START_DB=$(RESULTS_DIR)/6_final.odb ECO_START_CHAINS=$(RESULTS_DI
 eco1_plan: eco1_synth gds
 	@mkdir -p $(ECO1_DIR)/plan $(FLOW_DIR)/objects/asap7/saponite_r2c/eco1
 	@$(call run_stage,eco1_plan,$(ECO1_DIR)/plan/stage.key,$(ECO1_DIR)/plan/plan.tcl,\
-	  ECO_START_DB=$(RESULTS_DIR)/6_final.odb ECO_NET_SLACKS=$(ECO1_DIR)/plan/net_slacks.txt \
+	  ECO_START_DB=$(RELEASE_RESULTS)/6_final.odb ECO_NET_SLACKS=$(ECO1_DIR)/plan/net_slacks.txt \
 	    $(call eco1_script,$(DESIGN_HOME)/flow/eco1/net_slacks.tcl) && \
-	  $(PYTHON) $(DESIGN_HOME)/flow/eco1/cones.py --new $(ECO1_DIR)/synth/saponite_r2c.v --old $(RESULTS_DIR)/6_final.v \
+	  $(PYTHON) $(DESIGN_HOME)/flow/eco1/cones.py --new $(ECO1_DIR)/synth/saponite_r2c.v --old $(RELEASE_RESULTS)/6_final.v \
 	    --liberty $(ECO1_LIBS) --slacks $(ECO1_DIR)/plan/net_slacks.txt \
 	    --expect $(ECO1_REGISTERS) --plan $(ECO1_DIR)/plan/plan.tcl --report $(ECO1_DIR)/plan/cones.rpt,\
 	  --after $(ECO1_DIR)/synth/stage.key --after $(FLOW_DIR)/gds.key $(DESIGN_HOME)/flow/eco1/cones.py \
@@ -276,7 +304,7 @@ eco1_repair: eco1_edit
 	    ECO_REPORT=$(ECO1_REPORTS)/5_eco1_func.rpt $(call eco1_script,$(DESIGN_HOME)/flow/eco1/repair.tcl) && \
 	  $(ECO1_REPAIR_ENV) ECO_MODE=scan_shift ECO_INPUT_DB=$(ECO1_RESULTS)/5_eco1_func.odb ECO_OUTPUT_DB=$(ECO1_RESULTS)/5_route.odb \
 	    ECO_REPORT=$(ECO1_REPORTS)/5_eco1_scan_shift.rpt $(call eco1_script,$(DESIGN_HOME)/flow/eco1/repair.tcl) && \
-	  cp $(RESULTS_DIR)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc,\
+	  cp $(RELEASE_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc,\
 	  --after $(ECO1_RESULTS)/edit.key --text "$(ECO1_HOLD_MARGIN)" $(DESIGN_HOME)/flow/eco1/repair.tcl $(DESIGN_HOME)/flow/eco1/session.tcl $(BACKEND_SETTINGS) \
 	  $(FUNC_SDC) $(DESIGN_HOME)/constraints/saponite_r2c_scan_shift.sdc)
 
@@ -285,7 +313,7 @@ eco1_final: eco1_repair
 	@$(call run_stage,eco1_final,$(ECO1_RESULTS)/final.key,$(ECO1_RESULTS)/6_final.def,$(FLOW_RUN) FLOW_VARIANT=eco1 do-finish,--after $(ECO1_RESULTS)/repair.key)
 
 eco1_gds: eco1_final
-	@$(call run_stage,eco1_gds,$(ECO1_RESULTS)/gds.key,$(ECO1_RESULTS)/6_final.gds,$(FLOW_RUN) FLOW_VARIANT=eco1 do-gds && cp $(RESULTS_DIR)/bump_sources.toml $(ECO1_RESULTS)/,--after $(ECO1_RESULTS)/final.key)
+	@$(call run_stage,eco1_gds,$(ECO1_RESULTS)/gds.key,$(ECO1_RESULTS)/6_final.gds,$(FLOW_RUN) FLOW_VARIANT=eco1 do-gds && cp $(RELEASE_RESULTS)/bump_sources.toml $(ECO1_RESULTS)/,--after $(ECO1_RESULTS)/final.key)
 
 # Layout picture of the README, from release 1.2's final layout
 .PHONY: readme_picture
@@ -303,6 +331,13 @@ eco1_endpoints:
 	  ECO_SPEF_DIR=$(BUILD_DIR)/signoff/saponite_r2c_eco1/parasitics \
 	  $(call eco1_script,$(DESIGN_HOME)/flow/eco1/endpoints.tcl) | tee $(ECO1_REPORTS)/eco1_endpoints.log
 
+# Worst paths by class, the crossings each way and the gate enables from
+# pins, of a saved stage (CLASSES_STAGE, the placement by default)
+.PHONY: classes
+CLASSES_STAGE ?= 3_place
+classes:
+	REPORT_STAGE=$(CLASSES_STAGE) $(call flow_script,$(DESIGN_HOME)/flow/path_classes.tcl)
+
 # Placed design checks
 .PHONY: check_place check_floorplan place_views equiv signoff_function signoff_early ci
 
@@ -311,12 +346,13 @@ check_place: place
 	$(call flow_script,$(DESIGN_HOME)/flow/check_place.tcl)
 
 # Hold the placed design and the settings to the floorplan and scan targets
+CHECK_LIMITS ?= $(DESIGN_HOME)/signoff/saponite_r2c.limits.toml
 check_floorplan: place
-	$(call flow_script,$(DESIGN_HOME)/flow/check_floorplan.tcl)
+	LIMITS_FILE=$(CHECK_LIMITS) $(call flow_script,$(DESIGN_HOME)/flow/check_floorplan.tcl)
 
 # Write the placed DEF, the netlist and its copy for the equivalence check
 place_views: place
-	@$(call run_stage,place_views,$(FLOW_DIR)/place_views.key,$(RESULTS_DIR)/3_place_equiv.v,$(call flow_script,$(DESIGN_HOME)/flow/write_place.tcl),$(RESULTS_DIR)/3_place.odb $(DESIGN_HOME)/flow/write_place.tcl)
+	@$(call run_stage,place_views,$(KEY_DIR)/place_views.key,$(RESULTS_DIR)/3_place_equiv.v,$(call flow_script,$(DESIGN_HOME)/flow/write_place.tcl),$(RESULTS_DIR)/3_place.odb $(DESIGN_HOME)/flow/write_place.tcl)
 
 # Prove the placed netlist equal to the RTL
 equiv: place_views
@@ -329,20 +365,23 @@ SIGNOFF_CONFIG := signoff/saponite_r2c.toml
 # The make step passes when the sign-off command ends without FAIL or
 # ERROR, as its exit status says.
 ECO1_CONFIG := signoff/saponite_r2c_eco1.toml
+SPEED_CONFIG := signoff/saponite_r2c_1200.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 signoff_function: eco1_sources
 	@mkdir -p $(BUILD_DIR)/signoff && cd $(DESIGN_HOME) && \
 	failed=0; \
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/ci-function || failed=1; \
 	signoff run $(ECO1_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/ci-function-eco1 || failed=1; \
+	signoff run $(SPEED_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/ci-function-1200 || failed=1; \
 	exit $$failed
 
 # Judge the constraints and taps of the placed design, and the ECO
-# level's constraints on its synthesized netlist, since CI builds no
-# layout of the ECO
-signoff_early: place_views eco1_synth
+# level's and the speed grade's constraints on their synthesized
+# netlists, since CI builds no layout of either
+signoff_early: place_views eco1_synth speed1200_synth
 	cd $(DESIGN_HOME) && signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def --out $(BUILD_DIR)/signoff/ci-early
 	cd $(DESIGN_HOME) && signoff run $(ECO1_CONFIG) --early $(ECO1_DIR)/synth/saponite_r2c.v --out $(BUILD_DIR)/signoff/ci-early-eco1
+	cd $(DESIGN_HOME) && signoff run $(SPEED_CONFIG) --early $(BUILD_DIR)/speed1200/synth/saponite_r2c.v --out $(BUILD_DIR)/signoff/ci-early-1200
 
 # Continuous integration
 # Every step runs after a failed one too, but those that read the placed
@@ -398,6 +437,21 @@ four_state:
 	NETLIST_SIM_COMMAND="$(call sim_gate,$(FOUR_STATE_DIR)/netlist/files.f,four_state_tb)" \
 	RTL_SIM_COMMAND="$(call sim_rtl,$(FOUR_STATE_DIR)/rtl/files.f,four_state_tb)" \
 	  $(DESIGN_HOME)/scripts/four_state/four_state.sh $(FOUR_STATE_NETLIST) $(FOUR_STATE_RTL_DIR) $(CELL_MODEL_DIR) $(FOUR_STATE_DIR)
+
+# Slew at every pin of the clock trees, in each mode at each corner,
+# against the constraints' clock-path limit
+.PHONY: clock_slew
+SLEW_DIR ?= $(BUILD_DIR)/clock_slew
+clock_slew:
+	@$(call final_netlist,$(FINAL_NETLIST))
+	@failed=0; \
+	for mode in func scan_shift; do \
+	  for corner in SS TT FF; do \
+	    SLEW_MODE=$$mode SLEW_CORNER=$$corner SLEW_DIR=$(SLEW_DIR) SLEW_FINAL_DIR=$(RESULTS_DIR) \
+	      $(call flow_script,$(DESIGN_HOME)/scripts/clock_slew/clock_slew.tcl) || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
 
 # Clock gate checks
 # The gate checker reaches into the design by name, so these runs build
@@ -537,7 +591,7 @@ OWN_CHECKS      := scan_flush four_state gate_checks gate_mutants check_floorpla
                    release_views release_views_check
 ECO1_OWN_CHECKS := eco1_scan_flush eco1_four_state eco1_check_floorplan eco1_power eco1_sram_selects eco1_slvt \
                    eco1_views eco1_views_check
-OPEN_KEYS := power=partial_power eco1_power=partial_power
+OPEN_KEYS := power=partial_power eco1_power=partial_power speed1200_power=partial_power
 
 # $(1) configuration, $(2) level, $(3) own checks
 define level_signoff
@@ -563,14 +617,30 @@ done
 endef
 
 .PHONY: signoff
-signoff: gds eco1_gds
+signoff: gds eco1_gds speed1200_gds
 	@passed=0; failed=0; open=0; \
 	mkdir -p $(BUILD_DIR)/signoff; \
 	cd $(DESIGN_HOME); \
 	$(call level_signoff,$(SIGNOFF_CONFIG),saponite_r2c,$(OWN_CHECKS)); \
 	$(call level_signoff,$(ECO1_CONFIG),saponite_r2c_eco1,$(ECO1_OWN_CHECKS)); \
+	$(call level_signoff,$(SPEED_CONFIG),saponite_r2c_1200,$(SPEED_OWN_CHECKS)); \
 	echo "signoff: $$passed passed, $$open open, $$failed failed"; \
 	[ $$failed = 0 ]
+
+# Speed grade 1.2 GHz
+# The level runs every stage and own check above with LEVEL set, so a
+# target speed1200_NAME is make NAME for the speed grade, from synthesis
+# of the patched copy to its GDS, power, views and checks.
+SPEED_LEVEL      := saponite_r2c_1200
+SPEED_OWN_CHECKS := speed1200_scan_flush speed1200_four_state speed1200_check_floorplan speed1200_power \
+                    speed1200_sram_selects speed1200_slvt speed1200_clock_slew speed1200_views \
+                    speed1200_views_check
+
+speed1200_views speed1200_views_check: speed1200_%: speed1200_gds
+	@$(MAKE) --no-print-directory LEVEL=$(SPEED_LEVEL) $*_level
+
+speed1200_%:
+	@$(MAKE) --no-print-directory LEVEL=$(SPEED_LEVEL) $*
 
 # Own checks of the ECO layout
 # The same targets run on the ECO's results, its patched RTL and bench,
@@ -599,14 +669,15 @@ eco1_check_floorplan: eco1_gds
 	  $(call eco1_script,$(DESIGN_HOME)/flow/check_floorplan.tcl)
 
 # Hand-off views
-# make views writes the views of both levels, release 1.1's into
-# build/views/ and release 1.2's into build/views_eco1/, and make
-# views_check reads each back once. The level targets write and read one
+# make views writes the views of every level, release 1.1's into
+# build/views/, release 1.2's into build/views_eco1/ and the speed
+# grade's into build/views_1200/, and make views_check reads each back
+# once. The level targets write and read one
 # set from the final results, or from the saved results of another run
 # given as VIEWS_SOURCE, which the flow then leaves alone.
 .PHONY: views views_check views_level views_check_level release_views release_views_check
-views: release_views eco1_views
-views_check: release_views_check eco1_views_check
+views: release_views eco1_views speed1200_views
+views_check: release_views_check eco1_views_check speed1200_views_check
 
 release_views release_views_check: gds
 	@$(MAKE) --no-print-directory $(patsubst release_%,%_level,$@)

@@ -91,11 +91,19 @@ dict for {macro_name gate} $::macro_clock_gates {
   set side [expr {[$macro getOrient] eq "MY" ? 1.0 : -1.0}]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu + 2.0 * $side}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
+  # Take the level's macro clock cell where it names one
+  # A clock slew limit can need a stronger driver on the macro's 25 fF pin
+  # than the leaf buffer that the copy follows (a BUFx2 gave 195 ps at SS
+  # against the speed grade's 160 ps).
+  set buffer_cell [[$leaf_buffer getMaster] getName]
+  if {[info exists ::env(MACRO_CLOCK_BUFFER)]} {
+    set buffer_cell $::env(MACRO_CLOCK_BUFFER)
+  }
+  insert_buffer -buffer_cell $buffer_cell \
     -load_pins [list $clock_pin] -location [list $x $y] \
     -buffer_name macro_clock -net_name macro_clock
-  utl::info FLW 754 [format "Clocked %s from %s by a copy of %s (%s), whose leaf clocks %d of its input registers." \
-    $macro_name [$source getName] [$leaf_buffer getName] [[$leaf_buffer getMaster] getName] $best_count]
+  utl::info FLW 754 [format "Clocked %s from %s by a copy of %s (%s, placed as %s), whose leaf clocks %d of its input registers." \
+    $macro_name [$source getName] [$leaf_buffer getName] [[$leaf_buffer getMaster] getName] $buffer_cell $best_count]
 }
 
 # Buffer the clock gates' test enables
@@ -242,3 +250,34 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Hold the tree to the level's targets
+# The core tree's offset behind the lite tree sets the budgets of the paths
+# between the two clocks, and every picosecond by which a gate's clock
+# leads its registers comes off the budget of an enable that starts at a
+# pin. A level that states the targets stops here when its tree misses one.
+if {[info exists ::env(CLOCK_TREE_OFFSET)]} {
+  source $::env(DESIGN_HOME)/flow/clock_tree.tcl
+  set means {}
+  foreach clock {core_clk lite_clk} {
+    lassign [register_arrivals $clock] count mean least most
+    dict set means $clock $mean
+    utl::info FLW 760 [format "%s: %d registers, clock arrival mean %.1f, least %.1f, most %.1f ps." \
+      $clock $count $mean $least $most]
+  }
+  set offset [expr {[dict get $means core_clk] - [dict get $means lite_clk]}]
+  lassign $::env(CLOCK_TREE_OFFSET) least_offset most_offset
+  utl::info FLW 761 [format "Core tree %.1f ps behind the lite tree, target %s to %s ps." \
+    $offset $least_offset $most_offset]
+  if {$offset < $least_offset || $offset > $most_offset} {
+    utl::error FLW 762 [format "The core tree's offset of %.1f ps is outside its target." $offset]
+  }
+  foreach gate [pin_fed_gates] {
+    lassign [gate_lead $gate] lead count
+    utl::info FLW 763 [format "Gate %s leads its %d registers by %.1f ps, limit %s ps." \
+      $gate $count $lead $::env(GATE_LEAD_LIMIT)]
+    if {$lead > $::env(GATE_LEAD_LIMIT)} {
+      utl::error FLW 764 [format "Gate %s leads its registers by %.1f ps." $gate $lead]
+    }
+  }
+}

@@ -57,41 +57,24 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >
 # and clock gates, and every input on it is read. Registers and macros
 # are the sinks, which sign-off holds to its limit. The slow corner gives
 # the worst figure.
+source $::env(DESIGN_HOME)/flow/clock_tree.tcl
 set block [ord::get_db_block]
 set nets {}
 foreach port {core_clk lite_clk} {
   lappend nets [[$block findBTerm $port] getNet]
 }
 set worst {tree {0.0 "" 0} sink {0.0 "" 0}}
-while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-    set slew [get_property [get_pins $pin_name] slew_max]
-    set master_name [[$inst getMaster] getName]
-    set kind sink
-    if {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
-      set kind tree
-      lappend nets [[$inst findITerm Y] getNet]
-    } elseif {[string match ICG* $master_name]} {
-      set kind tree
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend nets [[$inst findITerm GCLK] getNet]
-      }
-    }
-    lassign [dict get $worst $kind] value name count
-    incr count
-    if {$slew > $value} {
-      set value $slew
-      set name $pin_name
-    }
-    dict set worst $kind [list $value $name $count]
+foreach entry [clock_tree_pins $nets] {
+  lassign $entry inst pin kind
+  set pin_name "[$inst getName]/$pin"
+  set slew [get_property [get_pins $pin_name] slew_max]
+  lassign [dict get $worst $kind] value name count
+  incr count
+  if {$slew > $value} {
+    set value $slew
+    set name $pin_name
   }
+  dict set worst $kind [list $value $name $count]
 }
 set file [open $report a]
 foreach kind {sink tree} {

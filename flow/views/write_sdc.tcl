@@ -54,6 +54,66 @@ dict for {name reference} $references {
   puts $output [format "# %s: %s, clock arrival %.3f ps early, %.3f ps late" $clock $pin $early $late]
 }
 
+# Fill in the level's settings
+# The constraints read the core period and the clock slew limit from the
+# level's variables. The view gives their values as numbers: the setting's
+# block goes, with the comment above it, and every use of the period is
+# worked out. A limit that the level sets stays as its command.
+proc fill_in {line} {
+  while {[regexp {\[expr \{([^\]]*)\}\]} $line whole body]} {
+    set value [uplevel #0 [list expr $body]]
+    set at [string first $whole $line]
+    set line [string replace $line $at [expr {$at + [string length $whole] - 1}] $value]
+  }
+  return [string map [list {$core_period} $::core_period] $line]
+}
+proc drop_comment {} {
+  while {[llength $::filled] > 0 && [regexp {^\s*#} [lindex $::filled end]]} {
+    set ::filled [lrange $::filled 0 end-1]
+  }
+}
+set filled {}
+set block {}
+set in_setting 0
+foreach line $lines {
+  if {$in_setting} {
+    if {[regexp {^\s*\}\s*$} $line]} {
+      set in_setting 0
+      set kept 0
+      if {[info exists ::env($setting)]} {
+        foreach body $block {
+          if {![regexp {^\s*set\s+core_period\s} $body]} {
+            lappend filled [string trim [string map [list "\$::env($setting)" $::env($setting)] $body]]
+            incr kept
+          }
+        }
+      }
+      if {$kept == 0} {
+        drop_comment
+      }
+      set block {}
+    } else {
+      lappend block $line
+    }
+    continue
+  }
+  if {[regexp {^\s*if\s+\{\[info exists ::env\((\w+)\)\]\}\s+\{\s*$} $line -> setting]} {
+    set in_setting 1
+    continue
+  }
+  if {[regexp {^\s*set\s+core_period\s} $line]} {
+    drop_comment
+    continue
+  }
+  lappend filled [fill_in $line]
+}
+set lines {}
+foreach line $filled {
+  if {![regexp {^\s*$} $line] || ([llength $lines] > 0 && ![regexp {^\s*$} [lindex $lines end]])} {
+    lappend lines $line
+  }
+}
+
 # Drop the title and the sourced arrival script with its comment
 set moved 0
 if {[string match "# Saponite-R2C*" [lindex $lines 0]]} {
