@@ -108,7 +108,7 @@ from ``lite_clk`` registers into core registers hold more.
 Mutants
 -------
 
-The mutant check ran four times on this session's configurations:
+The mutant check ran four times on the configurations of this run:
 
 ==========================  ========  ==============  ==================================
 Level and setting           Caught    Control logic   Survivors over all modules

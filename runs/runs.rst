@@ -24,6 +24,11 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 17   f7947d3  GDS, sign-off (m)   +22.1 (d)  0        +6.7 (d)   1, 0 (l)   0    45,854 (57%)
 18   579cf61  ECO, sign-off (n)   +16.2 (d)  0        +6.7 (d)              0    45,854 (57%)
 19   f5d408f  GDS, sign-off (o)   +16.2 (d)  0        +6.7 (d)   1, 0 (l)   0    45,854 (57%)
+20   a91d365  GDS, sign-off (p)   +16.2 (d)  0        +6.7 (d)              0    45,854 (57%)
+21   (w)      clock tree (q)      +3.1       0        (r)                        45,854
+22   (w)      GDS, timing (s)     +28.8 (d)  0        +12.3 (d)              45,854
+23   (w)      routed ECO (u)      +13.3      0        +16.5                      45,854
+24   7125651  GDS, sign-off (v)   +15.5 (d)  0        +15.8 (d)  6 (t)      0    45,854 (58%)
 ===  =======  ==================  =========  =======  =========  =========  ===  ==========================
 
 (a) Ideal clocks and no wire load; placement repair closes it.
@@ -54,6 +59,23 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 (o) Clean make signoff of release 1.2 in a fresh clone, both levels;
     SIGNOFF PASS at each. The slack is the ECO level's; release 1.1's
     repeated run 17's figures.
+(p) Second clean make signoff of release 1.2, both levels; SIGNOFF PASS
+    at each, every figure as in run 19.
+(q) Speed grade trial: release 1.2's netlist placed and clocked at 833 ps;
+    slack at SS after the tree's repair, estimated wires.
+(r) Hold was not judged in the trial.
+(s) Speed grade, level ``saponite_r2c_1200``, at 833 ps; the sign-off
+    command's timing checks only.
+(t) Overflow as the router reports it at the end of the global route
+    stage, in edges one track over; release 1.1 ends that stage with 1 in
+    the same report.
+(u) Stopped by the ECO stage on eight clock pins over the new clock slew
+    limit; slack of the routed design before the ECO, at the flow's
+    extraction.
+(v) Speed grade, whole sign-off of the level, and both released levels
+    rebuilt to their run 19 DEFs from the same constraints.
+(w) Uncommitted changes on a91d365 that led to commits 8c87c3b to
+    7125651; each record gives the settings that differed.
 
 Each run has its record in this folder under its number and title. Runs
 5 to 7 are analyses without a flow run of their own, so they have no row:

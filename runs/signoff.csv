@@ -13,6 +13,20 @@ saponite_r2c,setup_slack_ns,0.022105
 saponite_r2c,synth_cells,55733
 saponite_r2c,timed_endpoints,64576
 saponite_r2c,wire_length_um,713000
+saponite_r2c_1200,bench_throughput_permille,960
+saponite_r2c_1200,cell_area_um2,11048.9
+saponite_r2c_1200,core_area_um2,45853.5
+saponite_r2c_1200,die_area_um2,47775.7
+saponite_r2c_1200,excepted_endpoints,16
+saponite_r2c_1200,exceptions,6
+saponite_r2c_1200,hold_slack_ns,0.015836
+saponite_r2c_1200,max_delays_ns,0.416
+saponite_r2c_1200,period_ns,0.833
+saponite_r2c_1200,power_mw,84.8515
+saponite_r2c_1200,setup_slack_ns,0.015537
+saponite_r2c_1200,synth_cells,55803
+saponite_r2c_1200,timed_endpoints,64584
+saponite_r2c_1200,wire_length_um,728970
 saponite_r2c_eco1,bench_throughput_permille,960
 saponite_r2c_eco1,cell_area_um2,10822.2
 saponite_r2c_eco1,core_area_um2,45853.5
