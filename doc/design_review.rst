@@ -446,3 +446,160 @@ held. The interface specification and the ECO stage include each fix.
      - The integration notes give the ECO's chain lengths and clocks, and
        the chain file is rewritten by the ECO stage.
      - Scan flush on the ECO layout (run 18).
+
+Speed grade review
+------------------
+
+The speed grade lays release 1.2 out again for an 833 ps core clock as the
+level ``saponite_r2c_1200``. Rows G1 to G4 come from the review of the
+plan's speed grade section, and rows H1 to H10 from a review of the changed
+specification and constraints by a reviewer who was given only the
+statement of work, the specification and the change, before the layout
+work. Every row held except where the fix column says otherwise, and the
+specification's Speed grade 1.2 GHz section includes each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The paths between the clocks were given one core period less 57 ps
+       both ways, but the core tree reaches its registers about 200 to
+       330 ps after the lite tree, so at 833 ps a core to lite path keeps
+       only 440 to 580 ps, and release 1.2's worst path, the register read
+       from ``u_regs.access_address`` to ``u_regs.core_read_data``, falls
+       to about -40 ps with the released trees.
+     - high
+     - The tree stage states the core tree's offset behind the lite tree
+       as a target (200 to 300 ps at the mean, SS) and stops when the
+       built tree misses it, and both crossing budgets follow from it.
+       The register read path came first in the trial's table.
+     - Trial table (run 21), tree stage and placement report of the
+       crossings (run 24), setup at SS at sign-off (run 24).
+   * - G2
+     - An enable is captured at its gate's own clock edge, so a gate
+       clocked early for its enable's sake loses budget: from a pin the
+       enable has 386 ps less the gate's lead, 286 ps at a 100 ps lead.
+     - high
+     - The tree is balanced at the registers, so each gate's clock
+       arrives as late as its bank allows. The gates fed from a pin may
+       lead their registers by at most 160 ps, the tree stage stops
+       beyond it, and the placement report gives these enables' slacks
+       less that lead.
+     - Tree stage leads and placement report (run 24), gate setup at
+       sign-off (run 24).
+   * - G3
+     - The plan's 451 ps input and 476 ps macro read budgets left out the
+       first register's setup, the port registers' skew and the channel
+       register's setup.
+     - medium
+     - The specification states about 424 and 444 ps, derived as the
+       released table is, with ``s_axis_tvalid`` to the front end's enable
+       register inside the input budget.
+     - Placement report and setup at sign-off (run 24).
+   * - G4
+     - A skew schedule between internal registers moves the mean arrival
+       from which the port budgets count, by about 3.4 ps for 1,000 flops
+       clocked 50 ps later, which comes off the input budgets and toward
+       the 41.65 ps bound on the port registers.
+     - medium
+     - The speed grade schedules no skew. The specification states how
+       a later schedule must count its shift of the mean and keep the
+       port registers within 41.65 ps of it.
+     - Port skew item of sign-off's clock check (run 24).
+   * - H1
+     - The change edited the released levels' constraints, and its first
+       form added a clock-path slew limit for every level. Rebuilt under
+       that limit, release 1.1's ECO stage found 11 clock pins over it and
+       stopped, so the released database could no longer be rebuilt.
+     - high
+     - The clock slew limit comes only from the level's settings
+       (``CLOCK_PATH_SLEW``), and the period's default is release 1.2's
+       889 ps. Without the settings the constraints are the released
+       ones, and both released levels rebuild bit for bit.
+     - Rebuild of both released levels with the final constraints, final
+       DEFs equal to run 19's (run 24's record); clean ``make signoff``
+       (run 25).
+   * - H2
+     - With the core tree 200 to 300 ps behind the lite tree, a path from
+       a ``lite_clk`` register to a core register must take at least the
+       offset plus 38 ps and the flop's hold time, less the lite register's
+       clock to output, or it fails hold at the coinciding edge.
+     - high
+     - Kept: balancing the trees would take the same time from the
+       setup of the register read and write paths, which the trial showed
+       to be the tightest crossings. The specification states the hold
+       floor, and hold repair puts delay cells on these paths as it does
+       in release 1.1.
+     - Hold in both modes at SS and FF at sign-off (run 24).
+   * - H3
+     - The port budgets take about 11 ps of port register skew, but
+       sign-off allows 41.65 ps, and a register at that bound has 393,
+       314 and 195 ps for inputs, outputs and gate enables from a pin.
+     - medium
+     - The specification gives both figures, for a register near the
+       mean and for one at the bound.
+     - Setup at SS and the port skew item at sign-off (run 24).
+   * - H4
+     - Read without its setting, the shared constraint file gives 889 ps,
+       so a speed grade netlist timed that way would pass at the wrong
+       period.
+     - medium
+     - The level's sign-off configuration sets the variables for both
+       modes, and sign-off's timing check holds the created period to the
+       level's 833 ps limit. The hand-off constraint views are written
+       with the values filled in.
+     - Sign-off period figure (run 24) and ``make views_check`` of the
+       level (run 24).
+   * - H5
+     - The section said that the level is built by release 1.1's flow,
+       which synthesizes the unpatched RTL.
+     - medium
+     - The specification states that synthesis, the testbench, the
+       equivalence check and sign-off read the patched copy.
+     - Sign-off's equivalence and testbench checks of the level (run 24).
+   * - H6
+     - The record-start loop had +23 ps at 889 ps, about -33 ps at 833 ps
+       with the same cells, and the unit gate and bank gate enable budgets
+       were missing from the table.
+     - medium
+     - The trial placed release 1.2's netlist at 833 ps: the loop was not
+       among the 2,000 worst core endpoints after the tree. Both enable
+       rows are in the table.
+     - Trial table (run 21).
+   * - H7
+     - The port reference was defined two ways, at the mean over the port
+       registers and at the register nearest the mean over all registers,
+       which a skew schedule separates.
+     - low
+     - Timing budgets now uses the second, which sign-off uses.
+     - None needed, a statement of the specification.
+   * - H8
+     - The grid and bumps are kept, so the speed grade passes IR only if
+       release 1.2's drop leaves room for 1.067 times the power.
+     - low
+     - The specification states release 1.2's 1.50% at 1.25 times full
+       load, about 1.6% at the new rate against 3%.
+     - IR report of the level (run 24).
+   * - H9
+     - More SLVT raises leakage, which counts at every load against the
+       idle and partial-load ratios.
+     - low
+     - The SLVT mapping keeps the release's leakage price, and the power
+       report gives the leakage at TT for full load and idle.
+     - Power report and SLVT count of the level (run 24).
+   * - H10
+     - The change added a clock slew limit but no check that reads every
+       clock pin in each mode and corner, and did not say that the tree is
+       built to it at SS.
+     - medium
+     - ``make clock_slew`` reads every pin of the trees in both modes at
+       SS, TT and FF on the final layout and fails on any over the limit.
+       It failed on run 22's layout, whose macro clock buffers gave 195 ps
+       at SS, and the tree stage now clocks each macro through a BUFx4.
+     - Clock slew check (runs 22 and 24).

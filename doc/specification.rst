@@ -1301,9 +1301,10 @@ Timing budgets
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. Cells and nets take a
 5% derate early and late, and the macros 10% because their Liberty is typical
-only. Hold is met at FF as well. Port budgets count from the mean clock
-arrival at the port registers, so the tree's insertion delay does not come
-off them.
+only. Hold is met at FF as well. Port budgets count from the clock arrival
+at the register nearest the mean arrival over all registers of the clock,
+so the tree's insertion delay does not come off them, and the port
+registers stay within 5% of the period of that mean.
 
 .. list-table::
    :header-rows: 1
@@ -1380,3 +1381,210 @@ column (capture, open row, macro write data) make 6,144 flops, the two
 channel read data registers 512, the
 offsets unit's three 768, egress's read-ahead rows with the arrival and W
 registers 2,637, and the four window slots 1,156.
+
+Speed grade 1.2 GHz
+-------------------
+
+The speed grade is release 1.2 laid out again from synthesis for a 1.2 GHz
+core clock, for channels that need more bandwidth per engine. Its function,
+reference model and testbench are those of release 1.2, and its outline,
+pins, pin order, macro places, power grid and bumps are release 1.2's, so
+the chip can place it in the same slot. It is the level
+``saponite_r2c_1200``. Synthesis, the testbench, the equivalence check and
+the sign-off command all read the copy of the release sources with ECO 1's
+patches applied, the same copy that the ECO level reads. From synthesis to
+GDS the level runs the stages and scripts of release 1.1 with settings of
+its own (results folder, sources, clock period, clock slew limit, clock
+tree targets and hold margin). Throughput is counted in cycles and keeps its
+limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.2
+     - Speed grade
+   * - ``core_clk`` at SS, 0.63 V, 100 C
+     - 889 ps
+     - 833 ps
+   * - ``lite_clk``
+     - 1778 ps
+     - 1666 ps, still ``core_clk`` divided by two outside the block
+   * - Scan shift
+     - 10 ns
+     - 10 ns
+   * - Uncertainty, setup and hold
+     - 27 and 8 ps
+     - 27 and 8 ps
+   * - Stream and write port delays
+     - 355 ps
+     - 355 ps, since the switch's own delay and wire do not scale
+   * - Register port and ``irq`` delays
+     - 890 ps
+     - 890 ps, the wire across the die
+   * - Macro power for IR, one access per cycle (estimates)
+     - 5 and 3 mW
+     - 5.34 and 3.2 mW, the same energy per access at 1.067 times the rate
+
+The constraints of both modes take the core period from the level's
+settings (``CORE_CLK_PERIOD``), and every figure that follows from it (the
+register port clock, the scan ports' half period in ``func`` and the reset
+pins' bound) is derived from that one value. Without the setting they give
+release 1.2's 889 ps and its derived figures exactly, and set no clock slew
+limit, so the released levels read the same constraints as before and
+rebuild unchanged. The sign-off configuration of the speed grade sets both
+variables for both modes, and its timing check holds the created clocks to
+the level's 833 ps limit, so constraints read without them fail sign-off.
+The hand-off constraint views are written with the values filled in. No
+multicycle or false path is added.
+
+Every pin of the speed grade's clock trees, the gates' and the macros'
+clock pins included, stays within 160 ps of slew in both modes at every
+corner (``CLOCK_PATH_SLEW``), because the kit's slew tables step from 160 to
+320 ps and a larger slew would be read from their coarsest interval. The
+tree is built to meet it at SS, where the slews are largest, and the
+level's own clock slew check reads every clock pin in each mode at SS, TT
+and FF on the final layout and fails on any pin over the limit.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+The budgets are derived as in Timing budgets above. The first register's
+setup and the port registers' skew come off the input budget, and the
+channel register's setup comes off the macro read. The port budgets are
+given for a port register whose clock arrives within about 11 ps of the
+mean. Sign-off allows a port register up to
+41.65 ps from the mean, and one at that bound has 30 ps less on the side
+where its clock is early (inputs, gate enables from a pin) or late
+(outputs): 393, 314 and 195 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Path
+     - Budget
+     - Derivation
+   * - Stream and write inputs to the first register
+     - about 424 ps
+     - 833 - 355 - 27 = 451 ps, less setup and port register skew.
+       ``s_axis_tvalid`` must also reach the front end's enable register,
+       about 75 um from its pin, within this budget.
+   * - Write and TREADY outputs, register to pin
+     - about 345 ps
+     - 451 ps less about 95 ps of clock to output and the port registers'
+       skew.
+   * - Macro read to the channel register
+     - about 444 ps (estimate)
+     - 833 - 330 - 27 = 476 ps, less setup, for the mask, the four-way OR
+       and the wire.
+   * - Gate enable from a pin
+     - 386 ps less the gate's lead, at least 226 ps
+     - 833 - 355 - 27 - 65 = 386 ps to the gate's own clock edge, which leads
+       its bank's registers by at most 160 ps (below).
+   * - Clock gate enable, unit gate
+     - about 410 ps from its register
+     - 833 + 100 - 370 - 27 - 65 = 471 ps from the enable register's clock
+       to the gate, with the arrivals of release 1.1's tree (gate about
+       100 ps and registers about 370 ps after the port), less about 60 ps
+       of clock to output.
+   * - Clock gate enable, bank gate, from a register
+     - at least 521 ps of logic
+     - 833 - 27 - 65 - 160 = 581 ps from the clock of the register that
+       launches the enable, at the largest lead of 160 ps, less about 60 ps
+       of clock to output.
+   * - Register port, in and out
+     - 749 ps
+     - 1666 - 890 - 27 ps on each side of the ``lite_clk`` registers.
+   * - ``lite_clk`` to ``core_clk``
+     - at least 976 ps
+     - 833 - 57 ps plus the core tree's offset of at least 200 ps.
+   * - ``core_clk`` to ``lite_clk``
+     - at least 476 ps
+     - 833 - 57 ps less the core tree's offset of at most 300 ps.
+
+Clock trees
+~~~~~~~~~~~
+
+The core tree is about twice as deep as the lite tree, because it reaches
+14,620 flops and 108 gates across the die while the lite tree reaches 91
+flops beside the register port. The core clock therefore reaches its
+registers later than the lite clock, and that offset lengthens every path
+from a ``lite_clk`` register to a core register and shortens every path the
+other way. The tree stage states the offset as a target: the mean arrival
+at the core registers must stand 200 to 300 ps behind the mean arrival at
+the lite registers at SS, and the stage stops when the built tree misses
+it. The crossing budgets above follow from the two ends of that range. A
+single pair of registers can stand further apart than the means, so each
+crossing path is timed on its own registers' arrivals.
+
+The offset also sets a floor under every path from a ``lite_clk`` register
+to a core register. A core register's edge that coincides with the launching
+lite edge arrives 200 to 300 ps later, so for hold the path must take at
+least the offset, 38 ps of uncertainty and the capturing flop's hold time,
+less the lite register's clock to output. The layout's hold repair puts
+delay cells on these paths (the handshake request, the address and the write
+data into the register file), as it does in release 1.1, where the core
+tree stands about 220 ps behind. The paths the other way gain as much hold
+margin as the offset takes from their setup.
+
+An enable is captured at its gate's own clock edge, so every picosecond by
+which a gate's clock leads its registers comes off the enable's budget. The
+tree is balanced at the registers, so a gate's clock arrives as late as its
+bank allows, and its lead is only the gate's own delay and the tree below
+it. For the gates whose enables start at a pin (``s_axis_tvalid`` to the
+window slot gates and the waiting gate, ``m_axi_wready`` through ``w_take``
+to the W and read-ahead slot gates), the lead is at most 160 ps at SS, which
+covers a gate and a three-level tree below it for up to 289 registers. The
+tree stage stops when a lead exceeds it, and the placement and tree reports
+give these enables' slacks.
+
+Port delays count from the clock arrival at the register nearest the mean
+arrival over all registers of the clock, and the port registers stay within
+5% of the period of that mean, 41.65 ps at 833 ps. The speed grade schedules
+no skew between internal registers, so the mean moves only with the tree.
+Any later skew schedule must count its shift of the mean against the input
+budgets (1,000 flops clocked 50 ps later move it about 3.4 ps) and keep the
+port registers within 41.65 ps of the new mean.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+The flops, the clock tree, the ties and the fillers are LVT, as in the
+release. Synthesis maps the logic over LVT, RVT and SLVT with the release's
+leakage price on the leakiest twin of each cell (three times the default),
+so SLVT goes only to the paths that need it, and the layout's repair may
+swap more. The share of SLVT cells is counted on the final netlist and must
+stay at or below 28%. Leakage runs at every load, so it counts against the
+idle and partial-load ratios as fixed power does (see Budgets under Clock
+gating and power), and the power report gives the leakage at TT for full
+load and idle, so that a larger SLVT share shows there.
+
+A trial placed release 1.2's own netlist, synthesized for 889 ps, at 833 ps
+with scan flops, gates, derates and uncertainty in. Before the tree its 20
+worst endpoints all lay in the parser's prefix sum (to 39 ps short), and
+after the tree and its repair every path met, the worst by 3 ps (an input to
+the parser's enable register), with the register read crossing at 4 ps and
+the record-start loop not among the 2,000 worst endpoints. The runs
+records give the tables.
+
+Hold
+~~~~
+
+SLVT on short paths makes hold at FF harder. The layout repairs hold to a
+margin of 14 ps, the flow's 10 ps and the 3.7 ps by which sign-off's
+extraction read hold worse than the flow's in release 1.1, and the worst
+hold path at sign-off's extraction is recorded for the level.
+
+Power and IR
+~~~~~~~~~~~~
+
+The workloads do the same work per cycle at 1.067 times the rate, so
+full-load cell power and the IR drop rise by about that much, and the idle
+and partial-load ratios keep their meaning. The partial-load ratio keeps its
+floor (see Budgets under Clock gating and power). For IR the macros count at
+5.34 mW for each 64x256 and 3.2 mW for each 256x128, 49.1 mW in all
+(estimates), at 1.25 times full-load power. Release 1.2's static drop at
+1.25 times full-load power is 1.50% (run 19), so the same grid and bumps at
+1.067 times the power give about 1.6%, within the 3% limit.
