@@ -580,7 +580,7 @@ slvt:
 	@$(POWER_ENV) SLVT_LIMIT=$(SLVT_LIMIT) POWER_MACROS="fakeram7_64x256 fakeram_256x128" \
 	  tclsh $(POWER_SCRIPTS)/slvt.tcl
 
-# Whole sign-off of both levels
+# Whole sign-off of every level
 # For each level the sign-off command judges the GDS and everything
 # before it, then the project's own checks run, and the hand-off views are
 # written and read back. The command's step passes when it ends without

@@ -403,44 +403,62 @@ enters through a buffer at its pin.
 Hand-off views
 --------------
 
-``make eco1_views`` writes every view of release 1.2 from the ECO's final
-results into ``build/views_eco1/``, under the same file names as release
-1.1's, which ``make views`` writes into ``build/views/``. ``make
-eco1_views_check`` and ``make views_check`` read each one back against the
-routed design and leave the slacks that they compare in the folder's
-``check/``. Ports, pin order, outline, grid and clocks are the same in
-both, so release 1.2's views replace release 1.1's one for one. The final results are those of the ECO stage that
-follows the detailed route, which judges and mends timing in the ``func``
-and ``scan_shift`` modes.
+``make views`` writes the hand-off views of every level, release 1.2's
+into ``build/views_eco1/`` from the ECO level's final results, release
+1.1's into ``build/views/`` and the speed grade's into
+``build/views_1200/``. ``make views_check`` reads each set back once
+against its routed design and leaves the slacks that it compares in the
+folder's ``check/``. ``make eco1_views``, ``make release_views`` and
+``make speed1200_views`` write the views of one level, and the same
+targets with ``_check`` read them back. Every folder holds the same files
+under the same names, and ports, pin order, outline and grid are the same
+in all, so release 1.2's views replace release 1.1's one for one, and the
+speed grade's replace release 1.2's, with its own clocks. The final results are those of the ECO stage that follows the
+detailed route, which judges and mends timing in the ``func`` and
+``scan_shift`` modes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 34 46
 
    * - View
+     - File
      - Use
-   * - GDS (``gds/``)
+   * - GDS
+     - ``gds/saponite_r2c.gds``
      - The layout, merged with the kit's cells and macros, which stay
        instances.
-   * - Abstract LEF (``lef/``)
+   * - Abstract LEF
+     - ``lef/saponite_r2c.lef``
      - Outline, signal pins, supply pins under the bumps and obstructions,
        for placement and routing at the chip level.
-   * - Liberty timing models (``lib/``)
-     - The block's timing at its ports, one model each for SS, TT and FF.
-   * - Routed netlist (``netlist/``)
+   * - Liberty timing models
+     - ``lib/saponite_r2c_CORNER.lib``
+     - The block's timing at its ports, one model each for SS, TT and FF
+       in ``func``.
+   * - Routed netlist
+     - ``netlist/saponite_r2c.pg.v``, ``netlist/saponite_r2c.v``
      - The final gate-level netlist with the scan chains, with and without
        supply pins.
-   * - SPEF (``spef/``)
+   * - SPEF
+     - ``spef/saponite_r2c_CORNER.spef``
      - Parasitics extracted from the final layout, one file a corner.
-   * - SDC (``sdc/``)
+   * - SDC
+     - ``sdc/saponite_r2c_MODE_CORNER.sdc``
      - Constraints of the ``func`` and ``scan_shift`` modes at each corner,
        with port delays as numbers.
-   * - South pin order (``saponite_r2c_south_pins.txt``)
+   * - South pin order
+     - ``saponite_r2c_south_pins.txt``
      - The south edge's pins in order with their routed positions.
 
-The power and IR figures come from ``make signoff``, which runs the
-sign-off and the project's own power checks, and from ``make power``, not
-from ``make views``.
+``make eco1_power`` and ``make power`` write the power and IR reports of
+release 1.2 into ``build/eco1/power/`` and of release 1.1 into
+``build/power/``. The power report gives cell power by unit and class for
+the three workloads, the macros' estimates, and the ratios against full
+load. The IR report gives the static drop per rail at 1.25 times each
+workload's power, with the worst spots. The power and IR figures come
+from ``make signoff``, which runs the sign-off and the project's own power
+checks, and from ``make power``, not from ``make views``.
 
 What the views rest on
 ----------------------
@@ -452,6 +470,68 @@ path or in a clock tree, and are estimates there. The kit has one set of
 extraction rules, so the SPEF is the same at every corner, and the wires'
 RC does not change with the corner. The GDS, the abstract, the netlists and
 the pin order depend on neither.
+
+Speed grade 1.2 GHz
+-------------------
+
+Release 1.3 adds the speed grade, release 1.2 laid out again from synthesis
+for a 1.2 GHz core clock (level ``saponite_r2c_1200``). It replaces release
+1.2 in the same slot. Its function, registers, ports, pins, pin order,
+outline, bump sites and supply pins are release 1.2's, so everything in the
+sections above holds for it except the figures below, which are those of
+run 24. ``make speed1200_views`` writes its hand-off views into
+``build/views_1200/`` under the same names as release 1.2's, and ``make
+speed1200_views_check`` reads them back. Its Liberty models and SDC views
+are written at the new clock.
+
+=========  ==========  ============  =====================================
+Port       Period      Release 1.2   Source
+=========  ==========  ============  =====================================
+core_clk   833 ps      889 ps        The controller's core clock, 1.2 GHz
+lite_clk   1666 ps     1778 ps       ``core_clk`` divided by two outside
+                                     the block, as before
+=========  ==========  ============  =====================================
+
+The rule for the two clock ports is unchanged: their rising edges must
+reach the ports at most 30 ps apart at every corner. The scan shift clock
+stays at 10 ns, and the port delays stay at 355 ps for the stream and write
+ports and 890 ps for the register port, so the budgets inside the block
+shrink to about 424 ps from a stream or write input to its first register,
+about 345 ps from the last register to a stream or write output, and
+749 ps on each side of the register port.
+
+The speed grade's trees are built anew, so your tree must balance against
+its own insertion delays. The Liberty models give them as before (rising
+edge, no transition at the port, no derate):
+
+=========  ==============  ==============  ==============
+Clock      SS (run 24)     TT (run 24)     FF (run 24)
+=========  ==============  ==============  ==============
+core_clk   365 to 486 ps   261 to 349 ps   198 to 270 ps
+lite_clk   159 to 169 ps   117 to 124 ps   92 to 99 ps
+=========  ==============  ==============  ==============
+
+The models' minimum ``core_clk`` period is 816 ps at SS, 594 ps at TT and
+501 ps at FF. The readback of the models found at most 1.5 ps of difference
+from the routed block, at ``m_axi_wdata[127]`` (setup, SS). Every clock
+tree pin stays within 160 ps of slew at SS (124.6 ps at worst), and the SDC
+views of the speed grade carry that limit.
+
+=================================  ==============================================
+Quantity                           Speed grade (run 24)
+=================================  ==============================================
+Synthesized cells                  55,803
+SLVT share of cells                6.20%
+Scan chains                        15 core chains of 974 or 975 flops, 89 lite
+Hold inside the block, FF          +15.8 ps
+Cell power at TT, full load        24.64 mW (22.95 mW in release 1.2)
+Partial load and idle              54.3% and 4.8% of full load
+Leakage at TT, full load and idle  0.061 and 0.079 mW
+Macro power for IR (estimate)      5.34 mW for each 64x256, 3.2 mW for each
+                                   256x128, 49.1 mW in all
+Static drop at 1.25 x full load    1.35% (estimate), against 3%
+Power at sign-off, full load       84.9 mW, macro estimates included
+=================================  ==============================================
 
 Open items
 ----------

@@ -1,6 +1,52 @@
 Saponite-R2C release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 adds a speed grade of release 1.2 at 1.2 GHz, the level
+``saponite_r2c_1200``, for channels that need more bandwidth per engine.
+Its function, registers and ports are release 1.2's, and so are its
+outline, pins, pin order and bump sites, so it takes release 1.2's slot in
+the chip. Releases 1.1 and 1.2 are still built and signed off from the same
+checkout, and their layouts rebuild bit for bit. The figures of all three
+are in the README.
+
+=====================  ============  ============
+Item                   Release 1.2   Speed grade
+=====================  ============  ============
+``core_clk``           889 ps        833 ps
+``lite_clk``           1778 ps       1666 ps
+Port delays            355, 890 ps   355, 890 ps
+Setup at SS            +16.2 ps      +15.5 ps
+Hold at FF             +6.7 ps       +15.8 ps
+Cell power, full load  22.95 mW      24.64 mW
+SLVT share             2.75%         6.20%
+=====================  ============  ============
+
+Layout
+  The speed grade is synthesized from release 1.2's patched sources at
+  833 ps and laid out by release 1.1's stages with settings of its own.
+  Release 1.2's own netlist, placed at 833 ps as a trial, already met the
+  period after the clock tree by 3 ps, so the RTL did not change.
+
+Clock trees
+  The tree stage holds the core tree 200 to 300 ps behind the lite tree,
+  from which the budgets of the paths between the clocks follow, and the
+  gates whose enables start at a pin to at most 160 ps ahead of their
+  registers. Each macro's clock buffer is a BUFx4, so that every clock
+  tree pin stays within the speed grade's 160 ps slew limit at SS.
+
+Constraints
+  Both modes' constraints take the core period and the clock slew limit
+  from the level's settings. Without them they are release 1.2's
+  constraints exactly.
+
+Checks
+  A new own check reads the slew at every clock tree pin in both modes at
+  SS, TT and FF. The stage report ``make classes`` gives the worst paths by
+  class, the crossings each way and the gate enables from pins.
+
 Release 1.2
 -----------
 
@@ -44,6 +90,75 @@ Sign-off
   the sign-off command's exit status as its verdict. The mutant check's
   open row is now listed under the key that the command reads.
 
+Power
+  ECO 1 adds no cell power worth the name, 22.95 against 22.94 mW at full
+  load and TT (run 19).
+
+ECO goals
+  The ECO's own goals bound its edits of the release 1.1 layout. They are
+  estimates of each kind of edit, written after the ECO stage's trials and
+  before the recorded sign-off of run 18.
+
+  ====================================  ========  ========  ====
+  ECO goal                              Bound     Measured  Run
+  ====================================  ========  ========  ====
+  Cells added, hold buffers included    200       154       19
+  Cells removed                         40        35        19
+  Released cells moved                  0         0         19
+  Released cells resized                0         0         19
+  Nets routed again                     400       356       19
+  ====================================  ========  ========  ====
+
+Mutant check
+  The sign-off command's mutant check, listed in signoff/pending as
+  ``saponite_r2c:mutants:all`` and ``saponite_r2c_eco1:mutants:all``,
+  catches 25 or 26 of 30 mutants at each level against its bar of 26. At
+  the release level it caught 25 with patience 5 and with patience 20
+  (run 18's record), and 26 in runs 19 and 20 and in CI. At the ECO level
+  it caught 25 in one run and 26 in runs 18, 19 and 20 and in CI. The
+  survivors change only clock gate enables (7, 12, 24 and 29), which no
+  port shows, or an operand that a one-hot select holds at zero (13).
+  Every proof that would replace them runs under a 20 s CPU limit that
+  the configuration's patience does not raise, so whether the proof of
+  mutant 13 ends in time decides the count. The SIGNOFF PASS of runs 19
+  and 20 therefore holds only in some runs, as release 1.1's does.
+  ``make gate_mutants`` stands in, and the testbench's gate checker
+  catches every gating survivor.
+
+Weaknesses found in release 1.2 and not changed:
+
+- ECO 1 cost a released path setup margin. The worst setup path of
+  release 1.2 is the released path from the register address to
+  ``u_regs.core_read_data[9]`` (+16.2 ps at sign-off, against release
+  1.1's worst of +22.1 ps elsewhere), because the ECO's cones read the
+  address decode that it shares. One buffer pin on a tapped net and the
+  rerouted nets of the swept gates took about 23 ps from it at the flow's
+  own extraction (run 18).
+- The ECO's bench cannot tell an ``irq`` that is one core cycle early (the
+  OR not registered on ``core_clk``) from the design, because both lie
+  within the two ``lite_clk`` cycles that the specification allows.
+- Hold at FF is +6.7 ps at both levels, on a column register's path to
+  its macro's write data, and the flow's extraction reads it 3.7 ps better
+  than sign-off does (run 16). A chip that times the block flat keeps that
+  margin only if its own timing of the block's inner paths agrees with
+  the block's within it. The ECO's own register pins hold at least
+  22.5 ps at sign-off's extraction (run 18).
+- The worst static drop sits at a BUFx24 clock leaf buffer beside column
+  6's macro at both levels and changes little with the workload. Release
+  1.1's README and notes gave its 1.20% as the figure at 1.25 times full
+  load. That
+  was the drop at full-load power, and 1.50% is the figure at 1.25 times.
+- The frozen table excepts the 35 gates that the ECO swept as well as the
+  two new flops, because the placement item counts a removed start cell
+  as a change (review row E4).
+- A search for repeated code reports 88 pairs of repeated or same-shaped
+  code. The largest are the power monitor's ten per-macro counter
+  instances, the column and offsets buffers' pointer logic, and
+  neighbouring test bodies in the test package. The one pair that ECO 1
+  added, the rerouting loop of its repair stage against the release's ECO
+  script, was left, because merging it would change the release's own
+  stage. The rest were not merged after the freeze.
+
 Release 1.1
 -----------
 
@@ -78,6 +193,11 @@ Figures that moved
   Setup at SS +22.1 ps (+23.1), hold +6.7 ps (+12.3), partial-load power
   54.3% (54.2%), idle 4.6% (4.4%), static drop at 1.25 times full load
   1.20% (0.95%).
+
+Mutant check
+  A clean ``make signoff`` of commit 96fd84d gave SIGNOFF FAIL on the
+  mutant check alone (25 of 30 against 26), so the SIGNOFF PASS of run 17
+  holds only in some runs. The notes of release 1.2 give the cause.
 
 Release 1.0
 -----------
