@@ -47,6 +47,27 @@ Checks
   SS, TT and FF. The stage report ``make classes`` gives the worst paths by
   class, the crossings each way and the gate enables from pins.
 
+Weaknesses found and not changed
+  - The gates whose enables start at a pin lead their registers by up to
+    155.2 ps against the 160 ps limit (run 24), so a later tree with a
+    deeper branch below one of them stops the tree stage. The limit is a
+    check, not a steering of the tree builder, and the same holds for the
+    core tree's offset.
+  - Before the tree, with ideal clocks and the offset's far end of
+    300 ps, the core reset's path into the lite half of the register
+    handshake reads 1.3 ps short (run 24's placement report), because the
+    reset synchronizer's output is not yet buffered across the die. After
+    the tree it has +87.4 ps, and +157.9 ps at sign-off (run 22).
+  - The clock slew check reads the flow's own extraction of the final
+    layout, not sign-off's. Its worst figure, 124.6 ps at SS, leaves
+    35 ps to the limit.
+  - The four-state check simulates the speed grade's netlist with its
+    clock at 889 ps, as for the released levels. The simulation has no
+    cell delays, so the period does not change what it checks.
+  - The mutant check caught 26 of 30 at the speed grade in both of run
+    24's sign-off runs, and its row stays open for the same reason as at
+    the other levels.
+
 Release 1.2
 -----------
 

@@ -61,6 +61,27 @@ pins read as follows (``make classes``)::
     core_clk   87.4  core_clk to lite_clk    u_regs.acknowledge -> u_regs.write_ready
     6.1  m_axi_wready -> u_egress.g_slot[7].u_gate_slot.u_icg/ENA
 
+The worst path of each class after the tree and its repair, against the
+trial of release 1.2's own netlist (run 21), both at estimated wires:
+
+===========================  ===============  ===============
+Class                        Trial (run 21)   Speed grade
+===========================  ===============  ===============
+Register read crossing       +4.2 ps          +4.5 ps
+Gate enable from a pin       +8.1 ps          +6.1 ps
+Other lite to core crossing  +5.6 ps          +6.7 ps
+Other (parser prefix sum)    +6.3 ps          +8.8 ps
+Port                         +3.1 ps          +9.9 ps
+Gate enable from a register  +18.3 ps         +24.8 ps
+Parser per-column output     +63.6 ps         +69.1 ps
+Core to lite crossing        +130.5 ps        +87.4 ps
+Macro read                   +64.3 ps         +102.6 ps
+===========================  ===============  ===============
+
+The record-start loop was not among the 2,000 worst core endpoints in
+either. At sign-off's extraction no path had less than the +15.5 ps of
+the port path above.
+
 Before the tree the core reset's path into the lite half reads 1.3 ps
 short at the far end of the target offset, with the reset synchronizer's
 output still unbuffered across the die; once the tree and its repair are
