@@ -26,9 +26,10 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 19   f5d408f  GDS, sign-off (o)   +16.2 (d)  0        +6.7 (d)   1, 0 (l)   0    45,854 (57%)
 20   a91d365  GDS, sign-off (p)   +16.2 (d)  0        +6.7 (d)              0    45,854 (57%)
 21   (w)      clock tree (q)      +3.1       0        (r)                        45,854
-22   (w)      GDS, timing (s)     +28.8 (d)  0        +12.3 (d)              45,854
+22   (w)      GDS, timing (s)     +28.8 (d)  0        +12.3 (d)                  45,854
 23   (w)      routed ECO (u)      +13.3      0        +16.5                      45,854
 24   7125651  GDS, sign-off (v)   +15.5 (d)  0        +15.8 (d)  6 (t)      0    45,854 (58%)
+25   cd32e7a  GDS, sign-off (x)   +15.5 (d)  0        +15.8 (d)  6 (t)      0    45,854 (58%)
 ===  =======  ==================  =========  =======  =========  =========  ===  ==========================
 
 (a) Ideal clocks and no wire load; placement repair closes it.
@@ -76,6 +77,9 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
     rebuilt to their run 19 DEFs from the same constraints.
 (w) Uncommitted changes on a91d365 that led to commits 8c87c3b to
     7125651; each record gives the settings that differed.
+(x) Clean make signoff of release 1.3 in a fresh clone, all three
+    levels; SIGNOFF PASS at each. The slack is the speed grade's; the
+    released levels repeated run 19's figures.
 
 Each run has its record in this folder under its number and title. Runs
 5 to 7 are analyses without a flow run of their own, so they have no row:
