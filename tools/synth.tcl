@@ -61,6 +61,14 @@ read_sdc -read_dir /opt/signoff $design_home/constraints/saponite_r2c_func.sdc
 # Keep every clock gate, also one whose enable turns out constant
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# Keep the revision field's tie cells where the sources have them, so that
+# the ID's low byte stays a set of tie cells and is not folded into the
+# read multiplexer
+set revision_ties [get_cells -hierarchical -quiet *u_revision*]
+if {[llength $revision_ties] > 0} {
+  set_dont_touch $revision_ties
+}
+
 # Synthesize
 synthesize -stages $output_dir/stages
 report_results
