@@ -115,13 +115,16 @@ Address    Name                Access  Reset        Description
 Bits 4:0 of the base address registers read as 0, so every base address
 is 32-byte aligned. The counters and COLUMN_BYTES are 32 bits, wrap
 around, are cleared when a job starts and keep their values after it
-ends. STATUS.ERROR is 1 exactly when ERROR_CODE is not 0.
+ends. From release 1.4, STALL_CYCLES and JOB_CYCLES stop at 0xFFFFFFFF
+instead (see ECO 2 (release 1.4)). STATUS.ERROR is 1 exactly when
+ERROR_CODE is not 0.
 
 The ID register gives the revision of the register map in its low byte.
 Release 1.1 reads 0x52324301 and has bit 0 alone in IRQ_ENABLE and
 IRQ_STATUS, where bit 1 reads as 0 and ignores writes. Release 1.2 (ECO
-1) reads 0x52324302 and has bit 1 in both registers as well. A driver
-should check the low byte of ID before it uses bit 1.
+1) reads 0x52324302 and has bit 1 in both registers as well, and release
+1.4 (ECO 2) reads 0x52324303. A driver should check the low byte of ID
+before it uses bit 1.
 
 Software written for release 1.1 runs unchanged on release 1.2 if it
 writes 0 to IRQ_ENABLE bits 31:1, tests IRQ_STATUS bit 0 alone, and
@@ -319,3 +322,52 @@ one cycle
 An error while a previous error's job is       Only the first code is kept
 still draining
 =============================================  ==========================================
+
+ECO 2 (release 1.4)
+-------------------
+
+Release 1.4 (ECO 2) is built on the spare-cell base that the specification
+describes under Spare-cell base. It changes the value of ID and makes
+STALL_CYCLES and JOB_CYCLES stop at all ones. Nothing else at the ports or
+in the registers changes.
+
+ID reads 0x52324303 on ECO 2 and 0x52324302 on the base, which has release
+1.2's register map. Check the low byte of ID before you rely on the
+counters stopping.
+
+JOB_CYCLES (0x094) and STALL_CYCLES (0x090) stop at 0xFFFFFFFF instead of
+wrapping to 0, and START clears them as before. A read of 0xFFFFFFFF means
+at least that many cycles. At 1.2 GHz a 32-bit count of cycles wraps after
+2^32 / 1.2 GHz = 3.58 s, which a long or stalled job can exceed. The other
+counters and COLUMN_BYTES still wrap.
+
+Each of the two counters has a saturation register. It is set in the cycle
+in which the count steps from 0xFFFFFFFE to 0xFFFFFFFF and then stops the
+counter's clock gate. Only the counters' clear, one core cycle after
+START, and the core reset clear it. JOB_CYCLES is split into a low 4-bit
+part and a high 28-bit part behind two clock gates. Its saturation register
+is set when the high part is all ones, the low part is 0xE and the job
+runs, and it stops both gates.
+
+=====================================  ==================================================
+Case                                   Outcome
+=====================================  ==================================================
+START in the cycle of saturation       The clear, one core cycle after START as for
+                                       every counter, wins. The count restarts from 0,
+                                       JOB_CYCLES from 1, and can saturate again.
+                                       JOB_CYCLES itself cannot saturate in that
+                                       cycle, because it counts only while BUSY
+A count at 0xFFFFFFFE when a job ends  JOB_CYCLES counts only while the job runs, so it
+                                       keeps 0xFFFFFFFE until the next START clears it.
+                                       STALL_CYCLES likewise stays at 0xFFFFFFFE when no
+                                       more stall cycles come
+``core_rst_n`` alone at saturation     Both counters and their saturation registers are
+                                       cleared, and the counters read 0
+``lite_rst_n`` alone at saturation     The counters are in the core domain and keep
+                                       0xFFFFFFFF, still saturated
+JOB_CYCLES steps to 0xFFFFFFFF         Both gates stop, so the value stays exactly
+                                       0xFFFFFFFF. It reads neither 0xFFFFFFF0 or
+                                       0xFFFFFFF1 (the low part wrapping) nor
+                                       0x0000000F or 0x0000001F (the carry stepping the
+                                       high part on)
+=====================================  ==================================================

@@ -1588,3 +1588,157 @@ floor (see Budgets under Clock gating and power). For IR the macros count at
 (estimates), at 1.25 times full-load power. Release 1.2's static drop at
 1.25 times full-load power is 1.50% (run 19), so the same grid and bumps at
 1.067 times the power give about 1.6%, within the 3% limit.
+
+Spare-cell base
+---------------
+
+A chip that has taped out can change a block only in its metal layers,
+because new base masks cost a full respin. A later fix must therefore be
+built from cells that already stand in the base layers, so the block's base
+for the next tapeout holds spare cells.
+
+The spare-cell base is the speed grade laid out again from synthesis with
+spare cells and a metal-programmable revision field. It is the level
+``saponite_r2c_1200b``. Its function is release 1.2's, its core clock is
+the speed grade's 833 ps, and its outline, pins and pin order are release
+1.2's, so it takes the same slot of the chip. Synthesis reads release 1.2's
+patched sources with the revision field added, and the layout runs the
+speed grade's stages and settings with a results folder of its own. The
+level has its own sign-off limits, set to the speed grade's, so the speed
+grade stays as released. Releases 1.1, 1.2 and 1.3 do not change.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Bits 7:0 of ID come from a wrapper of tie cells (module ``r2c_revision``,
+instance ``u_control.u_revision``) with one RVT TIEHIx1 or TIELOx1 per bit,
+named ``u_bit0`` to ``u_bit7``. The base reads 0x52324302, with bit 1 from
+a TIEHI cell and the other seven bits from TIELO cells. A constant revision
+would be folded by synthesis into the read multiplexer, and a later change
+of it would then touch the multiplexer's gates. Synthesis keeps the tie
+cells as dont_touch, and they keep their names through the flow because
+the flow's tie repair handles only the library's LVT tie cell.
+
+A later metal-only change sets its revision by moving a bit's load to a tie
+cell of the other kind, for example bit 0's load onto the net of bit 1's
+TIEHI cell. No input of the read multiplexer changes, so the register read
+crossing (``u_regs.core_read_data``) keeps its timing. That crossing is the
+speed grade's tightest class of path, and in ECO 1 one extra tap on it cost
+110 ps at 889 ps.
+
+Island grid
+~~~~~~~~~~~
+
+The spare cells stand in islands on a grid over the whole standard-cell
+area, the channels between the macros included. The core (272.16 by
+168.48 um) is cut into the fewest squares whose sides do not exceed 30 um,
+10 by 6 squares of 27.22 by 28.08 um. An island goes at the free row place
+nearest each square's centre. With the island at the centre, every point of
+the square lies within half a square diagonal of it,
+sqrt(27.22^2 + 28.08^2) / 2 = 19.6 um. A square with no row space within
+half a square of its centre gets no island, which leaves out 15 of the 60
+squares, those under the macros.
+
+Every row is then sampled every 2 um. Where a row point lies more than the
+reach of 22 um from every island, an island is added at the free place
+nearest that point, and this repeats until every row point is within 22 um
+of an island. The reach covers a square whose island sits up to 2.4 um off
+its centre.
+
+The job control and the register port get islands at twice the density.
+An island also goes at every inner grid point (a corner of four squares)
+inside the box of the job control's registers (``u_control``) and inside
+the box of the registers on ``lite_clk``. Each box spans the 5th to the
+95th percentile of its registers' places after the first global placement.
+The south band under the stream pins, half a square (14 um) high, keeps the
+plain grid. Islands stay out of the tap cells and out of the 5 um hold
+bands beside the macros' pin edges. No island lies more than 30 um from its
+nearest neighbour.
+
+Island contents
+~~~~~~~~~~~~~~~
+
+Every island holds the 18 cells below in one row, 8.59 um wide in rows of
+0.27 um. An island inside the register port's box holds two more SDFHx1 on
+``lite_clk`` and is 11.29 um wide. All spare cells are RVT.
+
+================================  ===========  ===================================
+Cell                              Count        Use
+================================  ===========  ===================================
+TIELOx1                           1            Ties every spare gate input and the
+                                               spare flops' D low
+INVx2, BUFx2                      2, 1         Polarity and drive
+NAND2x1, NOR2x1, NAND3x1, NOR3x1  2, 2, 1, 1   Wide compares, AND and OR trees
+AND2x2, OR2x2                     1, 1         An enable that keeps its polarity
+AOI22x1, OAI22x1                  1, 1         A multiplexer or a set and clear
+                                               term
+XOR2x2                            1            A count or parity bit
+HB1xp67                           1            A hold delay
+SDFHx1                            2            State
+================================  ===========  ===================================
+
+The spare gates and tie cells are dont_touch with their outputs
+unconnected. The islands are placed as fixed cells, so placement and
+repair leave them where they are.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flops are in the scan chains and on the clock tree from the
+start, so a change that uses one rewires only its D and QN. D is tied low.
+Each spare flop is put on its clock's root net (``core_clk``, or
+``lite_clk`` for the register port's pair) when it is inserted, ahead of
+any clock gate, so the tree builder gives it a leaf of the ungated tree
+near it, as it does for every other register on the free clock.
+
+The islands are inserted after the first global placement and before the
+scan chains are cut into 15 equal bands. The equal-count cut then includes
+the spare flops, and each core chain stays within 1% (see Flop and scan
+budget). Spares stitched after the cut put a whole row of islands into one
+band, 995 flops against 975.
+
+Count, area and power
+~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ==================================================
+Quantity               Value
+=====================  ==================================================
+Islands                60 (45 on the grid squares, 9 dense, 6 added to
+                       cover rows)
+Tie cells              60
+Spare gates            900, 15 an island
+Spare scan flops       134 (120 on ``core_clk``, 14 on ``lite_clk`` in 7
+                       islands)
+Cells                  1,094 (60 x 18 + 7 x 2)
+Cell area              144.2 um2, 0.31% of the 45,853.5 um2 core
+=====================  ==================================================
+
+The spares stand in the frozen outline of release 1.2 and raise its
+utilization by 0.31 points. They are about 1.9% of the cells and 1.3% of
+the cell area, more than the 1% first estimated, because a 30 um grid over
+this core alone needs 45 islands. The spares draw power at the clock pins
+of the 134 flops, which sit on ungated leaves, and as the leakage of all
+their cells. The base's power
+reports measure it, and the release notes give the figures.
+
+Pin-fed clock gates
+~~~~~~~~~~~~~~~~~~~
+
+With the islands among the stream logic, the gates whose enables start at
+a pin (see Clock trees under Speed grade 1.2 GHz) led their registers by
+160.1 to 176.8 ps in three trial trees, against the speed grade's limit of
+160 ps. Each of these 14 gates drives a trunk buffer of BUFx10 to BUFx16f
+over 32 to 289 registers, so on this level they are ICGx3 instead of
+ICGx1. The size-up keeps the gate's function and is made before the tree
+is built, and the release notes give the worst lead that it leaves.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+When you change this base in its metal layers, keep to these rules:
+
+* No cell is added, removed, moved or resized.
+* Only nets and pins are rewired, and the nets that are touched are routed
+  again.
+* Setup and hold are closed with spare cells alone. A spare hold buffer or
+  a pair of spare buffers serves as a hold delay.
