@@ -159,7 +159,7 @@ synth_units: synth
 
 # Floorplan, from the netlist to the power grid
 floorplan: synth
-	@$(call run_stage,floorplan,$(KEY_DIR)/floorplan.key,$(RESULTS_DIR)/2_floorplan.odb,$(FLOW_RUN) do-yosys do-1_synth do-floorplan,--text "$$($(FLOW_VERSION))" --settings $(LEVEL_SETTINGS))
+	@$(call run_stage,floorplan,$(KEY_DIR)/floorplan.key,$(RESULTS_DIR)/2_floorplan.odb,$(FLOW_RUN) do-yosys do-1_synth do-floorplan,--text "$$($(FLOW_VERSION))" --settings $(LEVEL_SETTINGS) $(filter $(DESIGN_HOME)/flow/%.mk,$(MAKEFILE_LIST)))
 
 # Placement, global and detailed
 place: floorplan
@@ -215,6 +215,7 @@ endef
 eco: route
 	@$(call run_stage,eco,$(KEY_DIR)/eco.key,$(REPORT_DIR)/5_eco_scan_shift.rpt,$(eco_start); $(call flow_script,$(DESIGN_HOME)/flow/eco.tcl); ECO_MODE=scan_shift $(call flow_script,$(DESIGN_HOME)/flow/eco.tcl),--after $(KEY_DIR)/route.key $(DESIGN_HOME)/flow/eco.tcl $(BACKEND_SETTINGS) $(DESIGN_HOME)/constraints/saponite_r2c_scan_shift.sdc)
 
+ifeq ($(LEVEL_METAL_ONLY),)
 # Final database, netlist, DEF and parasitics
 final: eco
 	@$(call run_stage,final,$(KEY_DIR)/final.key,$(RESULTS_DIR)/6_final.def,$(FLOW_RUN) do-finish; $(call report_stage,6_final),--after $(KEY_DIR)/eco.key --settings $(BACKEND_SETTINGS))
@@ -222,6 +223,11 @@ final: eco
 # GDS, merged with the cells' layouts by the platform's layer map
 gds: final
 	@$(call run_stage,gds,$(KEY_DIR)/gds.key,$(RESULTS_DIR)/6_final.gds,$(FLOW_RUN) do-gds,--after $(KEY_DIR)/final.key --settings $(BACKEND_SETTINGS))
+else
+# A metal-only level's final results come from its change alone
+final: metal_final
+gds: gds_metal
+endif
 
 
 # ECO 1 sources
@@ -234,22 +240,28 @@ ECO1_DIR     := $(BUILD_DIR)/eco1
 ECO1_SOURCES ?= $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard $(DESIGN_HOME)/eco/*.patch))
 
+# Copy source folders and apply patches to the copy
+# $(1) copy, $(2) folders to copy, $(3) patches, $(4) target name
+define patched_copy
+rm -rf $(1).new; \
+mkdir -p $(1).new; \
+cp -r $(2) $(1).new/; \
+for patch in $(3); do \
+  echo "$(4): applying $$(basename $$patch)"; \
+  patch -p1 -s --no-backup-if-mismatch -d $(1).new < $$patch || exit 1; \
+done; \
+if [ -d $(1) ] && diff -r -q $(1).new $(1) > /dev/null; then \
+  rm -rf $(1).new; \
+else \
+  rm -rf $(1); \
+  mv $(1).new $(1); \
+  echo "$(4): the patched copy is new"; \
+fi
+endef
+
 .PHONY: eco1_sources
 eco1_sources:
-	@rm -rf $(ECO1_SOURCES).new
-	@mkdir -p $(ECO1_SOURCES).new
-	@cp -r $(DESIGN_HOME)/rtl $(DESIGN_HOME)/model $(DESIGN_HOME)/tb $(DESIGN_HOME)/sim $(ECO1_SOURCES).new/
-	@for patch in $(ECO1_PATCHES); do \
-	  echo "eco1_sources: applying $$(basename $$patch)"; \
-	  patch -p1 -s --no-backup-if-mismatch -d $(ECO1_SOURCES).new < $$patch || exit 1; \
-	done
-	@if [ -d $(ECO1_SOURCES) ] && diff -r -q $(ECO1_SOURCES).new $(ECO1_SOURCES) > /dev/null; then \
-	  rm -rf $(ECO1_SOURCES).new; \
-	else \
-	  rm -rf $(ECO1_SOURCES); \
-	  mv $(ECO1_SOURCES).new $(ECO1_SOURCES); \
-	  echo "eco1_sources: the patched copy is new"; \
-	fi
+	@$(call patched_copy,$(ECO1_SOURCES),$(addprefix $(DESIGN_HOME)/,rtl model tb sim),$(ECO1_PATCHES),eco1_sources)
 
 # Synthesize the patched copy
 # Its netlist is the ECO level's reference for equivalence and the source
@@ -331,6 +343,11 @@ eco1_endpoints:
 	  ECO_SPEF_DIR=$(BUILD_DIR)/signoff/saponite_r2c_eco1/parasitics \
 	  $(call eco1_script,$(DESIGN_HOME)/flow/eco1/endpoints.tcl) | tee $(ECO1_REPORTS)/eco1_endpoints.log
 
+# Run any script in the flow's environment on a level's results
+.PHONY: flow_tcl
+flow_tcl:
+	$(call flow_script,$(FLOW_TCL))
+
 # Worst paths by class, the crossings each way and the gate enables from
 # pins, of a saved stage (CLASSES_STAGE, the placement by default)
 .PHONY: classes
@@ -347,8 +364,17 @@ check_place: place
 
 # Hold the placed design and the settings to the floorplan and scan targets
 CHECK_LIMITS ?= $(DESIGN_HOME)/signoff/saponite_r2c.limits.toml
-check_floorplan: place
-	LIMITS_FILE=$(CHECK_LIMITS) $(call flow_script,$(DESIGN_HOME)/flow/check_floorplan.tcl)
+# A metal-only level holds its final layout and the netlist of its sources
+# to them, since it has no placement of its own.
+check_floorplan: $(if $(LEVEL_METAL_ONLY),gds,place)
+	$(if $(LEVEL_METAL_ONLY),CHECK_DESIGN=$(RESULTS_DIR)/6_final.odb CHECK_NETLIST=$(NETLIST)) \
+	  LIMITS_FILE=$(CHECK_LIMITS) $(call flow_script,$(DESIGN_HOME)/flow/check_floorplan.tcl)
+
+# Hold the final layout to the spare islands' reach, and every spare input
+# to a driven net
+.PHONY: check_spares
+check_spares: gds
+	CHECK_DESIGN=$(RESULTS_DIR)/6_final.odb $(call flow_script,$(DESIGN_HOME)/flow/check_spares.tcl)
 
 # Write the placed DEF, the netlist and its copy for the equivalence check
 place_views: place
@@ -363,25 +389,48 @@ SIGNOFF_CONFIG := signoff/saponite_r2c.toml
 
 # Run the testbench and the mutants of each level
 # The make step passes when the sign-off command ends without FAIL or
-# ERROR, as its exit status says.
+# ERROR at every level, as its exit status says. The levels run side by
+# side, each on a share of the threads, and each prints its log when done.
 ECO1_CONFIG := signoff/saponite_r2c_eco1.toml
 SPEED_CONFIG := signoff/saponite_r2c_1200.toml
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-signoff_function: eco1_sources
-	@mkdir -p $(BUILD_DIR)/signoff && cd $(DESIGN_HOME) && \
-	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/ci-function || failed=1; \
-	signoff run $(ECO1_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/ci-function-eco1 || failed=1; \
-	signoff run $(SPEED_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/ci-function-1200 || failed=1; \
-	exit $$failed
+LEVEL_THREADS := $(shell echo $$(( $(THREADS) / 3 > 0 ? $(THREADS) / 3 : 1 )))
 
-# Judge the constraints and taps of the placed design, and the ECO
-# level's and the speed grade's constraints on their synthesized
-# netlists, since CI builds no layout of either
-signoff_early: place_views eco1_synth speed1200_synth
-	cd $(DESIGN_HOME) && signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def --out $(BUILD_DIR)/signoff/ci-early
-	cd $(DESIGN_HOME) && signoff run $(ECO1_CONFIG) --early $(ECO1_DIR)/synth/saponite_r2c.v --out $(BUILD_DIR)/signoff/ci-early-eco1
-	cd $(DESIGN_HOME) && signoff run $(SPEED_CONFIG) --early $(BUILD_DIR)/speed1200/synth/saponite_r2c.v --out $(BUILD_DIR)/signoff/ci-early-1200
+# $(1) entries CONFIG=OUT or CONFIG=OUT=FILE, $(2) the command's options,
+# which FILE follows
+define levels_side_by_side
+pids=""; \
+for entry in $(1); do \
+  config=$${entry%%=*}; rest=$${entry#*=}; name=$${rest%%=*}; file=$${rest#$$name}; file=$${file#=}; \
+  out=$(BUILD_DIR)/signoff/$$name; \
+  ( signoff run $$config $(2) $$file --out $$out -j $(LEVEL_THREADS) > $$out.log 2>&1 ) & \
+  pids="$$pids $$!:$$config:$$out"; \
+done; \
+failed=0; \
+for entry in $$pids; do \
+  pid=$${entry%%:*}; rest=$${entry#*:}; config=$${rest%%:*}; out=$${rest#*:}; \
+  if wait $$pid; then result=passed; else result=failed; failed=1; fi; \
+  cat $$out.log; \
+  echo "signoff: $$config $(firstword $(2)) $$result"; \
+done; \
+exit $$failed
+endef
+
+signoff_function: eco1_sources base1200b_sources eco2_sources
+	@mkdir -p $(BUILD_DIR)/signoff && cd $(DESIGN_HOME) && \
+	$(call levels_side_by_side,$(SIGNOFF_CONFIG)=ci-function $(ECO1_CONFIG)=ci-function-eco1 \
+	  $(SPEED_CONFIG)=ci-function-1200 $(BASE_CONFIG)=ci-function-1200b $(ECO2_CONFIG)=ci-function-eco2,--only $(FUNCTION_CHECKS))
+
+# Judge the constraints and taps of the placed design, and the other
+# levels' constraints on their synthesized netlists, since CI builds no
+# layout of them
+signoff_early: place_views eco1_synth speed1200_synth base1200b_synth eco2_synth
+	@mkdir -p $(BUILD_DIR)/signoff && cd $(DESIGN_HOME) && \
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def --out $(BUILD_DIR)/signoff/ci-early && \
+	$(call levels_side_by_side,$(ECO1_CONFIG)=ci-early-eco1=$(ECO1_DIR)/synth/saponite_r2c.v \
+	  $(SPEED_CONFIG)=ci-early-1200=$(BUILD_DIR)/speed1200/synth/saponite_r2c.v \
+	  $(BASE_CONFIG)=ci-early-1200b=$(BASE_DIR)/synth/saponite_r2c.v \
+	  $(ECO2_CONFIG)=ci-early-eco2=$(ECO2_DIR)/synth/saponite_r2c.v,--early)
 
 # Continuous integration
 # Every step runs after a failed one too, but those that read the placed
@@ -437,6 +486,19 @@ four_state:
 	NETLIST_SIM_COMMAND="$(call sim_gate,$(FOUR_STATE_DIR)/netlist/files.f,four_state_tb)" \
 	RTL_SIM_COMMAND="$(call sim_rtl,$(FOUR_STATE_DIR)/rtl/files.f,four_state_tb)" \
 	  $(DESIGN_HOME)/scripts/four_state/four_state.sh $(FOUR_STATE_NETLIST) $(FOUR_STATE_RTL_DIR) $(CELL_MODEL_DIR) $(FOUR_STATE_DIR)
+
+# Load the cycle counters a few counts short of all ones, and check the
+# saturation, its clears and the ID on the level's RTL and routed netlist
+.PHONY: saturation
+SATURATION_SOURCES ?= $(ECO2_SOURCES)
+SATURATION_NETLIST ?= $(FINAL_NETLIST)
+SATURATION_DIR     ?= $(BUILD_DIR)/saturation
+saturation:
+	@$(call final_netlist,$(SATURATION_NETLIST))
+	SIM_COMMAND="$(call sim_rtl,@FILES@,r2c_saturation_tb)" \
+	NETLIST_SIM_COMMAND="$(call sim_gate,@FILES@,r2c_saturation_tb)" SIM_FAILURE="$(SIM_FAILURE)" \
+	  $(DESIGN_HOME)/scripts/saturation/saturation.sh $(SATURATION_SOURCES) $(SATURATION_NETLIST) \
+	  $(CELL_MODEL_DIR) $(SATURATION_DIR)
 
 # Slew at every pin of the clock trees, in each mode at each corner,
 # against the constraints' clock-path limit
@@ -591,7 +653,8 @@ OWN_CHECKS      := scan_flush four_state gate_checks gate_mutants check_floorpla
                    release_views release_views_check
 ECO1_OWN_CHECKS := eco1_scan_flush eco1_four_state eco1_check_floorplan eco1_power eco1_sram_selects eco1_slvt \
                    eco1_views eco1_views_check
-OPEN_KEYS := power=partial_power eco1_power=partial_power speed1200_power=partial_power
+OPEN_KEYS := power=partial_power eco1_power=partial_power speed1200_power=partial_power \
+             base1200b_power=partial_power eco2_power=partial_power
 
 # $(1) configuration, $(2) level, $(3) own checks
 define level_signoff
@@ -617,13 +680,15 @@ done
 endef
 
 .PHONY: signoff
-signoff: gds eco1_gds speed1200_gds
+signoff: gds eco1_gds speed1200_gds base1200b_gds eco2_gds
 	@passed=0; failed=0; open=0; \
 	mkdir -p $(BUILD_DIR)/signoff; \
 	cd $(DESIGN_HOME); \
 	$(call level_signoff,$(SIGNOFF_CONFIG),saponite_r2c,$(OWN_CHECKS)); \
 	$(call level_signoff,$(ECO1_CONFIG),saponite_r2c_eco1,$(ECO1_OWN_CHECKS)); \
 	$(call level_signoff,$(SPEED_CONFIG),saponite_r2c_1200,$(SPEED_OWN_CHECKS)); \
+	$(call level_signoff,$(BASE_CONFIG),saponite_r2c_1200b,$(BASE_OWN_CHECKS)); \
+	$(call level_signoff,$(ECO2_CONFIG),saponite_r2c_eco2,$(ECO2_OWN_CHECKS)); \
 	echo "signoff: $$passed passed, $$open open, $$failed failed"; \
 	[ $$failed = 0 ]
 
@@ -641,6 +706,87 @@ speed1200_views speed1200_views_check: speed1200_%: speed1200_gds
 
 speed1200_%:
 	@$(MAKE) --no-print-directory LEVEL=$(SPEED_LEVEL) $*
+
+# Speed grade with spare cells, base of ECO 2
+# The base runs the speed grade's stages and own checks with LEVEL set, from
+# synthesis of its own patched copy, and inserts the spare-cell islands in
+# the placement stage. A target base1200b_NAME is make NAME for the base.
+BASE_LEVEL      := saponite_r2c_1200b
+BASE_DIR        := $(BUILD_DIR)/base1200b
+BASE_SOURCES    ?= $(BASE_DIR)/src
+BASE_PATCHES    := $(sort $(wildcard $(DESIGN_HOME)/eco/base/*.patch))
+BASE_RESULTS    := $(FLOW_DIR)/results/asap7/saponite_r2c/base1200b
+BASE_CONFIG     := signoff/saponite_r2c_1200b.toml
+
+BASE_OWN_CHECKS := base1200b_scan_flush base1200b_four_state base1200b_check_floorplan base1200b_check_spares \
+                   base1200b_power base1200b_sram_selects base1200b_slvt base1200b_clock_slew base1200b_views \
+                   base1200b_views_check
+
+# Copy release 1.2's patched sources and add the revision field's tie cells
+.PHONY: base1200b_sources
+base1200b_sources: eco1_sources
+	@$(call patched_copy,$(BASE_SOURCES),$(addprefix $(ECO1_SOURCES)/,rtl model tb sim),$(BASE_PATCHES),base1200b_sources)
+
+base1200b_views base1200b_views_check: base1200b_%: base1200b_gds
+	@$(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) $*_level
+
+base1200b_%:
+	@$(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) $*
+
+# ECO 2, a metal-only change of the spare-cell base
+# Its sources are the base's copy with the patches in eco/eco2. Its stage
+# connects the spare cells that the committed table eco/eco2/spare_map.tsv
+# names on the base's final database and routes the touched nets again,
+# with no cell added, removed, moved or resized. A target eco2_NAME is
+# make NAME at the ECO level, whose own checks read the ECO's results.
+ECO2_LEVEL    := saponite_r2c_eco2
+ECO2_DIR      := $(BUILD_DIR)/eco2
+ECO2_SOURCES  ?= $(ECO2_DIR)/src
+ECO2_PATCHES  := $(sort $(wildcard $(DESIGN_HOME)/eco/eco2/*.patch))
+ECO2_RESULTS  := $(FLOW_DIR)/results/asap7/saponite_r2c/eco2
+ECO2_CONFIG   := signoff/saponite_r2c_eco2.toml
+ECO2_TABLE    := $(DESIGN_HOME)/eco/eco2/spare_map.tsv
+
+ECO2_OWN_CHECKS := eco2_scan_flush eco2_four_state eco2_check_floorplan eco2_check_spares eco2_saturation \
+                   eco2_power eco2_sram_selects eco2_slvt eco2_clock_slew eco2_views eco2_views_check
+
+# Copy the base's sources and apply ECO 2's patches
+.PHONY: eco2_sources eco2_table
+eco2_sources: base1200b_sources
+	@$(call patched_copy,$(ECO2_SOURCES),$(addprefix $(BASE_SOURCES)/,rtl model tb sim),$(ECO2_PATCHES),eco2_sources)
+
+# Write the spare table from the base's final layout into the checkout
+# The table is committed, so that a review sees every connection that the
+# ECO makes. The ECO stage fails on a table that names a cell or pin that
+# the base does not hold.
+eco2_table: base1200b_gds
+	$(PYTHON) $(DESIGN_HOME)/flow/eco2/plan.py --def $(BASE_RESULTS)/6_final.def --table $(ECO2_TABLE)
+
+eco2_views eco2_views_check: eco2_%: eco2_gds
+	@$(MAKE) --no-print-directory LEVEL=$(ECO2_LEVEL) $*_level
+
+eco2_%:
+	@$(MAKE) --no-print-directory LEVEL=$(ECO2_LEVEL) $*
+
+# Metal-only change on the base's final database, at the ECO level
+.PHONY: metal_edit metal_final gds_metal
+metal_edit:
+	@$(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) gds
+	@mkdir -p $(RESULTS_DIR) $(REPORT_DIR) $(FLOW_DIR)/logs/asap7/saponite_r2c/$(LEVEL_VARIANT) $(FLOW_DIR)/objects/asap7/saponite_r2c/$(LEVEL_VARIANT)
+	@$(call run_stage,metal_edit,$(KEY_DIR)/metal_edit.key,$(RESULTS_DIR)/5_route.odb,\
+	  ECO_START_DB=$(BASE_RESULTS)/6_final.odb ECO_START_SPEF=$(BASE_RESULTS)/6_final.spef ECO_TABLE=$(ECO2_TABLE) \
+	    ECO_REPORT=$(REPORT_DIR)/5_metal_edit.rpt $(call flow_script,$(DESIGN_HOME)/flow/eco2/eco.tcl) && \
+	  cp $(BASE_RESULTS)/5_route.sdc $(BASE_RESULTS)/scan_chains.txt $(BASE_RESULTS)/spare_islands.txt $(RESULTS_DIR)/,\
+	  --after $(FLOW_DIR)/keys/base1200b/gds.key $(ECO2_TABLE) $(DESIGN_HOME)/flow/eco2/eco.tcl $(FUNC_SDC) \
+	  $(DESIGN_HOME)/constraints/saponite_r2c_scan_shift.sdc $(LEVEL_SETTINGS))
+
+# Final database, netlist, DEF, parasitics and GDS of the change
+metal_final: metal_edit
+	@$(call run_stage,metal_final,$(KEY_DIR)/metal_final.key,$(RESULTS_DIR)/6_final.def,$(FLOW_RUN) do-finish,--after $(KEY_DIR)/metal_edit.key)
+
+gds_metal: synth metal_final
+	@$(call run_stage,metal_gds,$(KEY_DIR)/metal_gds.key,$(RESULTS_DIR)/6_final.gds,$(FLOW_RUN) do-gds && cp $(BASE_RESULTS)/bump_sources.toml $(RESULTS_DIR)/,--after $(KEY_DIR)/metal_final.key)
+
 
 # Own checks of the ECO layout
 # The same targets run on the ECO's results, its patched RTL and bench,
