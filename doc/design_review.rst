@@ -603,3 +603,139 @@ specification's Speed grade 1.2 GHz section includes each fix.
        It failed on run 22's layout, whose macro clock buffers gave 195 ps
        at SS, and the tree stage now clocks each macro through a BUFx4.
      - Clock slew check (runs 22 and 24).
+
+Spare-cell base and ECO 2 review
+--------------------------------
+
+The spare-cell base lays the speed grade out again with islands of spare
+cells and a revision field of tie cells, as the level
+``saponite_r2c_1200b``, and ECO 2 changes it in metal alone as the level
+``saponite_r2c_eco2``. Rows M1 to M4 come from the review of the plan's
+section on spare cells and ECO 2. Rows N1 to N8 come from a review of the
+changed specification, interface document and RTL patches by a reviewer
+who was given only the statement of work, the specification and the
+change. That review took place while the base's first trial layouts ran,
+before the ECO's layout work. The specification's Spare-cell base section
+and the interface document's ECO 2 section include each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A first plan changed STATUS bit 3 and ID bit 0 with spare gates on
+       the address decode, which put two spare stages on
+       ``u_regs.core_read_data``, the speed grade's tightest class of path.
+       ECO 1 measured one tap of 14.4 fF there at -84.7 ps, mended only by
+       a new buffer, which a metal-only change cannot add.
+     - high
+     - STATUS bit 3 is dropped, the base takes ID bits 7:0 from tie cells,
+       so a revision moves a load between tie cells and no read
+       multiplexer input changes. The island mix holds AND2, OR2 and a
+       hold buffer.
+     - The ECO's table, which rewires no read multiplexer input (run 27),
+       and setup and hold of the ECO level at sign-off in both modes
+       (run 27).
+   * - M2
+     - With JOB_CYCLES split into a low 4-bit and a high 28-bit part behind
+       two gates, stopping only the low gate lets the carry clock the high
+       part (0x0000000F, 0x0000001F), and stopping only the high gate lets
+       the low part wrap (0xFFFFFFF0, 0xFFFFFFF1).
+     - medium
+     - One saturation register, set when the high part is all ones, the
+       low part 0xE and the job runs, stops both gates.
+     - The saturation bench on the ECO's RTL and on its routed netlist,
+       which reads JOB_CYCLES for 216 cycles after saturation (run 27).
+   * - M3
+     - Spare flops stitched after the chains are cut into 15 bands put a
+       row of islands into one band, 995 flops against 975.
+     - medium
+     - The islands are inserted after the first global placement and
+       before the band cut, so the cut counts the spare flops.
+     - Chain lengths of 982 and 983 (the stitch stage, run 26), the
+       floorplan check and the scan flush through every chain (run 26).
+   * - M4
+     - Laying out ``saponite_r2c_1200`` again with spares would replace
+       release 1.3 and leave it unbuilt and unsigned.
+     - medium
+     - The base is a level of its own with its own limits, and ECO 2
+       starts from it. The speed grade's scripts and settings are
+       unchanged: the base's own steps come in through its settings.
+     - ``make signoff`` at all five levels, with the released levels'
+       final layouts equal to run 25's (run 28).
+   * - N1
+     - The timer takes a TIELO output as a constant and turns off the
+       multiplexer arc that it gates, so the base never times the ID term
+       of bits 0 and 2 to 7. Moving bit 0 onto the TIEHI net makes that
+       term timed for the first time.
+     - medium
+     - The specification no longer says that a move keeps the crossing's
+       timing. It says that the move adds no load and that the change's
+       timing run and sign-off must time the new term. No constraint was
+       added, since the released levels share the constraint files.
+     - The ECO stage's timing of both modes and the ECO level's setup at
+       sign-off, which time the term (run 27).
+   * - N2
+     - STALL_CYCLES counts a stall of the job's last cycle in the first
+       cycle after DONE, because ``stall_cycle`` is registered, so the
+       count can step to 0xFFFFFFFF and saturate after DONE.
+     - medium
+     - The interface document gives this outcome in the ECO 2 table and,
+       for every release, in the counters' description.
+     - The saturation bench's job-end cases, which allow the one late
+       count (run 27).
+   * - N3
+     - With column channels of about 45 um, the offsets channel would be
+       15.7 um and 5.7 um between its hold bands, too narrow for an island
+       of 8.59 um.
+     - medium
+     - The specification gives the channels' widths: 42.7 um for each
+       column channel and 20.1 um for the offsets channel, 10.1 um between
+       its bands.
+     - The island stage's reach of 21.0 um over every row (run 26) and
+       the spare check on the final layout (run 26).
+   * - N4
+     - Nothing showed that the islands near the job control can build two
+       33-term compares with their registers and three gate enables, about
+       64 two-input reductions, with counter bits read only at QN.
+     - medium
+     - ECO 2's map is committed and the specification gives its size: 53
+       spare cells in 14 islands, NOR gates at the first level.
+     - The ECO's table and its timing at 833 ps (run 27).
+   * - N5
+     - The RTL patch turned ``u_bit0`` into a TIEHI, which the metal-only
+       change cannot do, so the RTL and the layout disagreed on the cell
+       and a later revision read from the RTL would go wrong.
+     - low
+     - The patch keeps ``u_bit0`` as a TIELO that drives nothing and
+       takes revision bit 0 from ``u_bit1``'s TIEHI, as the layout does.
+     - Equivalence of the ECO's netlist with its synthesized RTL at
+       sign-off (run 27).
+   * - N6
+     - The 134 spare flops sit on ungated leaves, about 1.2 uW each at
+       1.2 GHz, which adds to the fixed clock load that the idle and
+       partial-load budgets rest on.
+     - low
+     - Kept, since the flops must be on the tree for a metal-only change.
+       The release notes give the base's idle and full-load power against
+       the speed grade's.
+     - Power reports of the base and the speed grade (runs 25 and 26).
+   * - N7
+     - The specification gave no chain lengths for the base, which the
+       scan flush needs.
+     - low
+     - It gives 982 and 983 core flops and 103 lite flops, 9.83 us a
+       pattern.
+     - Floorplan check and scan flush (run 26).
+   * - N8
+     - The 1,094 RVT spares sit in the SLVT share's denominator and raise
+       the share that the functional logic may take.
+     - low
+     - The specification states the effect, and the release notes give
+       the share with and without the spares.
+     - SLVT count of the base (run 26).

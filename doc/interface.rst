@@ -115,7 +115,9 @@ Address    Name                Access  Reset        Description
 Bits 4:0 of the base address registers read as 0, so every base address
 is 32-byte aligned. The counters and COLUMN_BYTES are 32 bits, wrap
 around, are cleared when a job starts and keep their values after it
-ends. From release 1.4, STALL_CYCLES and JOB_CYCLES stop at 0xFFFFFFFF
+ends, except that STALL_CYCLES counts a stall of the job's last cycle in
+the first cycle after DONE, because the stall is registered before it is
+counted. From release 1.4, STALL_CYCLES and JOB_CYCLES stop at 0xFFFFFFFF
 instead (see ECO 2 (release 1.4)). STATUS.ERROR is 1 exactly when
 ERROR_CODE is not 0.
 
@@ -326,8 +328,8 @@ still draining
 ECO 2 (release 1.4)
 -------------------
 
-Release 1.4 (ECO 2) is built on the spare-cell base that the specification
-describes under Spare-cell base. It changes the value of ID and makes
+Release 1.4 (ECO 2) is a metal-only change of the spare-cell base that the
+specification describes under Spare-cell base. It changes the value of ID and makes
 STALL_CYCLES and JOB_CYCLES stop at all ones. Nothing else at the ports or
 in the registers changes.
 
@@ -359,8 +361,12 @@ START in the cycle of saturation       The clear, one core cycle after START as 
                                        cycle, because it counts only while BUSY
 A count at 0xFFFFFFFE when a job ends  JOB_CYCLES counts only while the job runs, so it
                                        keeps 0xFFFFFFFE until the next START clears it.
-                                       STALL_CYCLES likewise stays at 0xFFFFFFFE when no
-                                       more stall cycles come
+                                       STALL_CYCLES counts a stall of the job's last
+                                       cycle one cycle late, in the first cycle after
+                                       DONE, so it can still step to 0xFFFFFFFF and
+                                       saturate then. A read carried out in that cycle
+                                       returns 0xFFFFFFFE, and a later one 0xFFFFFFFF.
+                                       With no such stall it keeps 0xFFFFFFFE
 ``core_rst_n`` alone at saturation     Both counters and their saturation registers are
                                        cleared, and the counters read 0
 ``lite_rst_n`` alone at saturation     The counters are in the core domain and keep

@@ -1621,16 +1621,24 @@ the flow's tie repair handles only the library's LVT tie cell.
 
 A later metal-only change sets its revision by moving a bit's load to a tie
 cell of the other kind, for example bit 0's load onto the net of bit 1's
-TIEHI cell. No input of the read multiplexer changes, so the register read
-crossing (``u_regs.core_read_data``) keeps its timing. That crossing is the
-speed grade's tightest class of path, and in ECO 1 one extra tap on it cost
-110 ps at 889 ps.
+TIEHI cell. The base holds one TIEHI and seven TIELO cells, so any
+revision from 0x00 to 0xFF can be reached this way. No gate and no net of
+the read multiplexer changes, so the register read crossing
+(``u_regs.core_read_data``), the speed grade's tightest class of path, gets
+no new load. In ECO 1 one extra tap on that crossing cost 110 ps at 889 ps.
+Note that the timer takes a tie cell's output as a constant, so the ID
+select term of a bit on a TIELO is not timed in the base. A move to a
+TIEHI makes that bit's term timed for the first time, so the change's own
+timing run and its sign-off must time it.
 
 Island grid
 ~~~~~~~~~~~
 
 The spare cells stand in islands on a grid over the whole standard-cell
-area, the channels between the macros included. The core (272.16 by
+area, the channels between the macros included. The two column channels
+are 42.7 um wide, and the offsets channel between the two 256x128 macros is
+20.1 um wide, which leaves 10.1 um between its hold bands for an island of
+8.59 um. The core (272.16 by
 168.48 um) is cut into the fewest squares whose sides do not exceed 30 um,
 10 by 6 squares of 27.22 by 28.08 um. An island goes at the free row place
 nearest each square's centre. With the island at the centre, every point of
@@ -1695,7 +1703,9 @@ The islands are inserted after the first global placement and before the
 scan chains are cut into 15 equal bands. The equal-count cut then includes
 the spare flops, and each core chain stays within 1% (see Flop and scan
 budget). Spares stitched after the cut put a whole row of islands into one
-band, 995 flops against 975.
+band, 995 flops against 975. The 14,738 core flops, 120 of them spares,
+make chains of 982 and 983 flops, 9.83 us a pattern at 100 MHz, and the
+lite chain holds 103 flops with its 14 spares.
 
 Count, area and power
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1720,6 +1730,22 @@ this core alone needs 45 islands. The spares draw power at the clock pins
 of the 134 flops, which sit on ungated leaves, and as the leakage of all
 their cells. The base's power
 reports measure it, and the release notes give the figures.
+
+The spares count in the cell count and in the SLVT share. Since they are
+all RVT, they lower the share that the functional logic may take by about
+1.9% of itself, which the release notes give both ways.
+
+Building a change
+~~~~~~~~~~~~~~~~~
+
+The island mix can build ECO 2, which needs two 33-term AND functions with
+their saturation registers and three gate enables. Its map uses 53 spare
+cells in 14 islands around the job control, the furthest gate 45 um from
+the centre of its inputs, and closes timing at 833 ps with no hold delay
+(see the table of ECO 2 in the integration notes). Counter bits are read
+only at their flops' QN, so the first level of such a compare is made of
+NOR gates, and a wide compare takes the NOR3 and NOR2 gates of several
+islands.
 
 Pin-fed clock gates
 ~~~~~~~~~~~~~~~~~~~
