@@ -333,6 +333,18 @@ readme_picture: eco1_gds
 	PICTURE_DEF=$(ECO1_RESULTS)/6_final.def PICTURE_IMAGE=$(DESIGN_HOME)/doc/images/routed.png \
 	PICTURE_CONGESTION=$(ECO1_REPORTS)/saponite_r2c_readme_congestion.png PICTURE_WIDTH=800 $(flow_picture)
 
+# Layout pictures of the speed grade and of the spare-cell base, whose
+# islands are marked on a picture of its GDS
+PICTURE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+.PHONY: pictures
+pictures: speed1200_gds base1200b_gds
+	PICTURE_DEF=$(FLOW_DIR)/results/asap7/saponite_r2c/speed1200/6_final.def \
+	PICTURE_IMAGE=$(DESIGN_HOME)/doc/images/speed1200.png PICTURE_WIDTH=800 \
+	PICTURE_CONGESTION=$(FLOW_DIR)/reports/asap7/saponite_r2c/speed1200/saponite_r2c_picture_congestion.png \
+	  $(flow_picture)
+	$(PICTURE_PYTHON) $(DESIGN_HOME)/flow/picture_islands.py $(BASE_RESULTS)/6_final.gds \
+	  $(BASE_RESULTS)/spare_islands.txt $(DESIGN_HOME)/doc/images/base1200b.png
+
 # Report the worst setup and hold of the ECO's own register pins in both
 # modes, with the parasitics that the ECO level's sign-off extracted
 .PHONY: eco1_endpoints
@@ -654,7 +666,8 @@ OWN_CHECKS      := scan_flush four_state gate_checks gate_mutants check_floorpla
 ECO1_OWN_CHECKS := eco1_scan_flush eco1_four_state eco1_check_floorplan eco1_power eco1_sram_selects eco1_slvt \
                    eco1_views eco1_views_check
 OPEN_KEYS := power=partial_power eco1_power=partial_power speed1200_power=partial_power \
-             base1200b_power=partial_power eco2_power=partial_power
+             base1200b_power=partial_power eco2_power=partial_power \
+             base1200b_views_check=liberty_model eco2_views_check=liberty_model
 
 # $(1) configuration, $(2) level, $(3) own checks
 define level_signoff
@@ -781,8 +794,13 @@ metal_edit:
 	  $(DESIGN_HOME)/constraints/saponite_r2c_scan_shift.sdc $(LEVEL_SETTINGS))
 
 # Final database, netlist, DEF, parasitics and GDS of the change
+# The nets whose wires changed on each layer, against the base, go to
+# REPORT_DIR/6_wire_layers.rpt.
 metal_final: metal_edit
-	@$(call run_stage,metal_final,$(KEY_DIR)/metal_final.key,$(RESULTS_DIR)/6_final.def,$(FLOW_RUN) do-finish,--after $(KEY_DIR)/metal_edit.key)
+	@$(call run_stage,metal_final,$(KEY_DIR)/metal_final.key,$(RESULTS_DIR)/6_final.def,$(FLOW_RUN) do-finish && \
+	  $(PYTHON) $(DESIGN_HOME)/flow/eco2/wire_layers.py $(BASE_RESULTS)/6_final.def $(RESULTS_DIR)/6_final.def \
+	    > $(REPORT_DIR)/6_wire_layers.rpt && cat $(REPORT_DIR)/6_wire_layers.rpt,\
+	  --after $(KEY_DIR)/metal_edit.key $(DESIGN_HOME)/flow/eco2/wire_layers.py)
 
 gds_metal: synth metal_final
 	@$(call run_stage,metal_gds,$(KEY_DIR)/metal_gds.key,$(RESULTS_DIR)/6_final.gds,$(FLOW_RUN) do-gds && cp $(BASE_RESULTS)/bump_sources.toml $(RESULTS_DIR)/,--after $(KEY_DIR)/metal_final.key)
@@ -816,14 +834,15 @@ eco1_check_floorplan: eco1_gds
 
 # Hand-off views
 # make views writes the views of every level, release 1.1's into
-# build/views/, release 1.2's into build/views_eco1/ and the speed
-# grade's into build/views_1200/, and make views_check reads each back
+# build/views/, release 1.2's into build/views_eco1/, the speed grade's
+# into build/views_1200/, the spare-cell base's into build/views_1200b/
+# and ECO 2's into build/views_eco2/, and make views_check reads each back
 # once. The level targets write and read one
 # set from the final results, or from the saved results of another run
 # given as VIEWS_SOURCE, which the flow then leaves alone.
 .PHONY: views views_check views_level views_check_level release_views release_views_check
-views: release_views eco1_views speed1200_views
-views_check: release_views_check eco1_views_check speed1200_views_check
+views: release_views eco1_views speed1200_views base1200b_views eco2_views
+views_check: release_views_check eco1_views_check speed1200_views_check base1200b_views_check eco2_views_check
 
 release_views release_views_check: gds
 	@$(MAKE) --no-print-directory $(patsubst release_%,%_level,$@)

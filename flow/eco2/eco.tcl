@@ -75,15 +75,32 @@ foreach row $rows {
     }
   }
 }
-proc pin_slacks {names} {
+# Give a register's worst setup slack to the read path, to its own and
+# other logic, and to the spare flops, and its worst hold at QN
+proc register_slacks {names} {
   set found {}
   foreach name $names {
-    set pin [get_pins $name/QN]
-    lappend found [list $name [get_property $pin slack_max] [get_property $pin slack_min]]
+    set slacks [dict create read inf logic inf spare inf]
+    foreach path [find_timing_paths -from [get_pins $name/CLK] -path_delay max \
+                    -group_path_count 500 -endpoint_path_count 1] {
+      set end [get_full_name [get_property $path endpoint]]
+      set kind logic
+      if {[string match u_regs.core_read_data* $end]} {
+        set kind read
+      } elseif {[string match spare_* $end]} {
+        set kind spare
+      }
+      dict set slacks $kind [expr {min([dict get $slacks $kind], [get_property $path slack])}]
+    }
+    lappend found [list $name [dict get $slacks read] [dict get $slacks logic] [dict get $slacks spare] \
+      [get_property [get_pins $name/QN] slack_min]]
   }
   return $found
 }
-set before [pin_slacks [dict keys $tapped]]
+proc slack_text {slack} {
+  return [expr {$slack == inf ? "-" : [format %.1f $slack]}]
+}
+set before [register_slacks [dict keys $tapped]]
 
 # Rewire the table's pins
 # Global routing starts incrementally, so that only the nets whose pins
@@ -165,12 +182,13 @@ say "routed [dict size $touched] nets again"
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/5_metal_edit.spef
 read_timing $::env(OBJECTS_DIR)/5_metal_edit.spef
-set after [pin_slacks [dict keys $tapped]]
-say "tapped register: setup before, after; hold before, after (ps)"
+set after [register_slacks [dict keys $tapped]]
+say "tapped register: worst setup to the read path, to other logic and to the spare flops, then hold at QN, before and after (ps)"
 foreach entry_before $before entry_after $after {
-  lassign $entry_before name setup_before hold_before
-  lassign $entry_after -> setup_after hold_after
-  say [format "%s %.1f %.1f %.1f %.1f" $name $setup_before $setup_after $hold_before $hold_after]
+  lassign $entry_before name read_before logic_before spare_before hold_before
+  lassign $entry_after -> read_after logic_after spare_after hold_after
+  say [format "%s read %s %s logic %s %s spare %s hold %.1f %.1f" $name [slack_text $read_before] [slack_text $read_after] \
+    [slack_text $logic_before] [slack_text $logic_after] [slack_text $spare_after] $hold_before $hold_after]
 }
 
 set failed 0

@@ -86,12 +86,39 @@ if {$stage eq "final"} {
 # and the nets held constant (the scan enable tree under case analysis,
 # the tie cells) or without loads, so a driver counts as missing there
 # only if its net toggles in the simulation, has loads and is no clock.
+# At every stage an output with no load has no wire to extract, as the
+# unused spare cells' outputs have none.
 report_parasitic_annotation -report_unannotated > $folder/parasitics.rpt
 set file [open $folder/parasitics.rpt]
 set text [read $file]
 close $file
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
   fail "no driver count in $folder/parasitics.rpt"
+}
+set excused 0
+foreach line [lrange [split $text \n] 1 end] {
+  set pin_name [string trim $line]
+  if {$pin_name eq "" || [regexp {^Found} $pin_name] || $stage eq "place"} {
+    continue
+  }
+  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm [file tail $pin_name]] getNet]
+  set loads 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+  }
+  if {$loads == 0} {
+    incr excused
+  }
+}
+if {$excused > 0} {
+  puts "power: $excused unannotated drivers have no load"
+  set unannotated [expr {$unannotated - $excused}]
 }
 if {$stage eq "place"} {
   set excused 0

@@ -14,11 +14,12 @@ puts "slvt: counting the cells of $netlist"
 # Each instance starts on its own line with the cell name and then the
 # instance name, as the router writes the netlist.
 set counts [dict create L 0 R 0 SL 0]
+set spares 0
 set macros 0
 set others {}
 set file [open $netlist]
 while {[gets $file line] >= 0} {
-  if {![regexp {^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $line -> cell]} {
+  if {![regexp {^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $line -> cell instance]} {
     continue
   }
   if {$cell eq "module"} {
@@ -26,6 +27,9 @@ while {[gets $file line] >= 0} {
   }
   if {[regexp {_ASAP7_75t_(L|R|SL)$} $cell -> flavour]} {
     dict incr counts $flavour
+    if {[string match spare_* $instance]} {
+      incr spares
+    }
   } elseif {$cell in $macro_names} {
     incr macros
   } else {
@@ -55,6 +59,13 @@ foreach {flavour name} {L LVT R RVT SL SLVT} {
 }
 lappend lines [format "%-6s %8d" all $cells]
 lappend lines ""
+
+# Give the share without the spare cells, which are all RVT
+if {$spares > 0} {
+  lappend lines [format "Without the %d spare cells: %.2f%% SLVT of %d cells" $spares \
+                   [expr {100.0 * [dict get $counts SL] / ($cells - $spares)}] [expr {$cells - $spares}]]
+  lappend lines ""
+}
 if {$share <= $limit} {
   lappend lines [format "slvt: PASS %.2f%% SLVT, limit %s%%" $share $limit]
 } else {

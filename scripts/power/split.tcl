@@ -12,8 +12,9 @@ proc unit_of_name {name} {
   foreach {prefix unit} {
     u_ingress ingress u_parser parser u_offsets offsets u_egress egress
     u_regs regs u_control control u_core_reset_sync reset_sync u_lite_reset_sync reset_sync
+    spare spares
   } {
-    if {[string match $prefix.* $name]} {
+    if {[string match $prefix.* $name] || [string match ${prefix}_* $name]} {
       return $unit
     }
   }
