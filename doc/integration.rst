@@ -10,11 +10,14 @@ interface document, and the design and its budgets in the specification.
 These notes give what you need to place, clock, reset, power and test the
 block in the chip.
 
-These notes describe release 1.2, which is release 1.1 with ECO 1 made
-on its routed layout. The ECO keeps the outline, the pins, the placement
-of every released cell and the clock tree, so the figures of the layout
-come from run 16, the final layout of release 1.1, except where the ECO
-changed them (run 18). A figure from another run names its run.
+The sections up to Speed grade 1.2 GHz describe release 1.2, which is
+release 1.1 with ECO 1 made on its routed layout. The ECO keeps the
+outline, the pins, the placement of every released cell and the clock
+tree, so the figures of the layout come from run 16, the final layout of
+release 1.1, except where the ECO changed them (run 18). The last sections
+describe the speed grade of release 1.3 and the spare-cell base and ECO 2
+of release 1.4, which keep release 1.2's outline, pins and pin order. A
+figure from another run names its run.
 
 Placement
 ---------
@@ -533,27 +536,179 @@ Static drop at 1.25 x full load    1.35% (estimate), against 3%
 Power at sign-off, full load       84.9 mW, macro estimates included
 =================================  ==============================================
 
+Spare-cell base and ECO 2
+-------------------------
+
+Release 1.4 adds two levels built on the speed grade. The spare-cell base
+(level ``saponite_r2c_1200b``) is the speed grade's function laid out again
+from synthesis with 60 islands of spare cells and a revision field of tie
+cells. ECO 2 (level ``saponite_r2c_eco2``) is a metal-only change of the
+base, and the interface document gives its register changes under ECO 2
+(release 1.4). Both levels keep release 1.2's outline, pins, pin order,
+bump sites and supply pins, and both run at the speed grade's clocks with
+its port delays. They take the speed grade's slot, and the clock rule and
+the budgets given above for the speed grade hold for them unchanged.
+
+======================  ======================  =========================
+Level                   Views                   Written by
+======================  ======================  =========================
+``saponite_r2c_1200b``  ``build/views_1200b/``  ``make base1200b_views``
+``saponite_r2c_eco2``   ``build/views_eco2/``   ``make eco2_views``
+======================  ======================  =========================
+
+The same targets with ``_check`` read the views back. Both folders hold
+the files listed under Hand-off views, and ECO 2's views replace the
+base's one for one. ``make base1200b_power`` and ``make eco2_power`` write
+the power and IR reports into ``build/base1200b/power/`` and
+``build/eco2/power/``.
+
+The base's trees are built anew and ECO 2 keeps them, so your tree must
+balance against the insertion delays below, which the Liberty models of
+both levels give alike (runs 26 and 27, rising edge, no transition at the
+port, no derate). The models' minimum ``core_clk`` period is 819 ps at SS,
+596 ps at TT and 491 ps at FF. Where a macro lies on a path or in a tree,
+these figures are estimates (see What the views rest on).
+
+=========  ==============  ==============  ==============
+Clock      SS              TT              FF
+=========  ==============  ==============  ==============
+core_clk   369 to 507 ps   266 to 353 ps   205 to 265 ps
+lite_clk   153 to 164 ps   113 to 121 ps   89 to 97 ps
+=========  ==============  ==============  ==============
+
+Spare cells
+~~~~~~~~~~~
+
+An island is one row of fixed RVT cells, 8.59 um wide, with one TIELO
+cell, 15 spare gates and two scan flops on ``core_clk``. The specification
+lists its cells under Spare-cell base. The gates' inputs and the flops' D
+are tied to the island's TIELO net (``spare_017_low`` in island
+``spare_017``), and the names give island and kind, for example
+``spare_017_nand3``, ``spare_053_nor2_0`` and ``spare_018_flop_0``.
+
+=====  =======  ==========  ==================================================
+Kind   Islands  Cells each  Place
+=====  =======  ==========  ==================================================
+grid   45       18          Centre of a 27.22 by 28.08 um square with row space
+dense  7        20          Register port, 2 more flops on ``lite_clk``
+dense  2        18          Job control (``u_control``)
+cover  6        18          Added where a row lay beyond 22 um of the others
+=====  =======  ==========  ==================================================
+
+The placement stage writes the island table
+``build/flow/results/asap7/saponite_r2c/base1200b/spare_islands.txt``. It
+gives each island's lower left corner, width, kind, lite flops, cell count
+and distance to its nearest island (12.4 to 28.1 um). The spare flops are
+in the scan chains and on their clock's ungated tree, so a change that uses
+one rewires only its D and QN.
+
+Later metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later fix of the base in its metal layers is built as ECO 2 was:
+
+- Map each new gate onto a free spare of its kind in an island near its
+  inputs.
+- Write each connection as a row of island, cell, pin and net, as in
+  ``eco/eco2/spare_map.tsv``, where an island of ``-`` marks a cell of the
+  design. Leave unused spare inputs on their island's TIELO net, because
+  the spare check fails on a floating input.
+- Add, remove, move or resize no cell, and route only the nets that gain
+  or lose a pin.
+- Close hold with a spare HB1xp67 or a pair of spare buffers.
+- Set the revision by moving a revision bit's load to a tie net of the
+  other kind.
+
+ECO 2 took 53 cells in the 14 islands around the job control, among them
+13 of their 14 NOR3 and 17 of their 28 NOR2 gates, so a change there must
+reach further for those kinds. Each tap on a register's QN adds load, and
+over the 64 counter bits ECO 2 lowered the worst setup to the rest of the
+logic from 94.8 to 43.8 ps (run 27), as the ECO stage's report shows. The
+detailed router can also rip up neighbours of the touched nets (six in
+ECO 2), so compare the two layouts by layer and count those nets in the
+goal on rerouted nets.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Bit N of ID comes from tie cell ``u_control.u_revision.u_bitN`` over the
+net ``u_control.u_revision.revision[N]`` to one pin of the read
+multiplexer.
+
+===  ===============  ====================  =========================
+Bit  Load             Base                  ECO 2
+===  ===============  ====================  =========================
+0    ``_071254_ B1``  ``u_bit0``, TIELO, 0  ``u_bit1``'s TIEHI net, 1
+1    ``_071265_ B1``  ``u_bit1``, TIEHI, 1  As the base
+2    ``_071280_ A2``  ``u_bit2``, TIELO, 0  As the base
+3    ``_071295_ A2``  ``u_bit3``, TIELO, 0  As the base
+4    ``_071317_ A3``  ``u_bit4``, TIELO, 0  As the base
+5    ``_071329_ B1``  ``u_bit5``, TIELO, 0  As the base
+6    ``_071345_ A2``  ``u_bit6``, TIELO, 0  As the base
+7    ``_086534_ B1``  ``u_bit7``, TIELO, 0  As the base
+===  ===============  ====================  =========================
+
+On ECO 2 ``u_bit0`` drives no load, and its net is free for a later move.
+Revision 0x04, for example, moves bit 2's load onto the TIEHI net and the
+loads of bits 0 and 1 onto a TIELO net. Note that the timer takes a tie
+cell's output as a constant, so a bit's select term is not timed while its
+load sits on a TIELO net. A move onto the TIEHI net makes that term timed
+for the first time, as bit 0's was on ECO 2, so the change's own timing
+run and its sign-off must cover it.
+
+Figures
+~~~~~~~
+
+=================================  ============================  ==============
+Quantity                           Base (run 26)                 ECO 2 (run 27)
+=================================  ============================  ==============
+Setup at SS, sign-off              +10.3 ps                      +11.8 ps
+Hold inside the block, FF          +15.1 ps                      +15.1 ps
+Cells of the final netlist         75,891 (1,094 spares)         75,891
+SLVT share of cells                4.58% (4.65% without spares)  4.58%
+Scan chains                        982 or 983 core, 103 lite     As the base
+Clock slew at SS, worst            134.5 ps                      134.5 ps
+Cell power at TT, full load        25.08 mW                      25.08 mW
+Partial load and idle              54.8% and 6.5%                54.9% and 6.5%
+Leakage at TT, full load and idle  0.052 and 0.067 mW            As the base
+Static drop at 1.25 x full load    0.94% (estimate), against 3%  0.94%
+Power with macros (estimate)       85.27 mW                      85.28 mW
+=================================  ============================  ==============
+
 Open items
 ----------
 
-Two items are open at sign-off:
+Three items are open at sign-off:
 
-- Partial load draws 54.3% of full-load standard-cell power against 45%
-  (12.45 of 22.94 mW at TT in run 16, 12.46 of 22.95 mW on the ECO
-  level's layout in run 18). Partial load carries 0.55 of full
-  load's beats, and only the column captures scale below that (review row
-  Q1). Two-level gating (run 8, 57.3%) and holding the front end's slot
-  select and egress's source state between beats (run 9, 54.6%) were the
-  measured attempts, and what remains follows the beat rate in the front
-  end and egress.
+- Partial load draws 54.3% of full-load standard-cell power at the three
+  released levels, 54.8% on the spare-cell base and 54.9% on ECO 2,
+  against 45%. At TT this is 12.45 of 22.94 mW in run 16, 13.37 of
+  24.64 mW on the speed grade in run 24, 13.75 of 25.08 mW on the base in
+  run 26 and 13.76 of 25.08 mW on ECO 2 in run 27. Partial load carries
+  0.55 of full load's beats, and only the column captures scale below that
+  (review row Q1). Two-level gating (run 8, 57.3%) and holding the front
+  end's slot select and egress's source state between beats (run 9, 54.6%)
+  were the measured attempts, and what remains follows the beat rate in
+  the front end and egress.
 - The sign-off command's mutant check catches 25 or 26 of 30 mutants over
-  all modules, against its bar of 26, at both levels (runs 17 and 18).
-  The survivors change only clock gate enables (7, 12, 24 and 29) or an
-  OR operand that a one-hot select holds at zero (13), which no port
-  shows, and whether the command's proof of mutant 13 ends within its
-  20 s CPU limit decides the count. ``make gate_mutants`` stands in and
-  shows the testbench's gate checker catching 7, 12, 24 and 29 and the
-  control survivors 93 and 103. This is held as a fault of the command.
+  all modules at the three released levels, against its bar of 26, and
+  caught 26 at each of them in run 25. The survivors change only clock
+  gate enables (7, 12, 24 and 29) or an OR operand that a one-hot select
+  holds at zero (13), which no port shows, and whether the command's proof
+  of mutant 13 ends within its 20 s CPU limit decides the count. ``make
+  gate_mutants`` stands in and shows the testbench's gate checker catching
+  7, 12, 24 and 29 and the control survivors 93 and 103. This is held as a
+  fault of the command. The base and ECO 2 passed the check in runs 26 and
+  27.
+- The Liberty models of the base and ECO 2 read ``m_axi_wready``'s setup
+  at SS up to 8.3 ps more optimistic than the routed block (18.5 against
+  10.1 ps on the base, 20.3 against 12.0 ps on ECO 2), against the
+  readback's 3 ps bound. At TT the difference is 5.4 ps, and every other
+  port is within the bound. The block's worst path from that pin runs
+  through full adders to ``u_egress.reserved_rows[1]``, a register clocked
+  68 ps before the mean arrival from which the port budgets count. The
+  cause was not found. If you time the chip with these models, keep at
+  least 8.3 ps of margin at ``m_axi_wready``'s setup.
 
 Hold inside the block is +6.7 ps at FF (runs 16 and 18), on a column
 register's path to its macro's write data, and at least 22.5 ps on the

@@ -1,6 +1,123 @@
 Saponite-R2C release notes
 ==========================
 
+Release 1.4
+-----------
+
+Release 1.4 adds two levels to release 1.3, a spare-cell base of the speed
+grade and ECO 2, a metal-only change of that base. The base (level
+``saponite_r2c_1200b``) is the speed grade's function laid out again from
+synthesis at 833 ps, with 60 islands of spare cells and an ID revision
+field built from tie cells. ECO 2 (level ``saponite_r2c_eco2``) makes
+JOB_CYCLES and STALL_CYCLES stop at 0xFFFFFFFF and reads ID 0x52324303. It
+is built from the base's spare cells in the metal layers alone. Both keep
+release 1.2's outline, pins, pin order and bump sites, so either takes the
+speed grade's slot in the chip. The three levels of release 1.3 are
+unchanged and are still built and signed off from the same checkout. The
+figures of all five levels are in the README.
+
+=============================  ============  ============  ============
+Item                           Speed grade   Base          ECO 2
+=============================  ============  ============  ============
+ID                             0x52324302    0x52324302    0x52324303
+Setup at SS                    +15.5 ps      +10.3 ps      +11.8 ps
+Hold at FF                     +15.8 ps      +15.1 ps      +15.1 ps
+Synthesized cells              55,803        55,927        56,399
+Cell area                      11,049 um2    11,178 um2    11,178 um2
+Cell power, full load          24.64 mW      25.08 mW      25.08 mW
+Partial load                   54.3%         54.8%         54.9%
+Idle                           4.8%          6.5%          6.5%
+SLVT share                     6.20%         4.58%         4.58%
+Static IR at 1.25 x            1.35%         0.94%         0.94%
+Power with macros              84.85 mW      85.27 mW      85.28 mW
+Clock slew at SS               124.6 ps      134.5 ps      134.5 ps
+Core tree behind lite tree     271.5 ps      255.1 ps      255.1 ps
+Gate lead from a pin           155.2 ps      153.6 ps      153.6 ps
+Core chains, lite chain        974-975, 89   982-983, 103  982-983, 103
+Throughput, full load          960 permille  960 permille  960 permille
+=============================  ============  ============  ============
+
+The speed grade's figures are from run 25, the base's from run 26 and ECO
+2's from run 27. Cell power is measured at TT, and partial load and idle
+are shares of full load. The IR drop and the power with macros rest on the
+macros' power estimates. ECO 2's netlist holds the base's cells, so its
+synthesized count is that of its own synthesis, the reference of its
+equivalence check.
+
+Spare cells
+  The placement stage inserts the islands after the first global placement
+  and before the scan chains are cut, so the spare flops are spread over
+  the chains. The 60 islands hold 1,094 cells in 144.2 um2 (60 TIELO, 900
+  gates and 134 scan flops). Of the flops, 120 are on ``core_clk`` and 14
+  on ``lite_clk`` in the 7 islands over the register port. The spare flops
+  sit on ungated leaves and draw 0.48 mW at full load (0.29 mW in their
+  leaf buffers and 0.19 mW at their clock pins), 0.48 mW at partial load
+  and 0.47 mW idle. Idle cell power therefore rises from 1.18 to 1.62 mW. All spares
+  are RVT, which lowers the SLVT share to 4.58% (4.65% without them). The
+  14 clock gates whose enables start at a pin are ICGx3 on the base, which
+  keeps their worst lead at 153.6 ps against the 160 ps limit.
+
+Revision field
+  Bits 7:0 of ID come from eight RVT tie cells,
+  ``u_control.u_revision.u_bit0`` to ``u_bit7``, which synthesis keeps as
+  they are. On the base only ``u_bit1`` is a TIEHI cell, so ID reads
+  0x52324302 as in release 1.2. A later change sets the revision by moving
+  a bit's load to a tie net of the other kind, and the read multiplexer
+  does not change. ECO 2 moves bit 0's load from ``u_bit0``'s TIELO net
+  onto ``u_bit1``'s TIEHI net.
+
+ECO 2
+  ECO 2 connects 53 spare cells in 14 islands around the job control with
+  184 pin connections, which ``eco/eco2/spare_map.tsv`` lists. Two spare
+  flops hold the saturated state of the two counters, and trees of NOR and
+  NAND gates over the counter bits detect all ones. The enables of the
+  clock gates ``u_control.u_gate_stall_cycles``, ``u_gate_job_cycles_low``
+  and ``u_gate_job_cycles_high`` move onto new AND2 outputs. No cell is
+  added, removed, moved or resized. The ECO stage routes the 140 touched
+  nets again, and the detailed router also rerouted six neighbouring nets,
+  so the wires of 146 nets changed. M1 changed on 141 of them, the 140
+  touched nets and the neighbour ``_019487_``.
+
+  The first map missed setup by 26.7 ps on the path from a counter bit
+  through the compare to a spare flop's D, because its next state ended in
+  a NAND2 and an AND2. The second map ends in one AOI22 with the clear on
+  its second pair and takes the first level's NOR gates from the nearest
+  islands. At the ECO stage's extraction it has +6.3 ps of setup and
+  +15.1 ps of hold in ``func`` (+360.9 and +15.1 ps in ``scan_shift``), and
+  it needs no hold delay.
+
+Checks
+  A new spare check passes on both levels. Each logic cell lies within
+  22.0 um of an island, and no spare input floats. The check was seen to
+  fail on the speed grade's layout, which has no spares, at a reach of
+  15 um, and with one spare input disconnected. A new saturation bench
+  passes on ECO 2's RTL and on its routed netlist, where the counters are
+  loaded by forcing their flops' D pins. It fails on the base's routed
+  netlist, which reads ID 0x52324302 and lets the counters wrap. The
+  sign-off's frozen check holds ECO 2 to the base's ports, pins, pin order,
+  outline, base layers and clock tree, and its goals allow no added,
+  removed, moved or resized cell. The mutant check passed at both new
+  levels. The readback of the views finds both levels' Liberty models up
+  to 8.3 ps optimistic at ``m_axi_wready``'s setup, which is open (see
+  Saponite-R2C integration notes, Open items).
+
+Weaknesses found and not changed
+  - The spare check's furthest logic cell lies at 22.0 um, the reach
+    itself, so the base has no margin on it.
+  - The spares are 1.9% of the cells, not the 1% first estimated, because
+    a grid of 30 um squares over this core alone needs 45 islands.
+  - The spare flops raise idle power from 4.8% to 6.5% of full load,
+    within the 15% limit.
+  - The detailed router rerouted six nets beyond the 140 that ECO 2
+    touched, and one of them changed on M1. The ECO goal on rerouted nets
+    now counts them.
+  - ECO 2's furthest gate, ``spare_009_nor3`` in the job counter's compare,
+    lies 44.9 um from the centre of its inputs. It meets timing, but the
+    14 islands that ECO 2 used have one NOR3 gate left for a later change.
+  - The timer takes tie outputs as constants, so the select terms of the
+    revision bits on TIELO cells are not timed on the base. ECO 2's move of
+    bit 0 made its term timed for the first time, at the ECO level.
+
 Release 1.3
 -----------
 
