@@ -30,6 +30,8 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 23   (w)      routed ECO (u)      +13.3      0        +16.5                      45,854
 24   7125651  GDS, sign-off (v)   +15.5 (d)  0        +15.8 (d)  6 (t)      0    45,854 (58%)
 25   cd32e7a  GDS, sign-off (x)   +15.5 (d)  0        +15.8 (d)  6 (t)      0    45,854 (58%)
+26   (y)      GDS, sign-off (z)   +10.3 (d)  0        +15.1 (d)  13 (t)     0    45,854 (58%)
+27   (y)      ECO, sign-off (aa)  +11.8 (d)  0        +15.1 (d)             0    45,854 (58%)
 ===  =======  ==================  =========  =======  =========  =========  ===  ==========================
 
 (a) Ideal clocks and no wire load; placement repair closes it.
@@ -80,6 +82,13 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 (x) Clean make signoff of release 1.3 in a fresh clone, all three
     levels; SIGNOFF PASS at each. The slack is the speed grade's; the
     released levels repeated run 19's figures.
+(y) Commits 0549be1 to the release 1.4 commit, with the trials of each
+    record in the working checkout on top of 0549be1.
+(z) Spare-cell base, level ``saponite_r2c_1200b``, at 833 ps, with its
+    whole sign-off recorded; the trials of the tree stage are in the
+    record.
+(aa) ECO 2 on run 26's database, level ``saponite_r2c_eco2``, metal only;
+     the ECO routes its touched nets and six neighbours.
 
 Each run has its record in this folder under its number and title. Runs
 5 to 7 are analyses without a flow run of their own, so they have no row:
