@@ -27,6 +27,20 @@ saponite_r2c_1200,setup_slack_ns,0.015537
 saponite_r2c_1200,synth_cells,55803
 saponite_r2c_1200,timed_endpoints,64584
 saponite_r2c_1200,wire_length_um,728970
+saponite_r2c_1200b,bench_throughput_permille,960
+saponite_r2c_1200b,cell_area_um2,11177.6
+saponite_r2c_1200b,core_area_um2,45853.5
+saponite_r2c_1200b,die_area_um2,47775.7
+saponite_r2c_1200b,excepted_endpoints,16
+saponite_r2c_1200b,exceptions,6
+saponite_r2c_1200b,hold_slack_ns,0.01509
+saponite_r2c_1200b,max_delays_ns,0.416
+saponite_r2c_1200b,period_ns,0.833
+saponite_r2c_1200b,power_mw,85.2696
+saponite_r2c_1200b,setup_slack_ns,0.010296
+saponite_r2c_1200b,synth_cells,55927
+saponite_r2c_1200b,timed_endpoints,64852
+saponite_r2c_1200b,wire_length_um,744119
 saponite_r2c_eco1,bench_throughput_permille,960
 saponite_r2c_eco1,cell_area_um2,10822.2
 saponite_r2c_eco1,core_area_um2,45853.5
@@ -41,3 +55,17 @@ saponite_r2c_eco1,setup_slack_ns,0.01617
 saponite_r2c_eco1,synth_cells,55587
 saponite_r2c_eco1,timed_endpoints,64584
 saponite_r2c_eco1,wire_length_um,714667
+saponite_r2c_eco2,bench_throughput_permille,960
+saponite_r2c_eco2,cell_area_um2,11177.6
+saponite_r2c_eco2,core_area_um2,45853.5
+saponite_r2c_eco2,die_area_um2,47775.7
+saponite_r2c_eco2,excepted_endpoints,16
+saponite_r2c_eco2,exceptions,6
+saponite_r2c_eco2,hold_slack_ns,0.01509
+saponite_r2c_eco2,max_delays_ns,0.416
+saponite_r2c_eco2,period_ns,0.833
+saponite_r2c_eco2,power_mw,85.2762
+saponite_r2c_eco2,setup_slack_ns,0.011801
+saponite_r2c_eco2,synth_cells,56399
+saponite_r2c_eco2,timed_endpoints,64856
+saponite_r2c_eco2,wire_length_um,747111
