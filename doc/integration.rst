@@ -706,8 +706,10 @@ Three items are open at sign-off:
   readback's 3 ps bound. At TT the difference is 5.4 ps, and every other
   port is within the bound. The block's worst path from that pin runs
   through full adders to ``u_egress.reserved_rows[1]``, a register clocked
-  68 ps before the mean arrival from which the port budgets count. The
-  cause was not found. If you time the chip with these models, keep at
+  68 ps before the mean arrival from which the port budgets count. At
+  the readback's 19 ps clock slew the model's arc reads 4.4 ps easier than
+  the block's path, and the clock driver's 4.0 ps comes on top at the
+  model's pin. If you time the chip with these models, keep at
   least 8.3 ps of margin at ``m_axi_wready``'s setup.
 
 Hold inside the block is +6.7 ps at FF (runs 16 and 18), on a column

@@ -94,8 +94,11 @@ The views readback found the Liberty model 8.3 ps more optimistic than the
 block at ``m_axi_wready``'s setup at SS (18.5 against 10.1 ps), against the
 3 ps bound. The block's worst path from that pin runs through full adders
 to ``u_egress.reserved_rows[1]``, which is clocked 68 ps before the mean
-arrival from which the port budget counts. The cause was not found, and
-the item is open.
+arrival from which the port budget counts. In the readback the model's setup arc, at the 19 ps slew of the clock
+port, reads 4.4 ps easier than the block's path (-19.4 against -15.0 ps),
+and the clock port's driver adds 4.0 ps at the model's clock pin on top,
+so the model's arc follows the clock slew more than this deep path does. No change was
+tried for it, and the item is open.
 
 What the spares cost
 --------------------

@@ -32,6 +32,7 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 25   cd32e7a  GDS, sign-off (x)   +15.5 (d)  0        +15.8 (d)  6 (t)      0    45,854 (58%)
 26   (y)      GDS, sign-off (z)   +10.3 (d)  0        +15.1 (d)  13 (t)     0    45,854 (58%)
 27   (y)      ECO, sign-off (aa)  +11.8 (d)  0        +15.1 (d)             0    45,854 (58%)
+28   1e73422  GDS, sign-off (ab)  +11.8 (d)  0        +15.1 (d)  13 (t)     0    45,854 (58%)
 ===  =======  ==================  =========  =======  =========  =========  ===  ==========================
 
 (a) Ideal clocks and no wire load; placement repair closes it.
@@ -89,6 +90,9 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
     record.
 (aa) ECO 2 on run 26's database, level ``saponite_r2c_eco2``, metal only;
      the ECO routes its touched nets and six neighbours.
+(ab) Clean make signoff of release 1.4 in a fresh clone, all five levels;
+     SIGNOFF PASS at each. The slack is ECO 2's; the other levels repeated
+     runs 25 and 26.
 
 Each run has its record in this folder under its number and title. Runs
 5 to 7 are analyses without a flow run of their own, so they have no row:
