@@ -666,8 +666,7 @@ OWN_CHECKS      := scan_flush four_state gate_checks gate_mutants check_floorpla
 ECO1_OWN_CHECKS := eco1_scan_flush eco1_four_state eco1_check_floorplan eco1_power eco1_sram_selects eco1_slvt \
                    eco1_views eco1_views_check
 OPEN_KEYS := power=partial_power eco1_power=partial_power speed1200_power=partial_power \
-             base1200b_power=partial_power eco2_power=partial_power \
-             base1200b_views_check=liberty_model eco2_views_check=liberty_model
+             base1200b_power=partial_power eco2_power=partial_power
 
 # $(1) configuration, $(2) level, $(3) own checks
 define level_signoff
@@ -857,6 +856,9 @@ VIEWS_ENV      = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR) \
 
 # Write the GDS, netlists, abstract, parasitics, constraints, timing
 # models and south pin order
+# Each corner's model is written in a session of its own. model_arcs.py
+# adds to it the paths through output-to-output cell arcs, which the model
+# writer leaves out and write_model.tcl measures.
 views_level:
 	@if [ "$(VIEWS_SOURCE)" = "$(RESULTS_DIR)" ]; then $(MAKE) --no-print-directory gds; fi
 	@for file in 6_final.odb 6_final.def 6_final.spef 6_final.gds bump_sources.toml; do \
@@ -876,6 +878,8 @@ views_level:
 	  done; \
 	  echo "views: timing model at $$corner"; \
 	  $(VIEWS_ENV) VIEWS_CORNER=$$corner $(call flow_script,$(VIEWS_SCRIPTS)/write_model.tcl) || exit 1; \
+	  $(PYTHON) $(VIEWS_SCRIPTS)/model_arcs.py $(VIEWS_DIR)/work/saponite_r2c_$$corner.written.lib \
+	    $(VIEWS_DIR)/work/saponite_r2c_$$corner.omitted.tsv $(VIEWS_DIR)/lib/saponite_r2c_$$corner.lib || exit 1; \
 	done
 
 # Read every view back and compare it with the routed design

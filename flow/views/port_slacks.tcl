@@ -43,8 +43,11 @@ if {$top eq "block"} {
 
 # Read the constraints
 # The project's constraints count port delays from the built trees. The
-# model's arcs are written without the derates, so the constraints' derates
-# apply to them here as they do at the chip.
+# model's clock-to-output arcs are written without the derates, so the
+# constraints' derates apply to them here as they do at the chip. Its setup
+# and hold arcs hold the derated paths, which no delay derate reaches here
+# (written from constraints without the derates, m_axi_wready's setup arc
+# at SS came out 36 ps smaller, run 29).
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC_FILE)
 set_propagated_clock [all_clocks]
