@@ -386,10 +386,24 @@ TT      0.70 V, 25 C         623 ps (run 16)    525 ps (run 16)
 FF      0.77 V, 0 C          515 ps (run 16)    389 ps (run 16)
 ======  ===================  =================  =================
 
-The models hold no derate. Apply your own derates to them, as the block's
-constraints apply 5% early and late to cells and nets. The models were
-written without the port drivers, so your drivers at the block's pins count
-once. All three models name the cell ``saponite_r2c`` (in the libraries
+The clock-to-output arcs and the insertion delays hold no derate. Apply
+your own derates to them, as the block's constraints apply 5% early and
+late to cells and nets. The setup and hold arcs already hold the block's
+paths with those derates, because no delay derate reaches a constraint
+arc: written from constraints without the derates, ``m_axi_wready``'s
+setup arc at SS came out 36 ps smaller on the spare-cell base (run 29).
+Don't derate the constraint arcs again. The models were written without
+the port drivers, so your drivers at the block's pins count once.
+
+The model writer does not follow a cell's output-to-output arcs, here the
+full adders' ``CON`` to ``SN`` arcs. The views script measures each port's
+setup and hold slacks with and without those arcs and adds the difference
+to the port's constraint arcs, and each model's header comment names the
+tables it changed. Since release 1.4.1 this corrects ``m_axi_wready``'s
+setup by up to 8.16 ps and ``s_axis_tvalid``'s hold by up to 2.19 ps on the
+spare-cell base and ECO 2 (see the release notes); the other levels change
+by less than 0.1 ps. The readback compares every port of each model with
+the routed block and allows 3 ps. All three models name the cell ``saponite_r2c`` (in the libraries
 ``saponite_r2c_ss``, ``saponite_r2c_tt`` and ``saponite_r2c_ff``), so you
 must read each corner in a timing run of its own, never two models in one.
 
@@ -678,7 +692,7 @@ Power with macros (estimate)       85.27 mW                      85.28 mW
 Open items
 ----------
 
-Three items are open at sign-off:
+One item is open at sign-off:
 
 - Partial load draws 54.3% of full-load standard-cell power at the three
   released levels, 54.8% on the spare-cell base and 54.9% on ECO 2,
@@ -690,27 +704,6 @@ Three items are open at sign-off:
   end's slot select and egress's source state between beats (run 9, 54.6%)
   were the measured attempts, and what remains follows the beat rate in
   the front end and egress.
-- The sign-off command's mutant check catches 25 or 26 of 30 mutants over
-  all modules at the three released levels, against its bar of 26, and
-  caught 26 at each of them in run 25. The survivors change only clock
-  gate enables (7, 12, 24 and 29) or an OR operand that a one-hot select
-  holds at zero (13), which no port shows, and whether the command's proof
-  of mutant 13 ends within its 20 s CPU limit decides the count. ``make
-  gate_mutants`` stands in and shows the testbench's gate checker catching
-  7, 12, 24 and 29 and the control survivors 93 and 103. This is held as a
-  fault of the command. The base and ECO 2 passed the check in runs 26 and
-  27.
-- The Liberty models of the base and ECO 2 read ``m_axi_wready``'s setup
-  at SS up to 8.3 ps more optimistic than the routed block (18.5 against
-  10.1 ps on the base, 20.3 against 12.0 ps on ECO 2), against the
-  readback's 3 ps bound. At TT the difference is 5.4 ps, and every other
-  port is within the bound. The block's worst path from that pin runs
-  through full adders to ``u_egress.reserved_rows[1]``, a register clocked
-  68 ps before the mean arrival from which the port budgets count. At
-  the readback's 19 ps clock slew the model's arc reads 4.4 ps easier than
-  the block's path, and the clock driver's 4.0 ps comes on top at the
-  model's pin. If you time the chip with these models, keep at
-  least 8.3 ps of margin at ``m_axi_wready``'s setup.
 
 Hold inside the block is +6.7 ps at FF (runs 16 and 18), on a column
 register's path to its macro's write data, and at least 22.5 ps on the

@@ -1,6 +1,41 @@
 Saponite-R2C release notes
 ==========================
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is release 1.4 with corrected Liberty timing models. The
+layouts, netlists, constraints and every other view of the five levels are
+release 1.4's. Only the timing models change, and only where a port's
+worst path runs through a full adder's ``CON`` to ``SN`` arc: the model
+writer does not follow a cell's output-to-output arcs, so such a port read
+easier in the model than in the block. The views script now measures each
+port's setup and hold slacks with and without those arcs, under the model
+writer's own conditions, and adds the difference to the port's constraint
+arcs (run 29). Each model's header comment lists the tables it changed.
+
+====================  ================================  ===========================
+Level                 Table                             Added at SS, TT, FF (ps)
+====================  ================================  ===========================
+1.1, 1.2              none                              -
+1.3 (speed grade)     ``s_axis_tvalid`` hold, rising    0.03, 0.07, 0.09
+1.4 base, 1.4 ECO 2   ``m_axi_wready`` setup, rising    8.16, 5.26, 3.76
+1.4 base, 1.4 ECO 2   ``m_axi_wready`` setup, falling   8.08, 5.18, 3.71
+1.4 base, 1.4 ECO 2   ``s_axis_tvalid`` hold, rising    2.19, 0.26, none
+====================  ================================  ===========================
+
+Read back against the routed block under the views' constraints, the base's
+and ECO 2's models now give ``m_axi_wready``'s setup at SS within 0.24 ps
+(8.3 ps optimistic in release 1.4), and every port of every level lies
+within 2.62 ps of the block at every corner, against the readback's 3 ps
+bound (run 29). A model whose arcs were written by the model writer alone
+is kept beside each model as ``work/saponite_r2c_CORNER.written.lib``.
+
+The sign-off command's mutant check no longer has pending rows at releases
+1.1, 1.2 and 1.3. It caught 26 of 30 at each of them in runs 25, 28 and
+29 and in CI, and its proof of mutant 13, whose time limit had decided the
+count, ended in 0.03 s at each level in run 29.
+
 Release 1.4
 -----------
 
@@ -97,9 +132,9 @@ Checks
   sign-off's frozen check holds ECO 2 to the base's ports, pins, pin order,
   outline, base layers and clock tree, and its goals allow no added,
   removed, moved or resized cell. The mutant check passed at both new
-  levels. The readback of the views finds both levels' Liberty models up
-  to 8.3 ps optimistic at ``m_axi_wready``'s setup, which is open (see
-  Saponite-R2C integration notes, Open items).
+  levels. The readback of the views found both levels' Liberty models up
+  to 8.3 ps optimistic at ``m_axi_wready``'s setup, which release 1.4.1
+  corrects.
 
 Weaknesses found and not changed
   - The spare check's furthest logic cell lies at 22.0 um, the reach

@@ -95,6 +95,8 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
      runs 25 and 26.
 
 Each run has its record in this folder under its number and title. Runs
-5 to 7 are analyses without a flow run of their own, so they have no row:
-run 5 splits run 3's power by unit and class, run 6 writes and reads back
-the hand-off views of run 3, and run 7 corrects the throughput count.
+5 to 7 and 29 are analyses without a flow run of their own, so they have
+no row: run 5 splits run 3's power by unit and class, run 6 writes and
+reads back the hand-off views of run 3, run 7 corrects the throughput
+count, and run 29 finds why the base's timing model was optimistic and
+writes every level's views again with the correction.
