@@ -31,6 +31,10 @@ within 2.62 ps of the block at every corner, against the readback's 3 ps
 bound (run 29). A model whose arcs were written by the model writer alone
 is kept beside each model as ``work/saponite_r2c_CORNER.written.lib``.
 
+Run 30, a clean ``make signoff`` of the release commit, gave SIGNOFF PASS
+at all five levels with every own check passing but partial-load power,
+and built the five layouts bit for bit as release 1.4's run 28.
+
 The sign-off command's mutant check no longer has pending rows at releases
 1.1, 1.2 and 1.3. It caught 26 of 30 at each of them in runs 25, 28 and
 29 and in CI, and its proof of mutant 13, whose time limit had decided the

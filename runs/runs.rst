@@ -33,6 +33,7 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 26   (y)      GDS, sign-off (z)   +10.3 (d)  0        +15.1 (d)  13 (t)     0    45,854 (58%)
 27   (y)      ECO, sign-off (aa)  +11.8 (d)  0        +15.1 (d)             0    45,854 (58%)
 28   1e73422  GDS, sign-off (ab)  +11.8 (d)  0        +15.1 (d)  13 (t)     0    45,854 (58%)
+30   3963515  GDS, sign-off (ac)  +11.8 (d)  0        +15.1 (d)  13 (t)     0    45,854 (58%)
 ===  =======  ==================  =========  =======  =========  =========  ===  ==========================
 
 (a) Ideal clocks and no wire load; placement repair closes it.
@@ -93,6 +94,9 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 (ab) Clean make signoff of release 1.4 in a fresh clone, all five levels;
      SIGNOFF PASS at each. The slack is ECO 2's; the other levels repeated
      runs 25 and 26.
+(ac) Clean make signoff of release 1.4.1 in a fresh clone, all five
+     levels; SIGNOFF PASS at each, with only partial-load power open. The
+     layouts are run 28's bit for bit; the slack is ECO 2's.
 
 Each run has its record in this folder under its number and title. Runs
 5 to 7 and 29 are analyses without a flow run of their own, so they have
