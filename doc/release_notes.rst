@@ -35,6 +35,16 @@ Run 30, a clean ``make signoff`` of the release commit, gave SIGNOFF PASS
 at all five levels with every own check passing but partial-load power,
 and built the five layouts bit for bit as release 1.4's run 28.
 
+Weaknesses found and not changed
+  - The second timing run of the correction disables the output-to-output
+    arcs, so it also loses their slews at the full adders' ``SN`` pins,
+    which the model writer keeps. At ``m_axi_wready`` the two agreed to
+    0.01 ps (run 29), and the script takes differences below 0.01 ps as
+    rounding.
+  - An output port whose clock-to-output path ran through such an arc
+    would need its delay arcs corrected, which the script refuses rather
+    than makes. No output port needed it at any level.
+
 The sign-off command's mutant check no longer has pending rows at releases
 1.1, 1.2 and 1.3. It caught 26 of 30 at each of them in runs 25, 28 and
 29 and in CI, and its proof of mutant 13, whose time limit had decided the
