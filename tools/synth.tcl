@@ -19,16 +19,22 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+set macro_kinds {fakeram7_64x256 fakeram_256x128}
+if {[info exists ::env(MACRO_KINDS)]} {
+  set macro_kinds $::env(MACRO_KINDS)
+}
+foreach kind $macro_kinds {
+  read_liberty $platform/lib/NLDM/$kind.lib
+}
 
 # Read the layout views for wire estimates
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_64x256.lef
-read_lef $platform/lef/fakeram_256x128.lef
+foreach kind $macro_kinds {
+  read_lef $platform/lef/$kind.lef
+}
 flow_source $platform/setRC.tcl
 
 # Bar the platform's crowded cells, latches and flops without scan twins

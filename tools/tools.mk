@@ -49,7 +49,7 @@ EQUIV_BUDGET  ?= 900
 EQUIV_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS     = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
                    $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
-                 $(EQUIV_LIB_DIR)/fakeram7_64x256.lib $(EQUIV_LIB_DIR)/fakeram_256x128.lib
+                 $(foreach kind,$(or $(MACRO_KINDS),fakeram7_64x256 fakeram_256x128),$(EQUIV_LIB_DIR)/$(kind).lib)
 equiv_comma   := ,
 equiv_space   := $(subst ,, )
 EQUIV_LIST     = [$(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))]
