@@ -126,7 +126,9 @@ Release 1.1 reads 0x52324301 and has bit 0 alone in IRQ_ENABLE and
 IRQ_STATUS, where bit 1 reads as 0 and ignores writes. Release 1.2 (ECO
 1) reads 0x52324302 and has bit 1 in both registers as well, and release
 1.4 (ECO 2) reads 0x52324303. A driver should check the low byte of ID
-before it uses bit 1.
+before it uses bit 1. The six-column engine of release 1.5 reads
+0x52324310, gives its column count in FIELDS bits 11:8 and answers OKAY at
+the registers of columns 6 and 7 (see Six-column derivative (release 1.5)).
 
 Software written for release 1.1 runs unchanged on release 1.2 if it
 writes 0 to IRQ_ENABLE bits 31:1, tests IRQ_STATUS bit 0 alone, and
@@ -377,3 +379,88 @@ JOB_CYCLES steps to 0xFFFFFFFF         Both gates stop, so the value stays exact
                                        0x0000000F or 0x0000001F (the carry stepping the
                                        high part on)
 =====================================  ==================================================
+
+Six-column derivative (release 1.5)
+-----------------------------------
+
+Release 1.5 adds a six-column engine with ECO 2's function (see ECO 2
+(release 1.4)) for channels whose records hold at most six fields. Its
+ports, resets, jobs, record format and output layout are those of the
+eight-column engine, and its clocks are release 1.2's (``core_clk`` at
+1.125 GHz). This section gives what differs. Column c
+receives field c for c = 0 to 5, and no column 6 or 7 is ever written.
+
+=========  ==================  ======  ==========  ==========================================
+Address    Name                Access  Reset       On the six-column engine
+=========  ==================  ======  ==========  ==========================================
+0x000      ID                  RO      0x52324310  Revision 0x10 in bits 7:0
+0x00C      FIELDS              RW      0x00000606  Bits 3:0, fields per record, 1 to 6 accepted
+                                                   at START. Bits 11:8, COLUMNS, read-only,
+                                                   read 6
+0x040+8c   COLUMN_BASE_LO[c]   RW      0           c = 0 to 5 as released. For c = 6 and 7 a
+                                                   read returns 0 and a write changes nothing,
+                                                   both with OKAY in every state, BUSY
+                                                   included
+0x044+8c   COLUMN_BASE_HI[c]   RW      0           As COLUMN_BASE_LO[c]
+0x0C0+4c   COLUMN_BYTES[c]     RO      0           c = 0 to 5 as released. For c = 6 and 7 a
+                                                   read returns 0 with OKAY in every state
+=========  ==================  ======  ==========  ==========================================
+
+FIELDS bits 11:8 read 0 on every released engine, and 0 there means eight
+columns. A write to FIELDS changes bits 3:0 alone when WSTRB[0] is 1, and
+bits 11:8 ignore it. Every other address keeps its released access and
+response, so an address outside the released map still answers SLVERR.
+
+====  =================  ==================================================
+Code  Name               On the six-column engine
+====  =================  ==================================================
+2     RECORD_HEADER      Cannot occur. A header holds at most 2 + 2 x 6 =
+                         14 bytes, so a record that passes code 1 (16 bytes
+                         or more) always holds its header
+7     CONFIG             START with FIELDS equal to 0 or above 6
+====  =================  ==================================================
+
+Each offsets row is written as 32 bytes with every WSTRB bit set. Words 0
+to 5 follow the released rule (COLUMN_BYTES[c] after the record, or 0 for
+c at or above FIELDS), and bytes 24 to 31 (words 6 and 7) are always 0.
+
+To serve both engines, a driver does the following:
+
+* It reads FIELDS bits 11:8 once after reset and takes 0 as eight columns.
+* It programs FIELDS at most that count, and the base registers of those
+  columns only. A value above the count is stored and read back, and the
+  next START ends the job with code 7.
+* It reads the low byte of ID for the register map's features. 0x10 and
+  above belong to the six-column line, which has bit 1 of IRQ_ENABLE and
+  IRQ_STATUS and the stopping counters of revision 0x03. The eight-column
+  line uses 0x04 to 0x0F for its later changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Write to FIELDS while BUSY
+     - Ignored and answered with SLVERR, as on the released engines. Bits
+       11:8 read 6 throughout
+   * - Write to FIELDS while idle with bits 11:8 other than 6
+     - Bits 3:0 take the write, bits 11:8 still read 6, and the write is
+       answered with OKAY
+   * - START with FIELDS 0 or 7 to 15
+     - The job starts and ends with code 7, and no record is processed
+   * - Write to COLUMN_BASE_LO[c] or COLUMN_BASE_HI[c] while BUSY
+     - SLVERR and no change for c = 0 to 5, as released. OKAY and no change
+       for c = 6 and 7
+   * - Write to a register of column 6 or 7 and a START, one after the other
+     - The port takes one write at a time, so the two never share a cycle.
+       The column register write answers OKAY and changes nothing, before
+       or after START, and the job is not affected
+   * - START and a read of a register of column 6 or 7 waiting in the same
+       ``lite_clk`` cycle
+     - The write is carried out first, as for any write and read. The read
+       returns 0 with OKAY
+   * - Read of COLUMN_BYTES[6] or COLUMN_BYTES[7] during a job
+     - 0 with OKAY
+   * - Read of FIELDS during a job
+     - The job's FIELDS in bits 3:0 and 6 in bits 11:8

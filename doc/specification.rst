@@ -1768,3 +1768,365 @@ When you change this base in its metal layers, keep to these rules:
   again.
 * Setup and hold are closed with spare cells alone. A spare hold buffer or
   a pair of spare buffers serves as a hold delay.
+
+Six-column derivative
+---------------------
+
+A second controller serves DDR5 channels whose tables hold at most six
+fields per record, and it takes a smaller engine. The six-column derivative
+is that engine, the level ``saponite_r2c_c6`` of release 1.5. It has ECO 2's
+function (JOB_CYCLES and STALL_CYCLES stop at all ones, and the revision
+field comes from tie cells) at six columns. It is built for a new tapeout,
+so its synthesis, memories, outline and layout are its own, and it holds
+spare cells as on the base. Release 1.5 is release 1.4.1 with this level
+added, and releases 1.1 to 1.4.1 do not change.
+
+The record format, the ports and their order, the clocks and the budgets
+are release 1.2's at 889 ps, and every rule of function and timing in this
+document that does not depend on the column count holds as written. The
+interface document gives the register changes under Six-column derivative
+(release 1.5).
+
+=================================  ======================  ===========================
+Item                               Release 1.4 (ECO 2)     Six-column derivative
+=================================  ======================  ===========================
+``COLUMNS``                        8                       6
+``core_clk`` and ``lite_clk``      833 and 1666 ps         889 and 1778 ps
+ID                                 0x52324303              0x52324310
+FIELDS at START, reset value       1 to 8, 8               1 to 6, 6
+FIELDS bits 11:8                   0 (eight columns)       6
+Staging macros                     Eight 64x256            Six 64x256
+Offsets macros                     Two 256x128             One 256x128, one 256x64
+Egress read sources                9                       7
+Error code 2                       Can occur               Cannot occur
+Outline                            Release 1.2's           Its own (see Outline)
+=================================  ======================  ===========================
+
+Function
+~~~~~~~~
+
+``COLUMNS`` is 6. FIELDS accepts 1 to 6 and resets to 6, and a START with
+FIELDS 0 or above 6 ends the job with CONFIG (code 7) before any record is
+processed. Error code 2 (RECORD_HEADER) cannot occur, because a header holds
+at most 2 + 2 x 6 = 14 bytes, less than the 16-byte minimum that code 1
+checks first. The parser's header check is taken out, and the ``errors``
+run expects codes 1 and 3 to 7.
+
+FIELDS bits 11:8 give the column count. They read 6 here and 0 at every
+released level, where 0 means eight columns, so one driver can serve both
+engines. ID bits 31:8 cannot carry the count because drivers match them,
+and a new address would answer SLVERR on the released engines. The
+registers of columns 6 and 7 keep their addresses. They read 0 and ignore
+writes with OKAY in every state, BUSY included.
+
+ID reads 0x52324310. Revision 0x10 opens the six-column line and leaves
+0x04 to 0x0F to later changes of the eight-column line. The revision comes
+from the tie cells of ``u_control.u_revision`` as on the base, with bit 4 on
+a TIEHI cell and the other seven bits on TIELO cells, so the ID select term
+of bit 4 is timed and that of bit 1 is not.
+
+Offsets row
+~~~~~~~~~~~
+
+A record's offsets row holds six 32-bit end offsets, 192 bits. Bits 127:0
+go to a 256x128 (``u_offsets.u_offsets_low``) and bits 191:128 to a 256x64
+(``u_offsets.u_offsets_high``, behind its own wrapper ``r2c_sram_256x64``).
+Both macros take the same address, chip enable and write enable, so a row
+is written and read in one cycle with the timing given under Columns and
+offsets. Egress writes every offsets row as 32 bytes with every WSTRB bit
+set, and bytes 24 to 31 are zero, as the words at or above FIELDS are.
+
+The kit's behavioural model of the 256x64 ORs a write into the old word, as
+the models of the released kinds do. The full-load run writes 600 records
+into the ring of 256 rows, so from record 257 on, words 4 and 5 would read
+back as the OR of two records' offsets. Simulation therefore uses the
+project's plain-write model of the 256x64, which the level's sign-off
+settings name in the same way as the models of the other two kinds.
+
+Memories
+~~~~~~~~
+
+===================  =========  =====  =====================  ==============  =======
+Macro                Size       Count  Use                    Footprint (um)  IR (mW)
+===================  =========  =====  =====================  ==============  =======
+``fakeram7_64x256``  64 x 256   6      Staging, one a column  33.25 x 46.80   5
+``fakeram_256x128``  256 x 128  1      Offsets bits 127:0     16.72 x 84.00   3
+``fakeram_256x64``   256 x 64   1      Offsets bits 191:128   16.72 x 42.00   3
+===================  =========  =====  =====================  ==============  =======
+
+The macros cover 6 x 1,556.1 + 1,404.5 + 702.2 = 11,443 um2. The IR column
+gives each macro's power at one access a cycle, 36 mW in all, and every
+figure in it is an estimate. The 256x64 counts at the 256x128's figure
+because the kit's Liberty gives both the same energy per access (1.345).
+Its timing tables are also the 256x128's, so the read path under Memories
+and the read path holds for it unchanged. Its pins are on M4 on its west
+edge at a 0.288 um pitch.
+
+Sizes
+~~~~~
+
+=============================  =============  ==================================
+Unit                           Planned cells  Basis
+=============================  =============  ==================================
+Scatter and column buffers     21,000         6 x 3,500
+Ingress and parser             8,000          As for eight columns
+Egress                         5,500          Seven read sources instead of nine
+Offsets                        2,500          One 192-bit row a record
+Registers and control          5,000          As released
+Total                          42,000
+Spare cells                    about 850      About 2% of the cells, as on the
+                                              base
+=============================  =============  ==================================
+
+Release 1.1 synthesized 55,733 cells for a plan of 50,000, 11% over, so
+about 47,000 cells is the likely count here. The specification's ceiling is
+84,000 cells, twice the plan.
+
+Clocks and budgets at 889 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, modes, uncertainties, port delays and corners are release
+1.2's, and the budgets under Timing budgets hold. The clock trees are new,
+however, and the budgets between the two clocks rest on them.
+
+Release 1.2's worst path runs from the ``lite_clk`` address register
+through the decode to ``u_regs.core_read_data``. It met by 16.2 ps only
+because the core tree reached its registers 193 to 334 ps after the lite
+tree. A new tree on a narrower die with fewer sinks comes earlier, and every
+picosecond of that comes off this path. The derivative also changes its
+read multiplexer, since the column count puts the FIELDS select on read
+data bits 9 and 10, and the timed ID select moves from bit 1 to bit 4. The
+tree stage therefore keeps the speed grade's target (see Clock trees under
+Speed grade 1.2 GHz). The mean arrival at the core registers stands 200 to 300 ps behind the
+mean arrival at the lite registers at SS, and the project's check measures
+it on the built tree. The register read path is closed first, and its slack
+is read as soon as the tree is built, ahead of the rest of the timing work.
+
+=================================  ======================  ===================================
+Path                               Budget                  Derivation
+=================================  ======================  ===================================
+``lite_clk`` to ``core_clk``       at least 1032 ps        889 - 57 + 200, at the offset's
+                                                           lower end
+``core_clk`` to ``lite_clk``       at least 532 ps         889 - 57 - 300, at the offset's
+                                                           upper end
+Gate enable from a pin             at least 282 ps         889 - 355 - 27 - 65 = 442 ps to
+                                                           the gate's edge, less a lead of
+                                                           at most 160 ps
+Bank gate enable from a register   at least 577 ps         889 - 27 - 65 - 160 = 637 ps, less
+                                                           about 60 ps of clock to output
+=================================  ======================  ===================================
+
+The offset also sets a floor under every path from a ``lite_clk`` register
+to a core register. The core edge that coincides with the launching lite
+edge arrives 200 to 300 ps later, so for hold the path must take at least
+the offset and 38 ps of uncertainty, 238 to 338 ps, plus the capturing
+flop's hold time and less the lite register's clock to output. The hold
+repair puts delay on these paths, and the paths the other way gain as much
+hold margin as the offset takes from their setup. Hold is repaired to the
+speed grade's margin of 14 ps.
+
+Every pin of both trees, the gates' and the macros' clock pins included,
+stays within 160 ps of slew in both modes at SS, TT and FF, for the reason
+given under Speed grade 1.2 GHz. The tree is built to meet the limit at SS,
+and the level's clock slew check reads every clock pin at each corner and
+mode on the final layout. The gates whose enables start at a pin lead their
+registers by at most 160 ps, and they are ICGx3 as on the base.
+
+Outline
+~~~~~~~
+
+The outline is a 1.6:1 rectangle at 53% starting utilization, counted from
+the trial netlist with the spares in, and it is fixed at the level's RTL
+freeze. The core is a whole number of 8-row groups high (2.16 um, also a
+whole number of M4 pitches), with a margin of 2.16 um on every side, and
+the specification bounds the die at 40,000 um2.
+
+Release 1.1 ended with 10,813 um2 of cells for 55,733 synthesized cells,
+about 0.19 um2 a cell with its scan flops, tree and repair. At that rate the
+plan's 42,000 cells take about 8,000 um2 and the likely 47,000 about
+8,900 um2. A trial netlist has no scan flops, tree or repair yet, so these
+figures are high. The core needs (cells + 11,443 um2) / 0.53, and the group
+count nearest to 53% gives the outline.
+
+=============================  ======================  ======================
+Quantity                       42,000 cells            47,000 cells
+=============================  ======================  ======================
+Cells                          8,000 um2               8,900 um2
+Core needed at 53%             36,686 um2              38,384 um2
+Core height                    151.20 um, 70 groups    153.36 um, 71 groups
+Core width                     244.512 um              247.968 um
+Die, width x height            248.832 x 155.520 um    252.288 x 157.680 um
+Die area                       38,698 um2              39,781 um2
+Starting utilization           52.6%                   53.5%
+=============================  ======================  ======================
+
+Both stay under the 40,000 um2 bound. One group more gives a die of
+40,878 um2, so a trial netlist with more than about 8,900 um2 of cells does
+not fit the bound at 53% and must be made smaller before the freeze.
+
+Floorplan
+~~~~~~~~~
+
+::
+
+                                   north
+    +-------+-------------+-------+-------+-----------+------+
+    | C0 MY |             | C1 R0 | C2 MY |           | O lo |
+    +-------+  channel 1  +-------+-------+ channel 2 |  R0  |
+    | C3 MY |  col 0 1 3 4| C4 R0 | C5 MY |  col 2 5  |      |
+    +-------+             +-------+-------+  offsets  +------+
+    |                                                 | O hi |
+    |                                                 +------+
+    | regs | ingress | parser |                  egress      |
+    +---- s_axis pins, west half ---+--- m_axi pins, east half --+
+                                   south
+
+Row A, flush with the north edge, holds columns 0, 1 and 2, and row B, 8
+rows (2.16 um) below it, holds columns 3, 4 and 5. Columns 0 and 3 are
+mirrored (MY, pins east) and columns 1 and 4 stand at R0 (pins west), so
+these four face channel 1, which holds their rotators and buffers in both
+rows. Columns 2 and 5 are mirrored and face channel 2. The backs of columns
+1 and 2, and of 4 and 5, stand two sites apart.
+
+The offsets pair forms the east side of channel 2. The 256x128 stands flush
+with the north-east corner and the 256x64 directly below it, 8 rows apart,
+both at R0 with their pins west into the channel. One address and select
+bundle in one channel serves both, and the pair reaches down the east edge
+towards egress's half of the south edge. Ingress, the parser, the register
+port's logic and egress stand in the band below row B, ingress to the west
+and egress to the east, as released. On the planned outline the band is
+55.4 um high, and 23.0 um remain below the 256x64.
+
+The width that the macros leave is split between the channels by the cells
+that each serves. Channel 1 serves four columns (about 14,000 cells) and
+channel 2 two columns and the offsets (about 9,500), so they take 14/23.5
+and 9.5/23.5 of it.
+
+====================================  =======================================
+Quantity, planned core width          Value
+====================================  =======================================
+Macros across the width               3 x 33.25 + 0.108 + 16.72 = 116.58 um
+Width left for the channels           244.512 - 116.58 = 127.93 um
+Channel 1, 14/23.5                    76.2 um
+Channel 2, 9.5/23.5                   51.7 um
+====================================  =======================================
+
+Each channel must be at least 30 um wide. At about 0.19 um2 a cell, both
+then hold their cells at about 36% density over the 95.76 um of the two
+rows. The macros are placed by script from instance queries, on the
+placement grid and flush with the core edge where they touch it.
+
+Pins
+~~~~
+
+The ports and the fabric switch's order of the 644 stream pins are the
+released ones, and the level has a pin order file of its own for its views.
+The stream pins stand on the long south edge, ``s_axis_`` in the west half
+and ``m_axi_`` in the east half, each group at an even pitch from 3 um off
+the corner to 0.5 um off the middle, alternating M5 and M3. The south edge
+is shorter than release 1.1's, so the pins stand closer.
+
+======================================  ===========  ===========
+Quantity                                Release 1.1  Derivative
+======================================  ===========  ===========
+South edge                              276.48 um    248.83 um
+Span of each half                       134.74 um    120.92 um
+Ingress pitch, 291 pins                 0.465 um     0.418 um
+Egress pitch, 353 pins                  0.383 um     0.344 um
+Egress pins per um                      2.61         2.91
+Pitch of the pins on one layer          0.766 um     0.687 um
+M5 tracks (0.048 um) per pin, share     16.0, 6.3%   14.3, 7.0%
+M3 tracks (0.036 um) per pin, share     21.3, 4.7%   19.1, 5.2%
+======================================  ===========  ===========
+
+The pins are about 11% denser than release 1.1's and take about 7% of
+M5's tracks and 5% of M3's at the edge. The congestion of the south band
+comes from the wires that fan in from the pins rather than from the pins
+themselves, and the global route of the first placement measures it.
+
+The register port, ``irq``, the two resets and the 33 scan pins, 142 pins
+in all, rise on the west edge from 3 um above the south-west corner,
+alternating M4 and M6. They must end 1 um below column 3, the lowest macro
+on that edge, whose bottom stands 2.16 + 151.20 - 95.76 = 57.60 um above
+the die's south edge on the planned outline. Their pitch is therefore at
+most (57.60 - 1 - 3) / 141 = 0.38 um, because the released 0.4 um would
+need 59.4 um. The two clock pins stand at the middle of the west edge on
+M6, which runs over the macros.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is the released one, with M1 and M2 rails, M5, M6 and M7 straps,
+and 1.6 um straps of each rail every 5.4 um on M8 and M9. The macro grid
+(M5 straps over each macro to its M4 supply stripes) reaches the 256x64 as
+well. VDD and VSS bumps alternate on a 50 um pitch centred on the new
+outline, 5 by 3 bumps on the planned die. The grid stage writes the bump
+feed points into the level's own bump file, which is committed as
+``signoff/saponite_r2c_c6.bumps.toml``, and sign-off's rebuilt check holds
+the committed copy to the built one. The static drop is held to
+3 / 1.25 = 2.4% per rail at the full-load workload's power, 16.8 mV of the
+0.7 V TT supply.
+
+Spare cells
+~~~~~~~~~~~
+
+The islands follow the base's rules and mix (see Island grid and Island
+contents under Spare-cell base) and come to about 2% of the cells. Only the
+grid pitch changes. The base used squares of at most 30 um and reached every
+logic cell within 22.0 um, its whole reach bound. The derivative keeps the
+22 um bound and takes squares of at most 26 um, whose corners lie
+26 / sqrt(2) = 18.4 um from the centre. On the planned core that is 10 by
+6 squares of 24.45 by 25.20 um, 17.6 um from centre to corner. An island
+pushed off its square's centre therefore has a margin of about 3 um, and
+the spare check holds the bound on the final layout.
+
+Verification
+~~~~~~~~~~~~
+
+The derivative's RTL, model and testbench changes are patches on ECO 2's
+sources, which make applies to a copy, and every check runs at six columns.
+
+==============================  =================================================
+Check                           At six columns
+==============================  =================================================
+Testbench, twelve runs          ``workload`` with FIELDS 6 past record 256,
+                                ``errors`` with codes 1 and 3 to 7 and FIELDS 7
+                                and 8 at START, ``registers`` with the column
+                                count and the registers of columns 6 and 7 idle
+                                and BUSY, every offsets row checked over 32
+                                bytes
+Mutants, coverage               The patched RTL, without the header check
+Equivalence, gate simulation    Synthesized and routed netlists, with the gate
+                                checker bound in the bench
+Scan flush                      Every chain, the spare flops included
+Four-state simulation           No control output unknown after reset
+Floorplan and spare checks      Ratio, 53%, die area, macro places, pin sides,
+                                the 22 um reach and no floating spare input
+Clock slew check                Every tree pin at each corner and mode
+Power, SLVT, SRAM selects, IR   The targets below, IR per rail
+Views                           Hand-off views written and read back
+==============================  =================================================
+
+Workloads and power
+~~~~~~~~~~~~~~~~~~~
+
+Full load is six-column records of 64 to 512 bytes at the sustained rate,
+past record 256 so that the offsets ring wraps. Partial load is
+three-column records at one beat every two cycles, and idle is as stated
+under Power workloads. The targets are the block's: throughput at least 950
+permille, idle at most 15% and partial load at most 45% of full-load
+standard-cell power, SLVT at most 28% of cells, static IR at most 3% per
+rail at 1.25 times full load, and no macro selected in a cycle without an
+access.
+
+Partial-load power misses its limit at every released level because much
+of the power follows the beat rate (see Load rates), and that holds here
+as well. A full-load record has six fields of about 45.7 bytes, 2.40
+captures each, or 14.4 captures in 9.8 cycles. A partial-load record has
+three fields of about 93.3 bytes, 3.89 captures each, or 11.7 captures in
+18 cycles. Partial load therefore does 0.44 of full load's column captures
+(0.38 at eight columns) and 0.55 of its beats. Even with no power that runs
+at any load, 45% would need the column captures to carry
+(0.55 - 0.45) / (0.55 - 0.44) = 91% of full-load power. The ratio is
+measured on the routed design, and if it misses, it is listed with its
+figure and this cause.
