@@ -39,8 +39,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Derate the macros by 10% because their Liberty has a typical view only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+# A level with other macro kinds names every kind in MACRO_KINDS.
+set typical_macros {fakeram7_64x256 fakeram_256x128}
+if {[info exists ::env(MACRO_KINDS)]} {
+  set typical_macros $::env(MACRO_KINDS)
+}
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells [lmap kind $typical_macros {string cat */ $kind}]]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells [lmap kind $typical_macros {string cat */ $kind}]]
 
 # Tester drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk lite_clk}]

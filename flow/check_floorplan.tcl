@@ -145,8 +145,6 @@ foreach inst [$block getInsts] {
     dict set offsets $half $inst
   }
 }
-check {[dict size $columns] == 8 && [dict size $offsets] == 2 && [llength $macros] == 10} \
-  "8 column and 2 offsets macros found by name"
 
 # Get an instance's outline in microns
 proc box {inst} {
@@ -165,43 +163,91 @@ proc on_track {inst} {
   return [expr {($y - $origin) % $step == 0}]
 }
 
-set tolerance [expr {$site_width + 1e-6}]
-set row_gap [expr {8 * [um [$site getHeight]]}]
-set row_a_y [expr {$core_y1 - [lindex [box [dict get $columns 0]] 3] + [lindex [box [dict get $columns 0]] 1]}]
-dict for {column inst} $columns {
-  lassign [box $inst] x0 y0 x1 y1
-  set position [expr {$column % 4}]
-  set orient [expr {$position % 2 == 0 ? "MY" : "R0"}]
-  set top [expr {$column < 4 ? $core_y1 : [lindex [box [dict get $columns [expr {$column - 4}]]] 1] - $row_gap}]
-  check {[$inst getOrient] eq $orient && abs($y1 - $top) < 1e-6 && [$inst isFixed]} \
-    [format "column %d %s at %.3f %.3f, top on %s" $column [$inst getOrient] $x0 $y0 \
-      [expr {$column < 4 ? "the core edge" : "8 rows below row A"}]]
-  check {abs(fmod($x0 - $core_x0 + 1e-6, $site_width)) < 2e-6 && [on_track $inst]} \
-    "column $column on the site grid, pins on M4 tracks"
+# Check the arrangement of the level's macros
+if {[dict size $columns] == 6} {
+  # Six columns in two rows of three, and the offsets pair stacked at the
+  # east edge facing channel 2
+  check {[dict size $columns] == 6 && [dict size $offsets] == 2 && [llength $macros] == 8} \
+    "6 column and 2 offsets macros found by name"
+  set row_gap [expr {8 * [um [$site getHeight]]}]
+  dict for {column inst} $columns {
+    lassign [box $inst] x0 y0 x1 y1
+    set orient [lindex {MY R0 MY} [expr {$column % 3}]]
+    set top [expr {$column < 3 ? $core_y1 : [lindex [box [dict get $columns [expr {$column - 3}]]] 1] - $row_gap}]
+    check {[$inst getOrient] eq $orient && abs($y1 - $top) < 1e-6 && [$inst isFixed]} \
+      [format "column %d %s at %.3f %.3f, top on %s" $column [$inst getOrient] $x0 $y0 \
+        [expr {$column < 3 ? "the core edge" : "8 rows below row A"}]]
+    check {abs(fmod($x0 - $core_x0 + 1e-6, $site_width)) < 2e-6 && [on_track $inst]} \
+      "column $column on the site grid, pins on M4 tracks"
+  }
+  set low [dict get $offsets low]
+  set high [dict get $offsets high]
+  lassign [box $low] lx0 ly0 lx1 ly1
+  lassign [box $high] hx0 hy0 hx1 hy1
+  foreach {left right} {0 1 3 4} {
+    set gap [expr {[lindex [box [dict get $columns $right]] 0] - [lindex [box [dict get $columns $left]] 2]}]
+    check {$gap >= 30.0} [format "columns %d and %d face channel 1, %.2f um" $left $right $gap]
+  }
+  foreach column {2 5} {
+    set gap [expr {$lx0 - [lindex [box [dict get $columns $column]] 2]}]
+    check {$gap >= 30.0} [format "column %d faces the offsets pair across channel 2, %.2f um" $column $gap]
+  }
+  foreach {left right} {1 2 4 5} {
+    set gap [expr {[lindex [box [dict get $columns $right]] 0] - [lindex [box [dict get $columns $left]] 2]}]
+    check {$gap >= 0.072 && $gap < 3 * $site_width} [format "columns %d and %d stand back to back, %.3f um apart" $left $right $gap]
+  }
+  foreach column {0 3} {
+    check {abs([lindex [box [dict get $columns $column]] 0] - $core_x0) < 1e-6} \
+      "column $column flush with the west edge"
+  }
+  check {[$low getOrient] eq "R0" && [$high getOrient] eq "R0" && [on_track $low] && [on_track $high]
+         && [[$low getMaster] getName] eq "fakeram_256x128" && [[$high getMaster] getName] eq "fakeram_256x64"} \
+    "offsets pair 256x128 and 256x64, both R0, pins on M4 tracks"
+  check {abs($ly1 - $core_y1) < 1e-6 && abs($ly0 - $hy1 - $row_gap) < 1e-6 && abs($lx0 - $hx0) < 1e-6
+         && $core_x1 - $lx1 >= 0 && $core_x1 - $lx1 < $site_width + 1e-6} \
+    "offsets pair flush with the north and east edges, the 256x64 8 rows below the 256x128"
+} else {
+  check {[dict size $columns] == 8 && [dict size $offsets] == 2 && [llength $macros] == 10} \
+    "8 column and 2 offsets macros found by name"
+  set tolerance [expr {$site_width + 1e-6}]
+  set row_gap [expr {8 * [um [$site getHeight]]}]
+  set row_a_y [expr {$core_y1 - [lindex [box [dict get $columns 0]] 3] + [lindex [box [dict get $columns 0]] 1]}]
+  dict for {column inst} $columns {
+    lassign [box $inst] x0 y0 x1 y1
+    set position [expr {$column % 4}]
+    set orient [expr {$position % 2 == 0 ? "MY" : "R0"}]
+    set top [expr {$column < 4 ? $core_y1 : [lindex [box [dict get $columns [expr {$column - 4}]]] 1] - $row_gap}]
+    check {[$inst getOrient] eq $orient && abs($y1 - $top) < 1e-6 && [$inst isFixed]} \
+      [format "column %d %s at %.3f %.3f, top on %s" $column [$inst getOrient] $x0 $y0 \
+        [expr {$column < 4 ? "the core edge" : "8 rows below row A"}]]
+    check {abs(fmod($x0 - $core_x0 + 1e-6, $site_width)) < 2e-6 && [on_track $inst]} \
+      "column $column on the site grid, pins on M4 tracks"
+  }
+  foreach {left right} {0 1 2 3 4 5 6 7} {
+    set gap [expr {[lindex [box [dict get $columns $right]] 0] - [lindex [box [dict get $columns $left]] 2]}]
+    check {$gap >= 30.0} [format "columns %d and %d face a %.2f um channel" $left $right $gap]
+  }
+  foreach {left right} {1 2 5 6} {
+    set gap [expr {[lindex [box [dict get $columns $right]] 0] - [lindex [box [dict get $columns $left]] 2]}]
+    check {$gap >= 0.072 && $gap < 3 * $site_width} [format "columns %d and %d stand back to back, %.3f um apart" $left $right $gap]
+  }
+  foreach column {0 4} {
+    check {abs([lindex [box [dict get $columns $column]] 0] - $core_x0) < 1e-6} \
+      "column $column flush with the west edge"
+  }
+  set low [dict get $offsets low]
+  set high [dict get $offsets high]
+  lassign [box $low] lx0 ly0 lx1 ly1
+  lassign [box $high] hx0 hy0 hx1 hy1
+  check {[$low getOrient] eq "MY" && [$high getOrient] eq "R0" && [on_track $low] && [on_track $high]} \
+    "offsets pair MY and R0, pins on M4 tracks"
+  check {abs($ly1 - $core_y1) < 1e-6 && abs($hy1 - $core_y1) < 1e-6 && $core_x1 - $hx1 >= 0 && $core_x1 - $hx1 < $tolerance} \
+    "offsets pair flush with the north and east edges"
+  check {$hx0 - $lx1 >= 14.0} [format "offsets pair faces a %.2f um channel" [expr {$hx0 - $lx1}]]
+  set gap [expr {$lx0 - [lindex [box [dict get $columns 3]] 2]}]
+  check {$gap >= 0.072 && $gap < 3 * $site_width} [format "offsets pair stands back to back with column 3, %.3f um apart" $gap]
 }
-foreach {left right} {0 1 2 3 4 5 6 7} {
-  set gap [expr {[lindex [box [dict get $columns $right]] 0] - [lindex [box [dict get $columns $left]] 2]}]
-  check {$gap >= 30.0} [format "columns %d and %d face a %.2f um channel" $left $right $gap]
-}
-foreach {left right} {1 2 5 6} {
-  set gap [expr {[lindex [box [dict get $columns $right]] 0] - [lindex [box [dict get $columns $left]] 2]}]
-  check {$gap >= 0.072 && $gap < 3 * $site_width} [format "columns %d and %d stand back to back, %.3f um apart" $left $right $gap]
-}
-foreach column {0 4} {
-  check {abs([lindex [box [dict get $columns $column]] 0] - $core_x0) < 1e-6} \
-    "column $column flush with the west edge"
-}
-set low [dict get $offsets low]
-set high [dict get $offsets high]
-lassign [box $low] lx0 ly0 lx1 ly1
-lassign [box $high] hx0 hy0 hx1 hy1
-check {[$low getOrient] eq "MY" && [$high getOrient] eq "R0" && [on_track $low] && [on_track $high]} \
-  "offsets pair MY and R0, pins on M4 tracks"
-check {abs($ly1 - $core_y1) < 1e-6 && abs($hy1 - $core_y1) < 1e-6 && $core_x1 - $hx1 >= 0 && $core_x1 - $hx1 < $tolerance} \
-  "offsets pair flush with the north and east edges"
-check {$hx0 - $lx1 >= 14.0} [format "offsets pair faces a %.2f um channel" [expr {$hx0 - $lx1}]]
-set gap [expr {$lx0 - [lindex [box [dict get $columns 3]] 2]}]
-check {$gap >= 0.072 && $gap < 3 * $site_width} [format "offsets pair stands back to back with column 3, %.3f um apart" $gap]
+
 set overlaps 0
 foreach a $macros {
   foreach b $macros {

@@ -22,12 +22,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # Macros
-# Both SRAMs come with the platform and have a typical view only, which
-# stands in at both corners.
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
-                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# The SRAMs come with the platform and have a typical view only, which
+# stands in at both corners. A level with other macro kinds names every
+# kind in MACRO_KINDS.
+export ADDITIONAL_LEFS = $(foreach kind,$(or $(MACRO_KINDS),fakeram7_64x256 fakeram_256x128),$(PLATFORM_DIR)/lef/$(kind).lef)
+export ADDITIONAL_LIBS = $(foreach kind,$(or $(MACRO_KINDS),fakeram7_64x256 fakeram_256x128),$(PLATFORM_DIR)/lib/NLDM/$(kind).lib)
 
 # Corners
 # Repair works on setup at SS and on hold at FF together. The single-corner

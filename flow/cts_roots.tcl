@@ -23,8 +23,9 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-if {[llength $gates] != 11} {
-  utl::error FLW 750 "Expected 11 unit clock gates, found [llength $gates]."
+set columns [llength [lsearch -all [lmap macro $macros {[$macro getMaster] getName}] fakeram7_64x256]]
+if {[llength $gates] != $columns + 3} {
+  utl::error FLW 750 "Expected [expr {$columns + 3}] unit clock gates, found [llength $gates]."
 }
 
 # Order the gates by the mean x of their registers

@@ -9,9 +9,11 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # The wires that leave the macros' lower pins turn into the strip below
 # row B, and the global route overflowed there with the strip packed like
 # the rest (run 8).
+# A level with other macro rows names row B's columns in DENSITY_ROW_B.
 set band 10.0
+set row_b [expr {[info exists ::env(DENSITY_ROW_B)] ? $::env(DENSITY_ROW_B) : {4-7}}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK" || ![regexp {g_column\\?\[[4-7]\\?\]} [$inst getName]]} {
+  if {[[$inst getMaster] getType] ne "BLOCK" || ![regexp "g_column\\\\?\\\[\[$row_b\]\\\\?\\\]" [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -62,5 +64,12 @@ foreach inst [$block getInsts] {
 # middle, and the global route's other edges over the reserve lay where
 # its read and write data cross the logic east-west, at x 88 to 116 um
 # and y 33 to 44 um (runs 13 and 15, with s_axil_rdata among their nets).
-create_blockage -region {85 28 120 48} -max_density 45
-utl::info FLW 710 "Density band of 45% where the register port's wires cross the logic."
+# (DENSITY_PORT_BAND gives another level's box, or none).
+set port_band {85 28 120 48}
+if {[info exists ::env(DENSITY_PORT_BAND)]} {
+  set port_band $::env(DENSITY_PORT_BAND)
+}
+if {$port_band ne "none"} {
+  create_blockage -region $port_band -max_density 45
+  utl::info FLW 710 "Density band of 45% where the register port's wires cross the logic."
+}

@@ -84,15 +84,20 @@ if {$index != [llength [dict get $order S]]} {
 
 # Place the west edge
 # The register, reset and scan pins rise from the south-west corner on M4
-# and M6 at 0.4 um, which keeps them below the macro rows. The two clock
-# pins stand at the middle of the edge on M6, which runs over the macros.
+# and M6 at 0.4 um, or at WEST_PIN_PITCH, which keeps them below the macro
+# rows of the west half. The two clock pins stand at the middle of the
+# edge on M6, which runs over the macros.
 set west_layers {M4 M6}
 set west_pitch 0.4
+if {[info exists ::env(WEST_PIN_PITCH)]} {
+  set west_pitch $::env(WEST_PIN_PITCH)
+}
 set clock_pins {core_clk lite_clk}
 set lowest_macro $die_y1
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set lowest_macro [expr {min($lowest_macro, double([[$inst getBBox] yMin]) / $dbu)}]
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getType] eq "BLOCK" && double([$box xMin]) / $dbu < $middle} {
+    set lowest_macro [expr {min($lowest_macro, double([$box yMin]) / $dbu)}]
   }
 }
 set index 0

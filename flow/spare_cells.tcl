@@ -64,6 +64,8 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+set ::step_back [expr {[info exists ::env(SPARE_STEP_BACK)] && $::env(SPARE_STEP_BACK)}]
+
 # Find the free place for a width nearest a point
 # Returns x, y and orientation, or an empty list when nothing within the
 # search distance fits.
@@ -85,6 +87,12 @@ proc free_place {target_x target_y width search} {
         set x [expr {$target_x - $width / 2.0}]
         set x [expr {max($start, min($x, $end - $width))}]
         set x [expr {$x0 + int(ceil(($x - $x0) / double($site))) * $site}]
+        # Step back a site where rounding up puts the end past the interval.
+        # The base was laid out without this step, which lost such places,
+        # so only a level that sets SPARE_STEP_BACK takes it.
+        if {$::step_back && $x + $width > $end && $x - $site >= $start} {
+          set x [expr {$x - $site}]
+        }
         if {$x + $width <= $end} {
           set cost [expr {abs($x + $width / 2.0 - $target_x) + $dy}]
           if {$cost < $best_cost} {
@@ -275,8 +283,11 @@ proc nearest_island {x y} {
 # Cover every row within reach
 # Rows beside macros and channel mouths may lie further than the reach from
 # the squares' islands, so an island is added at the worst point until
-# every row sample is within reach.
-set reach [expr {$::env(SPARE_REACH) * $dbu}]
+# every row sample is within reach. A level may cover the rows to a nearer
+# distance (SPARE_COVER) than the reach that the spare check holds, which
+# keeps a margin under it. The island is then sought within the reach.
+set cover [expr {[info exists ::env(SPARE_COVER)] ? $::env(SPARE_COVER) : $::env(SPARE_REACH)}]
+set reach [expr {$cover * $dbu}]
 set sample [expr {round(2.0 * $dbu)}]
 for {set round 0} {$round < 40} {incr round} {
   set worst 0
@@ -298,7 +309,7 @@ for {set round 0} {$round < 40} {incr round} {
     break
   }
   lassign $worst_point x y
-  set place [free_place $x $y $width $reach]
+  set place [free_place $x $y $width [expr {$::env(SPARE_REACH) * $dbu}]]
   if {$place eq {}} {
     utl::error FLW 794 [format "No room for an island near %.1f %.1f um, %.1f um from the nearest." \
       [microns $x] [microns $y] [microns $worst]]

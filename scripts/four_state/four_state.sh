@@ -24,7 +24,9 @@ fail() {
 # Check the inputs
 [ -n "${NETLIST_SIM_COMMAND:-}" ] || fail "no simulator command for the netlist (NETLIST_SIM_COMMAND)"
 [ -n "${RTL_SIM_COMMAND:-}" ] || fail "no simulator command for the RTL (RTL_SIM_COMMAND)"
-for file in "$netlist" "$rtl_dir/saponite_r2c.sv" "$home/sim/fakeram7_64x256.v" "$home/sim/fakeram_256x128.v"; do
+# A level with another macro kind gives its model in SIM_MODELS.
+models=("$home/sim/fakeram7_64x256.v" "$home/sim/fakeram_256x128.v" ${SIM_MODELS:-})
+for file in "$netlist" "$rtl_dir/saponite_r2c.sv" "${models[@]}"; do
   [ -f "$file" ] || fail "missing $file"
 done
 
@@ -34,8 +36,7 @@ rm -f "$out"/*/files.f "$out"/*/four_state.log
 "$home/scripts/cell_models.sh" "$kit" "$out/cells" > "$out/cells.f" || fail "no cell models"
 {
   cat "$out/cells.f"
-  echo "$home/sim/fakeram7_64x256.v"
-  echo "$home/sim/fakeram_256x128.v"
+  printf '%s\n' "${models[@]}"
 } > "$out/models.f"
 {
   cat "$out/models.f"

@@ -77,6 +77,9 @@ write_file $folder/cells.v $text
 # List the sources
 set design [json::json2dict [read_file $design_file]]
 set sources [lsort [glob $design_home/sim/*.v]]
+if {[info exists ::env(SIM_MODELS)]} {
+  lappend sources {*}$::env(SIM_MODELS)
+}
 lappend sources $netlist
 foreach path [dict get $design bench files] {
   lappend sources [file join $design_home $path]

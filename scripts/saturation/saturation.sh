@@ -45,8 +45,7 @@ rm -f "$out"/*/files.f "$out"/*/saturation.log "$out/netlist/r2c_saturation_flop
 "$home/scripts/cell_models.sh" "$kit" "$out/cells" > "$out/cells.f" || fail "no cell models"
 {
   cat "$out/cells.f"
-  echo "$source_dir/sim/fakeram7_64x256.v"
-  echo "$source_dir/sim/fakeram_256x128.v"
+  ls "$source_dir"/sim/*.v
 } > "$out/models.f"
 for file in "${bench[@]}"; do
   echo "$source_dir/$file"

@@ -23,7 +23,9 @@ fail() {
 
 # Check the inputs
 [ -n "${SIM_COMMAND:-}" ] || fail "no simulator command (SIM_COMMAND)"
-for file in "$netlist" "$chains" "$home/sim/fakeram7_64x256.v" "$home/sim/fakeram_256x128.v"; do
+# A level with another macro kind gives its model in SIM_MODELS.
+models=("$home/sim/fakeram7_64x256.v" "$home/sim/fakeram_256x128.v" ${SIM_MODELS:-})
+for file in "$netlist" "$chains" "${models[@]}"; do
   [ -f "$file" ] || fail "missing $file"
 done
 echo "scan_flush: netlist $netlist"
@@ -54,8 +56,7 @@ awk '
 "$home/scripts/cell_models.sh" "$kit" "$out/cells" > "$out/cells.f" || fail "no cell models"
 {
   cat "$out/cells.f"
-  echo "$home/sim/fakeram7_64x256.v"
-  echo "$home/sim/fakeram_256x128.v"
+  printf '%s\n' "${models[@]}"
   echo "$netlist"
   echo "$out/scan_flush_probes.sv"
   echo "$here/scan_flush_tb.sv"
