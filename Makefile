@@ -337,13 +337,15 @@ readme_picture: eco1_gds
 # islands are marked on a picture of its GDS
 PICTURE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 .PHONY: pictures
-pictures: speed1200_gds base1200b_gds
+pictures: speed1200_gds base1200b_gds c6_gds
 	PICTURE_DEF=$(FLOW_DIR)/results/asap7/saponite_r2c/speed1200/6_final.def \
 	PICTURE_IMAGE=$(DESIGN_HOME)/doc/images/speed1200.png PICTURE_WIDTH=800 \
 	PICTURE_CONGESTION=$(FLOW_DIR)/reports/asap7/saponite_r2c/speed1200/saponite_r2c_picture_congestion.png \
 	  $(flow_picture)
 	$(PICTURE_PYTHON) $(DESIGN_HOME)/flow/picture_islands.py $(BASE_RESULTS)/6_final.gds \
 	  $(BASE_RESULTS)/spare_islands.txt $(DESIGN_HOME)/doc/images/base1200b.png
+	$(PICTURE_PYTHON) $(DESIGN_HOME)/flow/picture_islands.py $(C6_RESULTS)/6_final.gds \
+	  $(C6_RESULTS)/spare_islands.txt $(DESIGN_HOME)/doc/images/c6.png
 
 # Report the worst setup and hold of the ECO's own register pins in both
 # modes, with the parasitics that the ECO level's sign-off extracted
@@ -428,21 +430,23 @@ done; \
 exit $$failed
 endef
 
-signoff_function: eco1_sources base1200b_sources eco2_sources
+signoff_function: eco1_sources base1200b_sources eco2_sources c6_sources
 	@mkdir -p $(BUILD_DIR)/signoff && cd $(DESIGN_HOME) && \
 	$(call levels_side_by_side,$(SIGNOFF_CONFIG)=ci-function $(ECO1_CONFIG)=ci-function-eco1 \
-	  $(SPEED_CONFIG)=ci-function-1200 $(BASE_CONFIG)=ci-function-1200b $(ECO2_CONFIG)=ci-function-eco2,--only $(FUNCTION_CHECKS))
+	  $(SPEED_CONFIG)=ci-function-1200 $(BASE_CONFIG)=ci-function-1200b $(ECO2_CONFIG)=ci-function-eco2 \
+	  $(C6_CONFIG)=ci-function-c6,--only $(FUNCTION_CHECKS))
 
 # Judge the constraints and taps of the placed design, and the other
 # levels' constraints on their synthesized netlists, since CI builds no
 # layout of them
-signoff_early: place_views eco1_synth speed1200_synth base1200b_synth eco2_synth
+signoff_early: place_views eco1_synth speed1200_synth base1200b_synth eco2_synth c6_synth
 	@mkdir -p $(BUILD_DIR)/signoff && cd $(DESIGN_HOME) && \
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_place.def --out $(BUILD_DIR)/signoff/ci-early && \
 	$(call levels_side_by_side,$(ECO1_CONFIG)=ci-early-eco1=$(ECO1_DIR)/synth/saponite_r2c.v \
 	  $(SPEED_CONFIG)=ci-early-1200=$(BUILD_DIR)/speed1200/synth/saponite_r2c.v \
 	  $(BASE_CONFIG)=ci-early-1200b=$(BASE_DIR)/synth/saponite_r2c.v \
-	  $(ECO2_CONFIG)=ci-early-eco2=$(ECO2_DIR)/synth/saponite_r2c.v,--early)
+	  $(ECO2_CONFIG)=ci-early-eco2=$(ECO2_DIR)/synth/saponite_r2c.v \
+	  $(C6_CONFIG)=ci-early-c6=$(C6_DIR)/synth/saponite_r2c.v,--early)
 
 # Continuous integration
 # Every step runs after a failed one too, but those that read the placed
@@ -529,26 +533,83 @@ clock_slew:
 
 # Clock gate checks
 # The gate checker reaches into the design by name, so these runs build
-# the RTL with the bench's own file list. GATE_RTL_DIR=DIR runs them on
-# another copy of the RTL, GATE_MUTANT_CASES=DIR on other patches.
+# the RTL with the bench's own file list, both from GATE_SOURCES, which
+# holds rtl, model, tb and sim: the checkout for release 1.1, or a level's
+# patched copy. GATE_MUTANT_CASES names one or more folders of patches.
+# Under another LEVEL the targets stop unless GATE_SOURCES is given, so
+# that no level is judged on release 1.1's bench and models.
 .PHONY: gate_checks gate_mutants
 GATE_RUNS         := workload idle partial backpressure multirecord offsets maxlen longfield \
                      errors registers reset_core reset_lite
-GATE_RTL_DIR      ?= $(DESIGN_HOME)/rtl
 GATE_MUTANT_CASES ?= $(DESIGN_HOME)/tests/cases/gate_mutants
 GATE_CHECKS_DIR   ?= $(BUILD_DIR)/gate_checks
 GATE_MUTANTS_DIR  ?= $(BUILD_DIR)/gate_mutants
-GATE_ENV = SIM_COMMAND="$(call sim_rtl,@FILES@,saponite_r2c_tb)" SIM_FAILURE="$(SIM_FAILURE)" \
-           GATE_RUNS="$(GATE_RUNS)"
+GATE_BANNER       ?= gate checks: 11 unit gates and 97 bank gates
+GATE_SATURATION   ?=
+GATE_PERIOD_NS    ?= $(SIM_PERIOD_NS)
+ifeq ($(LEVEL_SETTINGS),)
+GATE_SOURCES      ?= $(if $(GATE_RTL_DIR),$(error GATE_RTL_DIR is not read, give GATE_SOURCES),$(DESIGN_HOME))
+else
+GATE_SOURCES      ?= $(error the gate checks of $(LEVEL) read its own sources, run $(LEVEL_VARIANT)_gate_checks)
+endif
+GATE_ENV = SIM_COMMAND="$(call sim_rtl,@FILES@,@TOP@)" SIM_FAILURE="$(SIM_FAILURE)" \
+           GATE_RUNS="$(GATE_RUNS)$(if $(GATE_SATURATION), saturation)" GATE_BANNER="$(GATE_BANNER)" \
+           GATE_PERIOD_NS="$(GATE_PERIOD_NS)"
 
 # Run every bench run with the gate checker
 gate_checks:
-	@$(GATE_ENV) $(DESIGN_HOME)/scripts/gate_checks/gate_checks.sh $(GATE_RTL_DIR) $(CELL_MODEL_DIR) $(GATE_CHECKS_DIR)
+	@$(GATE_ENV) $(DESIGN_HOME)/scripts/gate_checks/gate_checks.sh $(GATE_SOURCES) $(CELL_MODEL_DIR) $(GATE_CHECKS_DIR)
 
-# Every gating mutant must fail the gate checks that the unchanged RTL passes
+# Every gating mutant must fail the gate checks that the unchanged sources pass
 gate_mutants:
-	@$(GATE_ENV) $(DESIGN_HOME)/scripts/gate_checks/gate_mutants.sh $(GATE_RTL_DIR) $(GATE_MUTANT_CASES) \
-	  $(CELL_MODEL_DIR) $(GATE_MUTANTS_DIR)
+	@$(GATE_ENV) $(DESIGN_HOME)/scripts/gate_checks/gate_mutants.sh $(GATE_SOURCES) $(CELL_MODEL_DIR) \
+	  $(GATE_MUTANTS_DIR) $(GATE_MUTANT_CASES)
+
+# Gate checks of the other levels
+# A target LEVEL_gate_checks or LEVEL_gate_mutants runs the targets above
+# on the level's own patched copy, at the clock period of its settings,
+# into build/LEVEL/gate_checks and build/LEVEL/gate_mutants. The speed
+# grade has ECO 1's sources. Its bench derives lite_clk from core_clk, so
+# at 833 ps the runs follow ECO 1's cycle for cycle, and they are run once
+# more only to give the level a result under its own name.
+# ECO 2 stops the counter gates at saturation, which release 1.1's checker
+# in its copy does not judge. Its runs read a copy with the checker patched
+# by eco/gate_checks/eco2.patch and add the saturation bench. The six-column
+# derivative's own copy carries such a checker (eco/c6/gate_checks.patch).
+.PHONY: eco1_gate_checks eco1_gate_mutants speed1200_gate_checks speed1200_gate_mutants \
+        base1200b_gate_checks base1200b_gate_mutants eco2_gate_sources eco2_gate_checks eco2_gate_mutants \
+        c6_gate_checks c6_gate_mutants
+ECO2_GATE_SOURCES = $(ECO2_DIR)/gate_sources
+GATE_PATCH_ECO2   = $(DESIGN_HOME)/eco/gate_checks/eco2.patch
+GATE_CASES_ECO2   = $(addprefix $(DESIGN_HOME)/tests/cases/,gate_mutants gate_mutants_eco2)
+GATE_CASES_C6     = $(addprefix $(DESIGN_HOME)/tests/cases/,gate_mutants gate_mutants_eco2 gate_mutants_c6)
+GATE_COUNTERS     = with the counter gates stopped at saturation
+
+# $(1) level folder, $(2) sources
+gate_level = GATE_SOURCES=$(2) GATE_CHECKS_DIR=$(1)/gate_checks GATE_MUTANTS_DIR=$(1)/gate_mutants
+
+eco1_gate_checks eco1_gate_mutants: eco1_%: eco1_sources
+	@$(MAKE) --no-print-directory $(call gate_level,$(ECO1_DIR),$(ECO1_SOURCES)) $*
+
+speed1200_gate_checks speed1200_gate_mutants: speed1200_%: eco1_sources
+	@$(MAKE) --no-print-directory LEVEL=$(SPEED_LEVEL) $(call gate_level,$(BUILD_DIR)/speed1200,$(ECO1_SOURCES)) $*
+
+base1200b_gate_checks base1200b_gate_mutants: base1200b_%: base1200b_sources
+	@$(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) $(call gate_level,$(BASE_DIR),$(BASE_SOURCES)) $*
+
+# Copy ECO 2's sources and patch the checker for the runs alone
+eco2_gate_sources: eco2_sources
+	@$(call patched_copy,$(ECO2_GATE_SOURCES),$(addprefix $(ECO2_SOURCES)/,rtl model tb sim),$(GATE_PATCH_ECO2),eco2_gate_sources)
+
+eco2_gate_checks eco2_gate_mutants: eco2_%: eco2_gate_sources
+	@$(MAKE) --no-print-directory LEVEL=$(ECO2_LEVEL) $(call gate_level,$(ECO2_DIR),$(ECO2_GATE_SOURCES)) \
+	  GATE_SATURATION=yes GATE_BANNER="gate checks: 11 unit gates and 97 bank gates, $(GATE_COUNTERS)" \
+	  GATE_MUTANT_CASES="$(GATE_CASES_ECO2)" $*
+
+c6_gate_checks c6_gate_mutants: c6_%: c6_sources
+	@$(MAKE) --no-print-directory LEVEL=$(C6_LEVEL) $(call gate_level,$(C6_DIR),$(C6_SOURCES)) \
+	  GATE_SATURATION=yes GATE_BANNER="gate checks: 9 unit gates and 85 bank gates, $(GATE_COUNTERS)" \
+	  GATE_MUTANT_CASES="$(GATE_CASES_C6)" $*
 
 # Power, IR drop, SRAM selects and SLVT share
 .PHONY: activity power_analysis power ir sram_selects slvt
@@ -580,7 +641,7 @@ POWER_ENV = POWER_DIR=$(POWER_DIR) POWER_FINAL_DIR=$(POWER_FINAL_DIR) POWER_NETL
 # Each workload runs twice, once whole with the testbench's checks and the
 # SRAM select counts, and once more up to the end of its steady window,
 # recording the window's activity.
-ACTIVITY_INPUTS = $(POWER_NETLIST) $(POWER_DESIGN) $(wildcard $(DESIGN_HOME)/sim/*.v) \
+ACTIVITY_INPUTS = $(POWER_NETLIST) $(POWER_DESIGN) $(wildcard $(DESIGN_HOME)/sim/*.v) $(SIM_MODELS) \
                   $(wildcard $(POWER_BENCH_DIR)/tb/*.sv $(POWER_BENCH_DIR)/model/*.sv) \
                   $(POWER_SCRIPTS)/activity.tcl $(POWER_SCRIPTS)/power_monitor.sv
 activity:
@@ -651,7 +712,7 @@ sram_selects: activity
 # SLVT share of the cells of the final netlist
 slvt:
 	@$(call final_netlist,$(POWER_NETLIST))
-	@$(POWER_ENV) SLVT_LIMIT=$(SLVT_LIMIT) POWER_MACROS="fakeram7_64x256 fakeram_256x128" \
+	@$(POWER_ENV) SLVT_LIMIT=$(SLVT_LIMIT) POWER_MACROS="$(or $(MACRO_KINDS),fakeram7_64x256 fakeram_256x128)" \
 	  tclsh $(POWER_SCRIPTS)/slvt.tcl
 
 # Whole sign-off of every level
@@ -663,10 +724,10 @@ slvt:
 # item.
 OWN_CHECKS      := scan_flush four_state gate_checks gate_mutants check_floorplan power sram_selects slvt \
                    release_views release_views_check
-ECO1_OWN_CHECKS := eco1_scan_flush eco1_four_state eco1_check_floorplan eco1_power eco1_sram_selects eco1_slvt \
-                   eco1_views eco1_views_check
+ECO1_OWN_CHECKS := eco1_scan_flush eco1_four_state eco1_gate_checks eco1_gate_mutants eco1_check_floorplan \
+                   eco1_power eco1_sram_selects eco1_slvt eco1_views eco1_views_check
 OPEN_KEYS := power=partial_power eco1_power=partial_power speed1200_power=partial_power \
-             base1200b_power=partial_power eco2_power=partial_power
+             base1200b_power=partial_power eco2_power=partial_power c6_power=partial_power
 
 # $(1) configuration, $(2) level, $(3) own checks
 define level_signoff
@@ -692,7 +753,7 @@ done
 endef
 
 .PHONY: signoff
-signoff: gds eco1_gds speed1200_gds base1200b_gds eco2_gds
+signoff: gds eco1_gds speed1200_gds base1200b_gds eco2_gds c6_gds
 	@passed=0; failed=0; open=0; \
 	mkdir -p $(BUILD_DIR)/signoff; \
 	cd $(DESIGN_HOME); \
@@ -701,6 +762,7 @@ signoff: gds eco1_gds speed1200_gds base1200b_gds eco2_gds
 	$(call level_signoff,$(SPEED_CONFIG),saponite_r2c_1200,$(SPEED_OWN_CHECKS)); \
 	$(call level_signoff,$(BASE_CONFIG),saponite_r2c_1200b,$(BASE_OWN_CHECKS)); \
 	$(call level_signoff,$(ECO2_CONFIG),saponite_r2c_eco2,$(ECO2_OWN_CHECKS)); \
+	$(call level_signoff,$(C6_CONFIG),saponite_r2c_c6,$(C6_OWN_CHECKS)); \
 	echo "signoff: $$passed passed, $$open open, $$failed failed"; \
 	[ $$failed = 0 ]
 
@@ -709,7 +771,8 @@ signoff: gds eco1_gds speed1200_gds base1200b_gds eco2_gds
 # target speed1200_NAME is make NAME for the speed grade, from synthesis
 # of the patched copy to its GDS, power, views and checks.
 SPEED_LEVEL      := saponite_r2c_1200
-SPEED_OWN_CHECKS := speed1200_scan_flush speed1200_four_state speed1200_check_floorplan speed1200_power \
+SPEED_OWN_CHECKS := speed1200_scan_flush speed1200_four_state speed1200_gate_checks speed1200_gate_mutants \
+                    speed1200_check_floorplan speed1200_power \
                     speed1200_sram_selects speed1200_slvt speed1200_clock_slew speed1200_views \
                     speed1200_views_check
 
@@ -730,7 +793,8 @@ BASE_PATCHES    := $(sort $(wildcard $(DESIGN_HOME)/eco/base/*.patch))
 BASE_RESULTS    := $(FLOW_DIR)/results/asap7/saponite_r2c/base1200b
 BASE_CONFIG     := signoff/saponite_r2c_1200b.toml
 
-BASE_OWN_CHECKS := base1200b_scan_flush base1200b_four_state base1200b_check_floorplan base1200b_check_spares \
+BASE_OWN_CHECKS := base1200b_scan_flush base1200b_four_state base1200b_gate_checks base1200b_gate_mutants \
+                   base1200b_check_floorplan base1200b_check_spares \
                    base1200b_power base1200b_sram_selects base1200b_slvt base1200b_clock_slew base1200b_views \
                    base1200b_views_check
 
@@ -759,7 +823,8 @@ ECO2_RESULTS  := $(FLOW_DIR)/results/asap7/saponite_r2c/eco2
 ECO2_CONFIG   := signoff/saponite_r2c_eco2.toml
 ECO2_TABLE    := $(DESIGN_HOME)/eco/eco2/spare_map.tsv
 
-ECO2_OWN_CHECKS := eco2_scan_flush eco2_four_state eco2_check_floorplan eco2_check_spares eco2_saturation \
+ECO2_OWN_CHECKS := eco2_scan_flush eco2_four_state eco2_gate_checks eco2_gate_mutants eco2_check_floorplan \
+                   eco2_check_spares eco2_saturation \
                    eco2_power eco2_sram_selects eco2_slvt eco2_clock_slew eco2_views eco2_views_check
 
 # Copy the base's sources and apply ECO 2's patches
@@ -805,6 +870,33 @@ gds_metal: synth metal_final
 	@$(call run_stage,metal_gds,$(KEY_DIR)/metal_gds.key,$(RESULTS_DIR)/6_final.gds,$(FLOW_RUN) do-gds && cp $(BASE_RESULTS)/bump_sources.toml $(RESULTS_DIR)/,--after $(KEY_DIR)/metal_final.key)
 
 
+# Six-column derivative
+# The derivative is ECO 2's function at six columns, laid out from its own
+# synthesis on an outline, floorplan, grid and tree of its own at 889 ps,
+# with spare-cell islands as on the base. Its sources are ECO 2's copy with
+# the patches in eco/c6. A target c6_NAME is make NAME at the derivative.
+C6_LEVEL    := saponite_r2c_c6
+C6_DIR      := $(BUILD_DIR)/c6
+C6_SOURCES  ?= $(C6_DIR)/src
+C6_PATCHES  := $(sort $(wildcard $(DESIGN_HOME)/eco/c6/*.patch))
+C6_RESULTS  := $(FLOW_DIR)/results/asap7/saponite_r2c/c6
+C6_CONFIG   := signoff/saponite_r2c_c6.toml
+
+C6_OWN_CHECKS := c6_scan_flush c6_four_state c6_gate_checks c6_gate_mutants c6_check_floorplan c6_check_spares \
+                 c6_saturation c6_power c6_sram_selects c6_slvt c6_clock_slew c6_views c6_views_check
+
+# Copy ECO 2's sources and apply the derivative's patches
+.PHONY: c6_sources
+c6_sources: eco2_sources
+	@$(call patched_copy,$(C6_SOURCES),$(addprefix $(ECO2_SOURCES)/,rtl model tb sim),$(C6_PATCHES),c6_sources)
+
+c6_views c6_views_check: c6_%: c6_gds
+	@$(MAKE) --no-print-directory LEVEL=$(C6_LEVEL) $*_level
+
+c6_%:
+	@$(MAKE) --no-print-directory LEVEL=$(C6_LEVEL) $*
+
+
 # Own checks of the ECO layout
 # The same targets run on the ECO's results, its patched RTL and bench,
 # its chain file and its limits.
@@ -840,8 +932,9 @@ eco1_check_floorplan: eco1_gds
 # set from the final results, or from the saved results of another run
 # given as VIEWS_SOURCE, which the flow then leaves alone.
 .PHONY: views views_check views_level views_check_level release_views release_views_check
-views: release_views eco1_views speed1200_views base1200b_views eco2_views
-views_check: release_views_check eco1_views_check speed1200_views_check base1200b_views_check eco2_views_check
+views: release_views eco1_views speed1200_views base1200b_views eco2_views c6_views
+views_check: release_views_check eco1_views_check speed1200_views_check base1200b_views_check eco2_views_check \
+             c6_views_check
 
 release_views release_views_check: gds
 	@$(MAKE) --no-print-directory $(patsubst release_%,%_level,$@)

@@ -225,13 +225,15 @@ Target                   Runs
 =======================  ===================================================
 ``make gate_checks``     The twelve runs on rtl/, built from the bench's
                          file list, logs in build/gate_checks/
-``make gate_mutants``    The twelve runs on a copy of rtl/, then on a fresh
-                         copy for each patch in tests/cases/gate_mutants/,
-                         logs in build/gate_mutants/
+``make gate_mutants``    The twelve runs on a copy of rtl/, model/, tb/ and
+                         sim/, then on a fresh copy for each patch in
+                         tests/cases/gate_mutants/, logs in
+                         build/gate_mutants/
 =======================  ===================================================
 
 A run passes when its log ends in ``BENCH PASS`` within 120 s, the
-checker has announced its 11 unit gates and 97 bank gates, and the
+checker has announced its gates (11 unit gates and 97 bank gates on
+release 1.1), and the
 simulator has printed no error, fatal stop or failed assertion. The RTL's
 own assertions stay on. ``make gate_checks`` prints the result of each
 run as it ends and fails if any run fails. The twelve runs take about
@@ -253,11 +255,70 @@ change it makes. These variables point the targets at other inputs:
 =====================  =========================================  ============================
 Variable               Meaning                                    Default
 =====================  =========================================  ============================
-``GATE_RTL_DIR``       RTL that both targets run or copy          rtl/
-``GATE_MUTANT_CASES``  Folder of the mutant patches               tests/cases/gate_mutants/
+``GATE_SOURCES``       Folder with rtl/, model/, tb/ and sim/     the checkout
+                       that both targets run or copy
+``GATE_MUTANT_CASES``  Folders of the mutant patches              tests/cases/gate_mutants/
 ``GATE_CHECKS_DIR``    Run folder of ``gate_checks``              build/gate_checks/
 ``GATE_MUTANTS_DIR``   Run folder of ``gate_mutants``             build/gate_mutants/
+``GATE_BANNER``        Line in which the checker announces its    release 1.1's
+                       gates
+``GATE_SATURATION``    Any value adds the ``saturation`` run      empty
+``GATE_PERIOD_NS``     Core clock period given to the benches     the bench's, 0.889
 =====================  =========================================  ============================
+
+Other levels
+~~~~~~~~~~~~
+
+Each level runs the checker on its own patched copy of the sources, so
+that its RTL is judged with its own bench and models. Run ``make
+LEVEL_gate_checks`` and ``make LEVEL_gate_mutants``, where LEVEL is one
+of the names below. Results go to build/LEVEL/gate_checks/ and
+build/LEVEL/gate_mutants/, and the levels from the speed grade on run at
+the clock period of their settings. ``make gate_checks`` with another
+``LEVEL`` and no ``GATE_SOURCES`` stops with an error.
+
+=========  =========================  ===============================  ==========================
+LEVEL      Sources                    Checker                          Mutant folders
+=========  =========================  ===============================  ==========================
+eco1       build/eco1/src/            release 1.1's                    gate_mutants
+speed1200  build/eco1/src/ at 833 ps  release 1.1's                    gate_mutants
+base1200b  build/base1200b/src/       release 1.1's                    gate_mutants
+eco2       build/eco2/gate_sources/   counter rules                    gate_mutants,
+                                                                       gate_mutants_eco2
+c6         build/c6/src/              counter rules at six columns     gate_mutants,
+                                                                       gate_mutants_eco2,
+                                                                       gate_mutants_c6
+=========  =========================  ===============================  ==========================
+
+ECO 1 and the base add no gate. ECO 1's new IRQ_ENABLE bit sits in the
+configuration bank, whose rule (a register write) is unchanged, and its
+error flag is on the free clock. The base adds only tie cells. The speed
+grade has ECO 1's sources, and because the bench derives ``lite_clk``
+from ``core_clk``, its runs follow ECO 1's cycle for cycle.
+
+ECO 2 stops the STALL_CYCLES gate and both JOB_CYCLES gates once the count
+is all ones (interface document, ECO 2). Release 1.1's checker does not
+judge that, and ECO 2's files are released, so the eco2 targets make a
+copy of its sources of their own and patch the checker there with
+eco/gate_checks/eco2.patch. At these three gates the patched checker
+holds the enable both ways: the gate must be open with the clear or with
+its event below all ones, and closed otherwise. A closed gate prints
+``BENCH FAIL gate NAME closed at cycle N``. The 32-bit counts reach all
+ones only in the saturation bench, which loads them near it, so the eco2
+and c6 targets add a thirteenth run, ``saturation``, on that bench with
+the checker bound in. It passes when the bench prints ``saturation:
+PASS`` within 600 s and the checker has seen both counters at all ones
+with their events still coming. The derivative's own copy carries the
+same rules at six columns, with egress channel 0 reading columns 0, 1, 3
+and 4, channel 1 reading columns 2 and 5, and ten read-ahead slots
+(eco/c6/gate_checks.patch), and it announces 9 unit gates and 85 bank
+gates.
+
+tests/cases/gate_mutants_eco2/ holds eight mutants of the counter gates:
+each stop term held at 1 or inverted, and each saturation register set
+one count early. With release 1.1's checker all eight survive ECO 2's
+twelve runs. tests/cases/gate_mutants_c6/ holds two of the derivative's
+egress gates.
 
 Results
 -------

@@ -3,46 +3,54 @@
 
 set -euo pipefail
 
-if [ $# != 4 ]; then
-  echo "usage: gate_mutants.sh RTL_DIR CASE_DIR KIT_MODEL_DIR OUT_DIR" >&2
+if [ $# -lt 4 ]; then
+  echo "usage: gate_mutants.sh SOURCE_DIR KIT_MODEL_DIR OUT_DIR CASE_DIR..." >&2
   exit 1
 fi
-
-rtl_dir=$1
-cases=$2
-kit=$3
-out=$4
-here=$(cd "$(dirname "$0")" && pwd)
 
 fail() {
   echo "gate_mutants: FAIL, $*"
   exit 1
 }
 
+[ -d "$1" ] || fail "missing $1"
+source_dir=$(cd "$1" && pwd)
+kit=$2
+out=$3
+shift 3
+here=$(cd "$(dirname "$0")" && pwd)
+
 # Check the inputs
 [ -n "${GATE_RUNS:-}" ] || fail "no runs given (GATE_RUNS)"
-[ -f "$rtl_dir/saponite_r2c.sv" ] || fail "missing $rtl_dir/saponite_r2c.sv"
-patches=("$cases"/*.patch)
-[ -f "${patches[0]}" ] || fail "no patches in $cases"
+for folder in rtl model tb sim; do
+  [ -d "$source_dir/$folder" ] || fail "missing $source_dir/$folder"
+done
+[ -f "$source_dir/rtl/saponite_r2c.sv" ] || fail "missing $source_dir/rtl/saponite_r2c.sv"
+patches=()
+for cases in "$@"; do
+  found=("$cases"/*.patch)
+  [ -f "${found[0]}" ] || fail "no patches in $cases"
+  patches+=("${found[@]}")
+done
 command -v patch > /dev/null || fail "patch is not installed"
 
-# Copy the RTL into a folder of its own
+# Copy the sources into a folder of their own
 copy() {
   rm -rf "$out/$1"
-  mkdir -p "$out/$1"
-  cp -r "$rtl_dir" "$out/$1/rtl"
+  mkdir -p "$out/$1/src"
+  cp -r "$source_dir"/rtl "$source_dir"/model "$source_dir"/tb "$source_dir"/sim "$out/$1/src/"
 }
 
 # Run the unchanged copy first
 # A mutant only counts when the same runs pass without it.
 mkdir -p "$out"
 copy original
-echo "gate_mutants: unchanged RTL"
-if ! "$here/gate_checks.sh" "$out/original/rtl" "$kit" "$out/original/runs" > "$out/original/gate_checks.log"; then
+echo "gate_mutants: unchanged sources from $source_dir"
+if ! "$here/gate_checks.sh" "$out/original/src" "$kit" "$out/original/runs" > "$out/original/gate_checks.log"; then
   sed 's/^/  /' "$out/original/gate_checks.log"
-  fail "the unchanged RTL fails the gate checks"
+  fail "the unchanged sources fail the gate checks"
 fi
-echo "gate_mutants: unchanged RTL passed every run"
+echo "gate_mutants: unchanged sources passed every run"
 
 # Apply each patch to a fresh copy and run the gate checks on it
 # Only a failure that the gate checker prints catches a mutant. Other
@@ -54,18 +62,18 @@ for file in "${patches[@]}"; do
   name=$(basename "$file" .patch)
   echo "gate_mutants: $name ($(head -n 1 "$file"))"
   copy "$name"
-  if ! patch -p1 -s --batch --forward -d "$out/$name" < "$file" > "$out/$name/patch.log" 2>&1; then
+  if ! patch -p1 -s --batch --forward -d "$out/$name/src" < "$file" > "$out/$name/patch.log" 2>&1; then
     echo "gate_mutants: $name FAILED, the patch does not apply, see $out/$name/patch.log"
     survivors=$((survivors + 1))
     continue
   fi
-  if diff -rq "$out/original/rtl" "$out/$name/rtl" > /dev/null; then
-    echo "gate_mutants: $name FAILED, the patch leaves the RTL as it is"
+  if diff -rq "$out/original/src" "$out/$name/src" > /dev/null; then
+    echo "gate_mutants: $name FAILED, the patch leaves the sources as they are"
     survivors=$((survivors + 1))
     continue
   fi
 
-  "$here/gate_checks.sh" "$out/$name/rtl" "$kit" "$out/$name/runs" > "$out/$name/gate_checks.log" || true
+  "$here/gate_checks.sh" "$out/$name/src" "$kit" "$out/$name/runs" > "$out/$name/gate_checks.log" || true
   failed_runs=$(grep -c " FAILED " "$out/$name/gate_checks.log" || true)
   caught_by=()
   for run in $GATE_RUNS; do
