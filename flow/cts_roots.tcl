@@ -45,12 +45,15 @@ foreach gate $gates {
 set ordered [lsort -real -index 1 $ordered]
 
 # Find the rows below the macro rows
-# The gates stand in the third row under the lowest macro, clear of the
-# row halo, so that the trunk from the west edge ends at the middle of the
-# die and every gated branch starts from there.
+# The gates stand in the third row under the lowest column macro, clear of
+# the row halo, so that the trunk from the west edge ends at the middle of
+# the die and every gated branch starts from there. The derivative's 256x64
+# reaches lower at the east edge, away from the trunk.
 set lowest inf
 foreach macro $macros {
-  set lowest [expr {min($lowest, [[$macro getBBox] yMin])}]
+  if {[[$macro getMaster] getName] eq "fakeram7_64x256"} {
+    set lowest [expr {min($lowest, [[$macro getBBox] yMin])}]
+  }
 }
 set row_ys {}
 foreach row [$block getRows] {
