@@ -739,3 +739,138 @@ and the interface document's ECO 2 section include each fix.
      - The specification states the effect, and the release notes give
        the share with and without the spares.
      - SLVT count of the base (run 26).
+
+Six-column derivative review
+----------------------------
+
+The six-column derivative lays ECO 2's function out again at six columns,
+with a 256x64 as the high half of the offsets pair, as the level
+``saponite_r2c_c6``. Rows D1 to D5 come from the review of the plan's
+section on the derivative. Rows K1 to K5 come from a review of the
+derivative's specification, interface section, patches and layout settings
+by a reviewer who was given only the statement of work, the specification
+and the change. That review took place after the trial placements and
+global routes of run 31 and before the derivative's full layout (run 32).
+The specification's Six-column derivative section and the interface
+document's section on it include each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Release 1.2's worst path, the ``lite_clk`` address register through
+       the decode to ``u_regs.core_read_data`` (+16.2 ps), meets only
+       because the core tree reaches its registers 193 to 334 ps after the
+       lite tree. A new tree on a narrower die comes earlier, every
+       picosecond comes off this path, and the column count joins the same
+       read multiplexer.
+     - high
+     - The derivative keeps the speed grade's rule: a core-behind-lite
+       offset of 200 to 300 ps at SS as a tree target that stops the tree
+       stage, both crossing budgets derived from it at 889 ps, and the
+       register read path read first. The column count shares the STATUS
+       select, so it adds no input to the read data's OR.
+     - The placement report of the crossings against the offset (run 31),
+       the tree stage's offset (207.2 ps, run 32) and setup at SS at
+       sign-off (run 32).
+   * - D2
+     - With FIELDS at most 6 a header is at most 14 bytes, below the
+       16-byte minimum of code 1, which is checked first, so code 2 can
+       never occur. An errors run for codes 1 to 7 cannot pass, and any
+       mutant in the compare survives.
+     - medium
+     - The error table says code 2 cannot occur, the RTL patch takes the
+       check out of the record-start loop, and the errors run expects
+       codes 1 and 3 to 7.
+     - ``errors`` at six columns and the mutant check of the level (run
+       32).
+   * - D3
+     - Release 1.2's limits bound the die at 48,241 um2, so a 45,000 um2
+       outline would pass a copied limits file.
+     - medium
+     - The derivative's locked limits bound the die at 40,000 um2, the
+       floorplan check holds 53% and 1.6:1, and the level's configuration
+       carries the frozen 37,631 um2 as a goal.
+     - The goals at sign-off and the floorplan check (run 32).
+   * - D4
+     - The kit's model of ``fakeram_256x64`` ORs a write into the old
+       word, so from record 257 words 4 and 5 of the offsets rows would
+       read back as the OR of two records. The kit's Liberty gives the
+       256x64 the 256x128's energy per access.
+     - high
+     - A plain-write model of the 256x64 stands behind its own wrapper
+       and is named in the level's sign-off settings, and the limits take
+       3 mW per 256x64 for IR.
+     - ``workload`` at six columns past record 256, on RTL and netlists,
+       and the IR check (run 32).
+   * - D5
+     - A driver reads eight offset words and expects 0 above FIELDS, a
+       column count in ID bits 31:8 or at a new address breaks the
+       released engines' ID match or answers SLVERR, and the rule that a
+       base register write while BUSY answers SLVERR gave the unused
+       column registers two outcomes.
+     - medium
+     - Egress writes bytes 24 to 31 of each offsets row as zero with every
+       strobe, the column count sits in FIELDS bits 11:8 (0 at every
+       released level, meaning eight), ID reads 0x52324310, and the
+       registers of columns 6 and 7 read 0 and answer OKAY to a write in
+       every state.
+     - The bench's check of every offsets row at the write port,
+       ``registers`` with the unused addresses idle and BUSY and the
+       column count (run 32).
+   * - K1
+     - The committed bump file of the level was release 1.1's with a new
+       title: 216 feed points of 6 by 4 bumps, 81 of them outside the
+       derivative's 245.376 x 153.36 um die, where the grid stage gives 5
+       by 3 bumps.
+     - high
+     - The file that the level's grid stage writes is committed (15 bumps,
+       72 VDD and 63 VSS feed points), and the rebuilt check holds it.
+     - The rebuilt check and IR at sign-off (run 32).
+   * - K2
+     - The power monitor names ``g_column[6]``, ``g_column[7]`` and
+       ``read_request_q[8]``, and the select and power scripts expect ten
+       macros and units for eight columns, so the derivative's activity
+       runs cannot elaborate and its power and select checks cannot run.
+     - high
+     - The monitor's counters and the scripts' macro and unit lists are
+       taken from the design, with the released levels' names and
+       figures unchanged.
+     - The level's power, SRAM select and IR checks (run 32), and the
+       released levels' power reports repeated (run 33).
+   * - K3
+     - The tree script put the unit clock gates in the third row under the
+       lowest macro. At six columns that is the 256x64 at the east edge,
+       23.04 um above the die's edge, so the nine gates stood at
+       y = 22.14 um in the crowded south band, and every gated branch
+       climbed about 33 um further than planned.
+     - medium
+     - The gates stand under the lowest column macro (row B, y = 54.0 um),
+       centred under column 4, as the specification now says.
+     - The tree stage's gate places and leads (run 32, against run 31's
+       y = 22.14 um).
+   * - K4
+     - The constraints derate only the two released macro kinds unless
+       ``MACRO_KINDS`` is set, and the level's sign-off settings did not
+       set it, so sign-off would have timed the 256x64 at 5% where the
+       flow derated it by 10%, about 11 ps optimistic on its
+       218 ps clock-to-output.
+     - medium
+     - Both modes of the level's sign-off settings set ``MACRO_KINDS`` to
+       all three kinds.
+     - The constraint check and timing at sign-off (run 32).
+   * - K5
+     - The specification still gave eight read-ahead slots and 14 gates
+       whose enables start at a pin, where the patch has ten slots and 16
+       such gates, and the full-load margin is small (955 to 963 permille
+       over four seeds against 950).
+     - low
+     - The derivative's section gives the ten slots, their reason and
+       measured figures, and the 16 pin-fed gates.
+     - ``workload`` at six columns with the throughput figure (run 32).

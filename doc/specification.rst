@@ -1879,8 +1879,38 @@ Spare cells                    about 850      About 2% of the cells, as on the
 =============================  =============  ==================================
 
 Release 1.1 synthesized 55,733 cells for a plan of 50,000, 11% over, so
-about 47,000 cells is the likely count here. The specification's ceiling is
-84,000 cells, twice the plan.
+about 47,000 cells was the likely count here. The first synthesis of the
+derivative gave 46,448 cells, 10.6% over the plan, with ten read-ahead
+slots (45,226 with eight, see Read-ahead at six columns below). The plan
+is kept as the estimate, and the measured count is the one that the
+outline was frozen on. The specification's ceiling is 84,000 cells, twice
+the plan.
+
+A synthesis that keeps the units as modules, and so counts some cells
+twice at their borders, gives this split against ECO 2's sources.
+
+=============================  ===========  ==================
+Unit                           Derivative   ECO 2, 8 columns
+=============================  ===========  ==================
+Ingress and parser             10,797       12,717
+Columns                        22,525       30,658
+Offsets                        1,360        1,746
+Egress                         10,810       10,960
+Registers and control          2,828        3,221
+Total                          48,368       59,353
+=============================  ===========  ==================
+
+Read-ahead at six columns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Egress keeps ten read-ahead slots (``g_slot[0]`` to ``g_slot[9]``) instead
+of eight. At six columns each macro is written about one cycle in seven,
+and eight slots left the next burst too few credits to read around those
+writes: the full-load run measured 942 permille with eight slots and 958
+with ten, against the limit of 950 (seeds 2 to 6 gave 939 to 948 and 955 to
+963). The two slots cost about 1,220 cells and 525 flops. Their gates take
+their enables from ``m_axi_wready`` like the other slots, so the
+derivative has 16 gates whose enables start at a pin, all ICGx3.
 
 Clocks and budgets at 889 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1936,33 +1966,32 @@ Outline
 ~~~~~~~
 
 The outline is a 1.6:1 rectangle at 53% starting utilization, counted from
-the trial netlist with the spares in, and it is fixed at the level's RTL
-freeze. The core is a whole number of 8-row groups high (2.16 um, also a
-whole number of M4 pitches), with a margin of 2.16 um on every side, and
-the specification bounds the die at 40,000 um2.
+the trial netlist with the spares in, and it was fixed at the level's RTL
+freeze. The core's top stands on the M4 track grid, so that every macro's
+pins do, and its height is a whole number of 8-row groups (2.16 um, also a
+whole number of M4 pitches). The core keeps 2.16 um to the north, east and
+west edges and 4.32 um to the south edge, where the stream pins enter.
 
-Release 1.1 ended with 10,813 um2 of cells for 55,733 synthesized cells,
-about 0.19 um2 a cell with its scan flops, tree and repair. At that rate the
-plan's 42,000 cells take about 8,000 um2 and the likely 47,000 about
-8,900 um2. A trial netlist has no scan flops, tree or repair yet, so these
-figures are high. The core needs (cells + 11,443 um2) / 0.53, and the group
-count nearest to 53% gives the outline.
+===================================  ======================================
+Quantity                             Value
+===================================  ======================================
+Trial netlist                        46,448 cells, 7,220.0 um2
+Spare cells                          1,106 in 60 islands, 148.6 um2
+Macros                               11,443.3 um2
+Die, width x height                  245.376 x 153.36 um, 568 rows
+Die area                             37,631 um2, under the 40,000 bound
+Core                                 241.056 x 146.88 um, 68 groups
+Starting utilization                 (7,220.0 + 148.6 + 11,443.3) /
+                                     35,406 = 53.1%
+===================================  ======================================
 
-=============================  ======================  ======================
-Quantity                       42,000 cells            47,000 cells
-=============================  ======================  ======================
-Cells                          8,000 um2               8,900 um2
-Core needed at 53%             36,686 um2              38,384 um2
-Core height                    151.20 um, 70 groups    153.36 um, 71 groups
-Core width                     244.512 um              247.968 um
-Die, width x height            248.832 x 155.520 um    252.288 x 157.680 um
-Die area                       38,698 um2              39,781 um2
-Starting utilization           52.6%                   53.5%
-=============================  ======================  ======================
-
-Both stay under the 40,000 um2 bound. One group more gives a die of
-40,878 um2, so a trial netlist with more than about 8,900 um2 of cells does
-not fit the bound at 53% and must be made smaller before the freeze.
+With a 2.16 um margin on every side, this die puts the same cells and
+macros at 52.4% of its core and the next smaller one (241.92 x 151.2 um)
+at 53.9%, both further than 0.5 from 53%, so this die takes a doubled
+margin on the south edge instead. The floorplan check holds the ratio within 0.5%,
+the starting utilization within 0.5 of 53% and the die under the frozen
+area, which the level's sign-off settings carry as a goal on
+``die_area_um2`` (37,631 um2).
 
 Floorplan
 ~~~~~~~~~
@@ -1994,8 +2023,9 @@ both at R0 with their pins west into the channel. One address and select
 bundle in one channel serves both, and the pair reaches down the east edge
 towards egress's half of the south edge. Ingress, the parser, the register
 port's logic and egress stand in the band below row B, ingress to the west
-and egress to the east, as released. On the planned outline the band is
-55.4 um high, and 23.0 um remain below the 256x64.
+and egress to the east, as released. The band is 51.1 um high, from the
+core's south edge at 4.32 um to row B at 55.44 um, and 18.7 um of rows
+remain below the 256x64, whose bottom stands at 23.04 um.
 
 The width that the macros leave is split between the channels by the cells
 that each serves. Channel 1 serves four columns (about 14,000 cells) and
@@ -2003,18 +2033,33 @@ channel 2 two columns and the offsets (about 9,500), so they take 14/23.5
 and 9.5/23.5 of it.
 
 ====================================  =======================================
-Quantity, planned core width          Value
+Quantity, on the frozen core          Value
 ====================================  =======================================
-Macros across the width               3 x 33.25 + 0.108 + 16.72 = 116.58 um
-Width left for the channels           244.512 - 116.58 = 127.93 um
-Channel 1, 14/23.5                    76.2 um
-Channel 2, 9.5/23.5                   51.7 um
+Core width                            4,464 sites, 241.056 um
+Columns across the width              3 x 618 sites (33.25 um and two
+                                      sites), 100.116 um
+Offsets pair, flush east              310 sites, 16.74 um
+Width left for the channels           2,300 sites, 124.2 um
+Channel 1, 14/23.5                    1,370 sites, 73.98 um
+Channel 2, 9.5/23.5                   930 sites, 50.22 um
 ====================================  =======================================
 
-Each channel must be at least 30 um wide. At about 0.19 um2 a cell, both
-then hold their cells at about 36% density over the 95.76 um of the two
-rows. The macros are placed by script from instance queries, on the
-placement grid and flush with the core edge where they touch it.
+Each channel must be at least 30 um wide. The macros are placed by script
+from instance queries, on the placement grid and flush with the core edge
+where they touch it, and every macro's pins lie on the M4 tracks. A soft
+keep-out of 5 um along each macro's pin edge holds room for the hold
+buffers at its inputs, as released. During global placement the cells
+below row B and within 8 um of each column's pin edge are held to 40%, as
+released, because the first global route's only edges over capacity lay
+at the pin edges of columns 4 and 5 (run 31). The released register port
+band is drawn for release 1.1's floorplan and is not used.
+
+The nine unit clock gates (one for each column, the front end, the offsets
+and egress) stand in a line 2 um apart in the third row under row B,
+centred under column 4, which stands over the die centre, so that the
+trunk from the west edge ends there as released. The gates are placed
+under the lowest column macro, not the lowest macro, because the 256x64
+reaches lower at the east edge.
 
 Pins
 ~~~~
@@ -2029,29 +2074,30 @@ is shorter than release 1.1's, so the pins stand closer.
 ======================================  ===========  ===========
 Quantity                                Release 1.1  Derivative
 ======================================  ===========  ===========
-South edge                              276.48 um    248.83 um
-Span of each half                       134.74 um    120.92 um
-Ingress pitch, 291 pins                 0.465 um     0.418 um
-Egress pitch, 353 pins                  0.383 um     0.344 um
-Egress pins per um                      2.61         2.91
-Pitch of the pins on one layer          0.766 um     0.687 um
-M5 tracks (0.048 um) per pin, share     16.0, 6.3%   14.3, 7.0%
-M3 tracks (0.036 um) per pin, share     21.3, 4.7%   19.1, 5.2%
+South edge                              276.48 um    245.376 um
+Span of each half                       134.74 um    119.19 um
+Ingress pitch, 291 pins                 0.465 um     0.411 um
+Egress pitch, 353 pins                  0.383 um     0.339 um
+Egress pins per um                      2.61         2.95
+Pitch of the pins on one layer          0.766 um     0.677 um
+M5 tracks (0.048 um) per pin, share     16.0, 6.3%   14.1, 7.1%
+M3 tracks (0.036 um) per pin, share     21.3, 4.7%   18.8, 5.3%
 ======================================  ===========  ===========
 
-The pins are about 11% denser than release 1.1's and take about 7% of
+The pins are about 13% denser than release 1.1's and take about 7% of
 M5's tracks and 5% of M3's at the edge. The congestion of the south band
 comes from the wires that fan in from the pins rather than from the pins
 themselves, and the global route of the first placement measures it.
 
 The register port, ``irq``, the two resets and the 33 scan pins, 142 pins
 in all, rise on the west edge from 3 um above the south-west corner,
-alternating M4 and M6. They must end 1 um below column 3, the lowest macro
-on that edge, whose bottom stands 2.16 + 151.20 - 95.76 = 57.60 um above
-the die's south edge on the planned outline. Their pitch is therefore at
-most (57.60 - 1 - 3) / 141 = 0.38 um, because the released 0.4 um would
-need 59.4 um. The two clock pins stand at the middle of the west edge on
-M6, which runs over the macros.
+alternating M4 and M6. They must end at least 1 um below column 3, the
+lowest macro of the west half, whose bottom stands 151.2 - 95.76 = 55.44 um
+above the die's south edge. The released 0.4 um would need 59.4 um, so the
+pins rise at 0.3 um and end at 45.3 um, which leaves 10 um for their wires
+to turn below the macro. The pin script takes the lowest macro of the west
+half, since the 256x64 at the east edge stands lower. The two clock pins
+stand at the middle of the west edge on M6, which runs over the macros.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -2060,7 +2106,8 @@ The grid is the released one, with M1 and M2 rails, M5, M6 and M7 straps,
 and 1.6 um straps of each rail every 5.4 um on M8 and M9. The macro grid
 (M5 straps over each macro to its M4 supply stripes) reaches the 256x64 as
 well. VDD and VSS bumps alternate on a 50 um pitch centred on the new
-outline, 5 by 3 bumps on the planned die. The grid stage writes the bump
+outline, 5 by 3 bumps (8 VDD and 7 VSS) with 72 VDD and 63 VSS feed points
+on the M9 straps under them. The grid stage writes the bump
 feed points into the level's own bump file, which is committed as
 ``signoff/saponite_r2c_c6.bumps.toml``, and sign-off's rebuilt check holds
 the committed copy to the built one. The static drop is held to
@@ -2071,14 +2118,26 @@ Spare cells
 ~~~~~~~~~~~
 
 The islands follow the base's rules and mix (see Island grid and Island
-contents under Spare-cell base) and come to about 2% of the cells. Only the
-grid pitch changes. The base used squares of at most 30 um and reached every
-logic cell within 22.0 um, its whole reach bound. The derivative keeps the
-22 um bound and takes squares of at most 26 um, whose corners lie
-26 / sqrt(2) = 18.4 um from the centre. On the planned core that is 10 by
-6 squares of 24.45 by 25.20 um, 17.6 um from centre to corner. An island
-pushed off its square's centre therefore has a margin of about 3 um, and
-the spare check holds the bound on the final layout.
+contents under Spare-cell base). The base used squares of at most 30 um and
+reached every logic cell within 22.0 um, its whole reach bound, because it
+added islands only where a row lay further than the bound itself. The
+derivative keeps the 22 um bound for the spare check, and places islands
+to a nearer cover distance of 18 um:
+
+* The grid takes squares of at most 26 um, 10 by 6 squares of 24.1 by
+  24.5 um on the frozen core, 17.2 um from centre to corner.
+* Where a macro leaves a square without row space, islands are added at
+  the furthest row point until every row lies within 18 um of one. An
+  island is sought within the 22 um reach of that point.
+* A place that rounds up to the site grid past the end of its free
+  interval steps back a site. The base lost such places, and without the
+  step a point in the row gap beside column 1's hold band found no place
+  within reach.
+
+The trial placement held 60 islands of 1,106 cells (146 of them scan
+flops), 2.4% of the cells, with every row within 17.1 um of an island,
+so the furthest logic cell keeps a margin of about 4 um under the bound.
+The spare check measures it on the final layout.
 
 Verification
 ~~~~~~~~~~~~
