@@ -6,7 +6,6 @@ set design_home $::env(DESIGN_HOME)
 set folder $::env(POWER_DIR)
 set netlist $::env(POWER_NETLIST)
 set workloads $::env(POWER_WORKLOADS)
-set macros 10
 
 # Report a failure and stop
 proc fail {message} {
@@ -74,8 +73,125 @@ foreach path [split [string trim $listing] \n] {
 }
 write_file $folder/cells.v $text
 
-# List the sources
+# Read the instances of the netlist
+# Each instance starts on its own line with the cell name and then the
+# instance name, as the router writes the netlist.
 set design [json::json2dict [read_file $design_file]]
+set kinds [dict get $design macros]
+set instances [dict create]
+set file [open $netlist]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $line -> cell written] && $cell ne "module"} {
+    dict set instances [string trimleft $written \\] [list $cell $written]
+  }
+}
+close $file
+
+# Sort the macros into columns and the offsets pair
+set columns {}
+set halves {}
+set found [dict create]
+dict for {name entry} $instances {
+  set cell [lindex $entry 0]
+  if {$cell ni $kinds} {
+    continue
+  }
+  if {[regexp {^g_column\[(\d+)\]\.u_column\.u_staging\.u_macro$} $name -> column]} {
+    lappend columns $column
+  } elseif {[regexp {^u_offsets\.u_offsets_(low|high)\.u_macro$} $name -> half]} {
+    lappend halves $half
+  } else {
+    fail "macro $name ($cell) is neither a staging nor an offsets macro"
+  }
+  dict set found $cell 1
+}
+foreach kind $kinds {
+  if {![dict exists $found $kind]} {
+    fail "no $kind macro in $netlist"
+  }
+}
+set columns [lsort -integer $columns]
+set expected {}
+for {set column 0} {$column < [llength $columns]} {incr column} {
+  lappend expected $column
+}
+if {[llength $columns] == 0 || $columns ne $expected} {
+  fail "staging macros of columns [join $columns {, }] in $netlist, expected 0 upwards with none missing"
+}
+if {[lsort $halves] ne {high low}} {
+  fail "offsets macros '[join $halves {, }]' in $netlist, expected low and high"
+}
+
+# Check the egress request bits
+# Egress reads one source a column and the offsets last, so the request
+# register has exactly one bit more than there are staging macros.
+set requests {}
+foreach name [dict keys $instances] {
+  if {[regexp {^u_egress\.read_request_q\[(\d+)\](\$\S*)?$} $name -> bit]} {
+    lappend requests $bit
+  }
+}
+set offsets_source [llength $columns]
+if {[lsort -integer $requests] ne [concat $expected $offsets_source]} {
+  fail "egress request bits [join [lsort -integer $requests] {, }] do not fit [llength $columns] staging macros"
+}
+
+# Refer to an instance of the netlist from the monitor
+proc reference {name} {
+  set written [lindex [dict get $::instances $name] 1]
+  if {[string index $written 0] eq "\\"} {
+    append written " "
+  }
+  return "saponite_r2c_tb.dut.$written"
+}
+
+# Refer to the one register of a signal, whatever suffix synthesis gave it
+proc register {signal} {
+  set matches {}
+  foreach name [dict keys $::instances] {
+    if {$name eq $signal || [string first "$signal\$" $name] == 0} {
+      lappend matches $name
+    }
+  }
+  if {[llength $matches] != 1} {
+    fail "[llength $matches] registers of $signal in $::netlist, expected one"
+  }
+  return [reference [lindex $matches 0]]
+}
+
+# Write one select counter
+proc counter {label instance macro request returned} {
+  set macro [reference $macro]
+  set text "  power_select_counter #(.NAME(\"$label\")) $instance (\n"
+  append text "    .core_clk   (saponite_r2c_tb.dut.core_clk),\n"
+  append text "    .core_rst_n (saponite_r2c_tb.dut.core_rst_n),\n"
+  append text "    .macro_clk  ($macro.clk),\n"
+  append text "    .ce         ($macro.ce_in),\n"
+  append text "    .we         ($macro.we_in),\n"
+  append text "    .request_n  ([register $request].QN),\n"
+  append text "    .returned_n ([register $returned].QN),\n"
+  append text "    .waiting_n  ([register {u_egress.request_valid[3]}].QN)\n"
+  append text "  );\n\n"
+  return $text
+}
+
+# Write the monitor's select counters, the columns first
+set text "// Macro select counters\n\nmodule power_select_counters;\n\n"
+append text "  timeunit 1ps;\n  timeprecision 1ps;\n\n"
+foreach column $columns {
+  append text [counter "column $column" u_column_$column "g_column\[$column\].u_column.u_staging.u_macro" \
+                 "u_egress.read_request_q\[$column\]" "g_column\[$column\].u_column.read_returning"]
+}
+foreach half {low high} {
+  append text [counter "offsets $half" u_offsets_$half u_offsets.u_offsets_$half.u_macro \
+                 "u_egress.read_request_q\[$offsets_source\]" u_offsets.read_returning]
+}
+append text "endmodule\n"
+write_file $folder/power_select_counters.sv $text
+set macros [expr {[llength $columns] + 2}]
+puts "activity: select counters of $macros macros, [llength $columns] columns and the offsets pair"
+
+# List the sources
 set sources [lsort [glob $design_home/sim/*.v]]
 if {[info exists ::env(SIM_MODELS)]} {
   lappend sources {*}$::env(SIM_MODELS)
@@ -84,7 +200,7 @@ lappend sources $netlist
 foreach path [dict get $design bench files] {
   lappend sources [file join $design_home $path]
 }
-lappend sources $design_home/scripts/power/power_monitor.sv
+lappend sources $folder/power_select_counters.sv $design_home/scripts/power/power_monitor.sv
 write_file $folder/gate.f "[join $sources \n]\n"
 puts "activity: netlist $netlist"
 

@@ -255,8 +255,7 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm ce_in] getNet]
   set key [string map {\\ {}} [$net getName]]
   if {![dict exists $nets $key] || ![regexp {\(T1 (\d+)\)} [lindex [dict get $nets $key] 0] -> high]} {
-    puts "power: no activity of [$inst getName]/ce_in, so no access rate"
-    continue
+    fail "no activity of [$inst getName]/ce_in, so no access rate"
   }
   dict set values "access [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName]" \
     [format %.4f [expr {double($high) / $duration}]]

@@ -6,8 +6,7 @@ set budgets $::env(POWER_BUDGETS)
 set activity_min $::env(POWER_ACTIVITY_MIN)
 set stage [expr {[info exists ::env(POWER_STAGE)] ? $::env(POWER_STAGE) : "final"}]
 set failures {}
-set units {ingress parser column0 column1 column2 column3 column4 column5 column6 column7 offsets egress
-           regs control reset_sync clock_tree unconnected}
+set units {ingress parser offsets egress regs control reset_sync clock_tree unconnected}
 set classes {clock_above clock_below registers logic leakage}
 set split_tolerance 0.001
 
@@ -48,14 +47,24 @@ if {$full <= 0} {
 }
 
 # Read each workload's split by unit and class
+# The columns are those of the split and of the staging macros, listed in
+# order after the parser.
 set split [dict create]
 set counts [dict create]
+set columns [dict create]
+foreach key [dict keys [dict get $figures $full_load]] {
+  if {[regexp {^access g_column\[(\d+)\]\.} $key -> column]} {
+    dict set columns $column 1
+  }
+}
 foreach workload $workloads {
   set path $folder/$workload/split.txt
   foreach line [split [string trim [read_file $path]] \n] {
     if {[regexp {^split (\w+) (\w+) (-?[0-9.]+)$} $line -> unit class milliwatts] && $class in $classes} {
       dict set split $workload $unit $class $milliwatts
-      if {$unit ni $units} {
+      if {[regexp {^column(\d+)$} $unit -> column]} {
+        dict set columns $column 1
+      } elseif {$unit ni $units} {
         lappend units $unit
       }
     } elseif {[regexp {^cells (\w+) (\d+)$} $line -> kind count]} {
@@ -70,6 +79,7 @@ foreach workload $workloads {
     }
   }
 }
+set units [linsert $units 2 {*}[lmap column [lsort -integer [dict keys $columns]] {string cat column $column}]]
 
 # Sum a unit's classes
 proc unit_total {workload unit} {

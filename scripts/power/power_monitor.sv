@@ -153,8 +153,9 @@ module power_window_marker (
 endmodule
 
 // Monitor of the routed netlist
-// The names are those of the final netlist, which keeps the RTL's register
-// names, so a renamed register stops the build here instead of passing.
+// The select counters of the macros are written from the netlist by the
+// activity script (module power_select_counters), one for each macro that
+// the netlist holds.
 module power_monitor;
 
   timeunit 1ps;
@@ -171,116 +172,6 @@ module power_monitor;
     .read_ready   (saponite_r2c_tb.dut.s_axil_rready)
   );
 
-  // Staging macros, egress source 0 to 7
-  power_select_counter #(.NAME("column 0")) u_column_0 (
-    .core_clk   (saponite_r2c_tb.dut.core_clk),
-    .core_rst_n (saponite_r2c_tb.dut.core_rst_n),
-    .macro_clk  (saponite_r2c_tb.dut.\g_column[0].u_column.u_staging.u_macro .clk),
-    .ce         (saponite_r2c_tb.dut.\g_column[0].u_column.u_staging.u_macro .ce_in),
-    .we         (saponite_r2c_tb.dut.\g_column[0].u_column.u_staging.u_macro .we_in),
-    .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[0]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\g_column[0].u_column.read_returning$_SDFF_PP0_ .QN),
-    .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
-  );
-
-  power_select_counter #(.NAME("column 1")) u_column_1 (
-    .core_clk   (saponite_r2c_tb.dut.core_clk),
-    .core_rst_n (saponite_r2c_tb.dut.core_rst_n),
-    .macro_clk  (saponite_r2c_tb.dut.\g_column[1].u_column.u_staging.u_macro .clk),
-    .ce         (saponite_r2c_tb.dut.\g_column[1].u_column.u_staging.u_macro .ce_in),
-    .we         (saponite_r2c_tb.dut.\g_column[1].u_column.u_staging.u_macro .we_in),
-    .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[1]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\g_column[1].u_column.read_returning$_SDFF_PP0_ .QN),
-    .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
-  );
-
-  power_select_counter #(.NAME("column 2")) u_column_2 (
-    .core_clk   (saponite_r2c_tb.dut.core_clk),
-    .core_rst_n (saponite_r2c_tb.dut.core_rst_n),
-    .macro_clk  (saponite_r2c_tb.dut.\g_column[2].u_column.u_staging.u_macro .clk),
-    .ce         (saponite_r2c_tb.dut.\g_column[2].u_column.u_staging.u_macro .ce_in),
-    .we         (saponite_r2c_tb.dut.\g_column[2].u_column.u_staging.u_macro .we_in),
-    .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[2]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\g_column[2].u_column.read_returning$_SDFF_PP0_ .QN),
-    .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
-  );
-
-  power_select_counter #(.NAME("column 3")) u_column_3 (
-    .core_clk   (saponite_r2c_tb.dut.core_clk),
-    .core_rst_n (saponite_r2c_tb.dut.core_rst_n),
-    .macro_clk  (saponite_r2c_tb.dut.\g_column[3].u_column.u_staging.u_macro .clk),
-    .ce         (saponite_r2c_tb.dut.\g_column[3].u_column.u_staging.u_macro .ce_in),
-    .we         (saponite_r2c_tb.dut.\g_column[3].u_column.u_staging.u_macro .we_in),
-    .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[3]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\g_column[3].u_column.read_returning$_SDFF_PP0_ .QN),
-    .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
-  );
-
-  power_select_counter #(.NAME("column 4")) u_column_4 (
-    .core_clk   (saponite_r2c_tb.dut.core_clk),
-    .core_rst_n (saponite_r2c_tb.dut.core_rst_n),
-    .macro_clk  (saponite_r2c_tb.dut.\g_column[4].u_column.u_staging.u_macro .clk),
-    .ce         (saponite_r2c_tb.dut.\g_column[4].u_column.u_staging.u_macro .ce_in),
-    .we         (saponite_r2c_tb.dut.\g_column[4].u_column.u_staging.u_macro .we_in),
-    .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[4]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\g_column[4].u_column.read_returning$_SDFF_PP0_ .QN),
-    .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
-  );
-
-  power_select_counter #(.NAME("column 5")) u_column_5 (
-    .core_clk   (saponite_r2c_tb.dut.core_clk),
-    .core_rst_n (saponite_r2c_tb.dut.core_rst_n),
-    .macro_clk  (saponite_r2c_tb.dut.\g_column[5].u_column.u_staging.u_macro .clk),
-    .ce         (saponite_r2c_tb.dut.\g_column[5].u_column.u_staging.u_macro .ce_in),
-    .we         (saponite_r2c_tb.dut.\g_column[5].u_column.u_staging.u_macro .we_in),
-    .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[5]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\g_column[5].u_column.read_returning$_SDFF_PP0_ .QN),
-    .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
-  );
-
-  power_select_counter #(.NAME("column 6")) u_column_6 (
-    .core_clk   (saponite_r2c_tb.dut.core_clk),
-    .core_rst_n (saponite_r2c_tb.dut.core_rst_n),
-    .macro_clk  (saponite_r2c_tb.dut.\g_column[6].u_column.u_staging.u_macro .clk),
-    .ce         (saponite_r2c_tb.dut.\g_column[6].u_column.u_staging.u_macro .ce_in),
-    .we         (saponite_r2c_tb.dut.\g_column[6].u_column.u_staging.u_macro .we_in),
-    .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[6]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\g_column[6].u_column.read_returning$_SDFF_PP0_ .QN),
-    .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
-  );
-
-  power_select_counter #(.NAME("column 7")) u_column_7 (
-    .core_clk   (saponite_r2c_tb.dut.core_clk),
-    .core_rst_n (saponite_r2c_tb.dut.core_rst_n),
-    .macro_clk  (saponite_r2c_tb.dut.\g_column[7].u_column.u_staging.u_macro .clk),
-    .ce         (saponite_r2c_tb.dut.\g_column[7].u_column.u_staging.u_macro .ce_in),
-    .we         (saponite_r2c_tb.dut.\g_column[7].u_column.u_staging.u_macro .we_in),
-    .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[7]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\g_column[7].u_column.read_returning$_SDFF_PP0_ .QN),
-    .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
-  );
-
-  // Offsets pair, egress source 8
-  power_select_counter #(.NAME("offsets low")) u_offsets_low (
-    .core_clk   (saponite_r2c_tb.dut.core_clk),
-    .core_rst_n (saponite_r2c_tb.dut.core_rst_n),
-    .macro_clk  (saponite_r2c_tb.dut.\u_offsets.u_offsets_low.u_macro .clk),
-    .ce         (saponite_r2c_tb.dut.\u_offsets.u_offsets_low.u_macro .ce_in),
-    .we         (saponite_r2c_tb.dut.\u_offsets.u_offsets_low.u_macro .we_in),
-    .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[8]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\u_offsets.read_returning$_SDFF_PP0_ .QN),
-    .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
-  );
-
-  power_select_counter #(.NAME("offsets high")) u_offsets_high (
-    .core_clk   (saponite_r2c_tb.dut.core_clk),
-    .core_rst_n (saponite_r2c_tb.dut.core_rst_n),
-    .macro_clk  (saponite_r2c_tb.dut.\u_offsets.u_offsets_high.u_macro .clk),
-    .ce         (saponite_r2c_tb.dut.\u_offsets.u_offsets_high.u_macro .ce_in),
-    .we         (saponite_r2c_tb.dut.\u_offsets.u_offsets_high.u_macro .we_in),
-    .request_n  (saponite_r2c_tb.dut.\u_egress.read_request_q[8]$_SDFF_PP0_ .QN),
-    .returned_n (saponite_r2c_tb.dut.\u_offsets.read_returning$_SDFF_PP0_ .QN),
-    .waiting_n  (saponite_r2c_tb.dut.\u_egress.request_valid[3]$_SDFF_PP0_ .QN)
-  );
+  power_select_counters u_selects ();
 
 endmodule

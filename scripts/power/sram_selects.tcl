@@ -1,9 +1,36 @@
 # SRAM selects of the workloads
 
+package require json
+
 set folder $::env(POWER_DIR)
 set workloads $::env(POWER_WORKLOADS)
-set macros 10
+set netlist $::env(POWER_NETLIST)
 set violations 0
+
+foreach path [list $netlist $::env(POWER_DESIGN)] {
+  if {![file exists $path]} {
+    puts "sram_selects: FAIL $path is missing"
+    exit 1
+  }
+}
+
+# Count the macros of the netlist
+# Every macro of the design's kinds must have its own count in each run.
+set file [open $::env(POWER_DESIGN)]
+set kinds [dict get [json::json2dict [read $file]] macros]
+close $file
+set macros 0
+set file [open $netlist]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $line -> cell] && $cell in $kinds} {
+    incr macros
+  }
+}
+close $file
+if {$macros == 0} {
+  puts "sram_selects: FAIL no macro of the kinds [join $kinds {, }] in $netlist"
+  exit 1
+}
 
 set lines {}
 lappend lines "Selects of each staging and offsets macro over the whole gate-level run"
@@ -18,15 +45,16 @@ foreach workload $workloads {
   set file [open $path]
   set text [read $file]
   close $file
-  set count 0
+  set names {}
   foreach {-> macro selects writes reads bad} [regexp -all -inline -line \
       {^MONITOR select (.+) selects (\d+) writes (\d+) reads (\d+) violations (\d+)$} $text] {
     lappend lines [format "%-10s %-12s %8d %8d %8d %10d" $workload $macro $selects $writes $reads $bad]
     incr violations $bad
-    incr count
+    lappend names $macro
   }
-  if {$count != $macros} {
-    puts "sram_selects: FAIL $count macros in $path, expected $macros"
+  if {[llength [lsort -unique $names]] != $macros || [llength $names] != $macros} {
+    puts "sram_selects: FAIL [llength $names] counts of [llength [lsort -unique $names]] macros in $path,\
+          expected one for each of the $macros macros of $netlist"
     exit 1
   }
 }
