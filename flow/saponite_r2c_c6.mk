@@ -28,8 +28,7 @@ export MACRO_KINDS := fakeram7_64x256 fakeram_256x128 fakeram_256x64
 # with the core's top on the M4 track grid.
 C6_DIE_AREA  := 0 0 245.376 153.36
 C6_CORE_AREA := 2.16 4.32 243.216 151.2
-export FREEZE_CELL_AREA := 7369
-LEVEL_FLOW_SETTINGS += DIE_AREA='$(C6_DIE_AREA)' CORE_AREA='$(C6_CORE_AREA)'
+LEVEL_FLOW_SETTINGS += DIE_AREA='$(C6_DIE_AREA)' CORE_AREA='$(C6_CORE_AREA)' FREEZE_CELL_AREA=7369
 
 # Floorplan and grid
 LEVEL_FLOW_SETTINGS += FOOTPRINT_TCL=$(DESIGN_HOME)/flow/floorplan_c6.tcl PDN_TCL=$(DESIGN_HOME)/flow/pdn_c6.tcl
@@ -73,3 +72,5 @@ POWER_LIMITS       := $(DESIGN_HOME)/signoff/saponite_r2c_c6.limits.toml
 CHECK_LIMITS       := $(POWER_LIMITS)
 VIEWS_DIR          := $(BUILD_DIR)/views_c6
 SLEW_DIR           := $(BUILD_DIR)/c6/clock_slew
+SATURATION_SOURCES  = $(C6_SOURCES)
+SATURATION_DIR     := $(BUILD_DIR)/c6/saturation

@@ -41,6 +41,20 @@ saponite_r2c_1200b,setup_slack_ns,0.010296
 saponite_r2c_1200b,synth_cells,55927
 saponite_r2c_1200b,timed_endpoints,64852
 saponite_r2c_1200b,wire_length_um,744119
+saponite_r2c_c6,bench_throughput_permille,958
+saponite_r2c_c6,cell_area_um2,9539.87
+saponite_r2c_c6,core_area_um2,35406.3
+saponite_r2c_c6,die_area_um2,37630.9
+saponite_r2c_c6,excepted_endpoints,16
+saponite_r2c_c6,exceptions,6
+saponite_r2c_c6,hold_slack_ns,0.01493
+saponite_r2c_c6,max_delays_ns,0.444
+saponite_r2c_c6,period_ns,0.889
+saponite_r2c_c6,power_mw,66.7622
+saponite_r2c_c6,setup_slack_ns,0.014073
+saponite_r2c_c6,synth_cells,46448
+saponite_r2c_c6,timed_endpoints,56648
+saponite_r2c_c6,wire_length_um,561641
 saponite_r2c_eco1,bench_throughput_permille,960
 saponite_r2c_eco1,cell_area_um2,10822.2
 saponite_r2c_eco1,core_area_um2,45853.5

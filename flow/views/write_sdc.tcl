@@ -80,10 +80,11 @@ foreach line $lines {
     if {[regexp {^\s*\}\s*$} $line]} {
       set in_setting 0
       set kept 0
+      # Fill in a value of several words as one list, such as MACRO_KINDS
       if {[info exists ::env($setting)]} {
         foreach body $block {
           if {![regexp {^\s*set\s+core_period\s} $body]} {
-            lappend filled [string trim [string map [list "\$::env($setting)" $::env($setting)] $body]]
+            lappend filled [string trim [string map [list "\$::env($setting)" [list $::env($setting)]] $body]]
             incr kept
           }
         }
