@@ -689,14 +689,140 @@ Static drop at 1.25 x full load    0.94% (estimate), against 3%  0.94%
 Power with macros (estimate)       85.27 mW                      85.28 mW
 =================================  ============================  ==============
 
+Six-column derivative
+---------------------
+
+Release 1.5 adds the six-column derivative (level ``saponite_r2c_c6``),
+the engine of a second controller whose DDR5 channels hold at most six
+fields per record. It has ECO 2's function at six columns, runs at
+1.125 GHz with release 1.2's clocks, port delays and budgets, and has an
+outline, floorplan, grid, bumps, tree and spare cells of its own, so it
+does not take the slot of the eight-column levels. The interface document
+gives its register differences under Six-column derivative (release 1.5).
+
+====================  ====================  ====================
+Level                 Views                 Written by
+====================  ====================  ====================
+``saponite_r2c_c6``   ``build/views_c6/``   ``make c6_views``
+====================  ====================  ====================
+
+``make c6_views_check`` reads the views back, and ``make c6_power``
+writes the power and IR reports into ``build/c6/power/``. The folder holds
+the files listed under Hand-off views, with the south pin order file
+written from the derivative's own layout.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 245.376 by 153.36 um (37,631 um2). The ports are the released
+ones in the released order, so the derivative's pin order file lists the
+same names as the eight-column levels'. The stream pins stand closer on
+the shorter south edge, at 0.411 um (ingress) and 0.339 um (egress), still
+alternating M5 and M3, and the 142 pins of the west edge rise at 0.3 um
+from 3.0 to 45.3 um. The clock pins stand at the middle of the west
+edge on M6, as released.
+Supplies enter on M9 from bumps at a 50 um pitch centred on the die, 5 by
+3 bumps in all.
+
+Memories
+~~~~~~~~
+
+The block holds eight macros: six ``fakeram7_64x256`` for the staging of
+columns 0 to 5, and the offsets pair, a ``fakeram_256x128``
+(``u_offsets.u_offsets_low``, offsets 0 to 3) and a ``fakeram_256x64``
+(``u_offsets.u_offsets_high``, offsets 4 and 5) on one address and select.
+The kit's Verilog model of the 256x64 ORs a write into the old word, so
+simulate the derivative with the plain-write model that its patched
+sources carry (``sim/fakeram_256x64.v`` in ``build/c6/src``). For IR and
+power the 256x64 is taken at 3 mW at one access a cycle, the 256x128's
+figure, because the kit's Liberty gives both the same energy per access.
+Every macro figure is an estimate.
+
+Serving both engines
+~~~~~~~~~~~~~~~~~~~~
+
+A driver that serves both engines reads FIELDS bits 11:8 once after reset.
+The derivative reads 6, and every eight-column level reads 0, which means
+eight columns. The driver then programs FIELDS with at most that many
+fields, since START with more gives CONFIG (code 7) with no record
+processed, and leaves the base registers of columns 6 and 7 alone, which
+on the derivative read 0 and answer OKAY to any write. The offsets rows
+are 32 bytes at both, written with every strobe, and on the derivative
+offsets 6 and 7 (bytes 24 to 31) are always 0, as offsets at or above
+FIELDS are at every level. ID reads 0x52324310, and a driver that tests
+the revision for IRQ_STATUS bit 1 must take any revision of 2 or more.
+
+Clocks
+~~~~~~
+
+The derivative's trees are its own, so your tree must balance against
+these insertion delays of its Liberty models (run 32, rising edge, no
+transition at the port, no derate). The models' minimum ``core_clk``
+period is 876 ps at SS, 629 ps at TT and 502 ps at FF. Where a macro
+lies on a path or in a tree, these figures are estimates.
+
+=========  ==============  ==============  ==============
+Clock      SS              TT              FF
+=========  ==============  ==============  ==============
+core_clk   318 to 400 ps   229 to 278 ps   175 to 209 ps
+lite_clk   155 to 165 ps   115 to 123 ps   92 to 99 ps
+=========  ==============  ==============  ==============
+
+Spare cells
+~~~~~~~~~~~
+
+The islands are the base's (see Spare cells under Spare-cell base and ECO
+2), on a 26 um grid and covered to 18 um. A later metal-only change of the
+derivative follows the rules given there for the base.
+
+=====  =======  ==========  ==================================================
+Kind   Islands  Cells each  Place
+=====  =======  ==========  ==================================================
+grid   46       18 or 20    Centre of a 24.1 by 24.5 um square with row space
+dense  6        20          Register port, 2 more flops on ``lite_clk``
+dense  2        18          Job control (``u_control``)
+cover  6        18          Added where a row lay beyond 18 um of the others
+=====  =======  ==========  ==================================================
+
+Thirteen islands inside the register port's box hold two more flops on
+``lite_clk``, so 146 of the 1,106 spare cells are scan flops, 26 of them
+on ``lite_clk``. The island table is
+``build/flow/results/asap7/saponite_r2c/c6/spare_islands.txt``, and the
+nearest islands stand 12.0 to 22.7 um apart. Revision bit 4 of ID comes
+from the TIEHI cell ``u_control.u_revision.u_bit4`` and the other seven
+bits from TIELO cells.
+
+Figures
+~~~~~~~
+
+=================================  ===================================
+Quantity                           Derivative (run 32)
+=================================  ===================================
+Setup at SS, sign-off              +14.1 ps
+Hold inside the block, FF          +14.9 ps
+Cells of the final netlist         64,098 (1,106 spares)
+SLVT share of cells                2.25% (2.29% without spares)
+Scan chains                        865 or 866 core, 115 lite
+Clock slew at SS, worst            104.3 ps
+Cell power at TT, full load        21.17 mW
+Partial load and idle              55.8% and 6.1%
+Leakage at TT, full load and idle  0.026 and 0.034 mW
+Static drop at 1.25 x full load    1.47% on VSS (estimate), against 3%
+Power with macros (estimate)       66.76 mW at sign-off
+=================================  ===================================
+
+The worst static drop lies on VSS at 107.6, 65.3 um, beside column 4's
+pin edge, and reads 0.88% even when idle, so that spot is fed through a
+weak stretch of rail rather than loaded. It is within the limit.
+
 Open items
 ----------
 
-One item is open at sign-off:
+Two items are open at sign-off:
 
 - Partial load draws 54.3% of full-load standard-cell power at the three
-  released levels, 54.8% on the spare-cell base and 54.9% on ECO 2,
-  against 45%. At TT this is 12.45 of 22.94 mW in run 16, 13.37 of
+  released levels, 54.8% on the spare-cell base, 54.9% on ECO 2 and 55.8%
+  on the six-column derivative, against 45%. At TT this is 12.45 of 22.94 mW in run 16, 13.37 of
   24.64 mW on the speed grade in run 24, 13.75 of 25.08 mW on the base in
   run 26 and 13.76 of 25.08 mW on ECO 2 in run 27. Partial load carries
   0.55 of full load's beats, and only the column captures scale below that
@@ -704,6 +830,11 @@ One item is open at sign-off:
   end's slot select and egress's source state between beats (run 9, 54.6%)
   were the measured attempts, and what remains follows the beat rate in
   the front end and egress.
+- The sign-off command's mutant check catches 23 of 30 at the six-column
+  derivative against 26 (run 32). Four survivors only open a clock gate in
+  a cycle without work, which the project's gate checker catches, and
+  three sit in ingress logic that a header of at most 14 bytes never
+  reads. The release notes give each.
 
 Hold inside the block is +6.7 ps at FF (runs 16 and 18), on a column
 register's path to its macro's write data, and at least 22.5 ps on the

@@ -1,6 +1,107 @@
 Saponite-R2C release notes
 ==========================
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4.1 with the six-column derivative (level
+``saponite_r2c_c6``), the engine of a second controller whose DDR5
+channels hold at most six fields per record. It has ECO 2's function at
+six columns and runs at 1.125 GHz. Its RTL, model and testbench are
+patches on ECO 2's sources (``eco/c6``), and it has memories, an outline,
+a floorplan, a grid, bumps, a tree and spare cells of its own. The five
+levels of release 1.4.1 are unchanged and are still built and signed off
+from the same checkout. The interface document gives the derivative's
+register differences, and the integration notes its views, memories and
+what a driver does to serve both engines.
+
+=============================  ====================================
+Item                           Six-column derivative (run 32)
+=============================  ====================================
+ID, FIELDS at reset            0x52324310, 0x00000606
+Macros                         Six 64x256, one 256x128, one 256x64
+Die                            245.376 x 153.36 um, 37,631 um2
+Setup at SS, sign-off          +14.1 ps
+Hold at FF, sign-off           +14.9 ps
+Synthesized cells              46,448 (plan 42,000)
+Cells of the final netlist     64,098, 1,106 of them spares
+Cell power, full load          21.17 mW
+Partial load                   55.8%
+Idle                           6.1%
+SLVT share                     2.25%
+Static IR at 1.25 x            1.47%
+Clock slew at SS               104.3 ps
+Core tree behind lite tree     207.2 ps
+Gate lead from a pin           158.2 ps
+Core chains, lite chain        865-866, 115
+Furthest cell from a spare     17.1 um, reach 22 um
+Throughput, full load          958 permille
+Timing models against block    1.09 ps at most
+Mutants caught                 23 of 30 (open)
+=============================  ====================================
+
+Cell power is measured at TT, and partial load and idle are shares of full
+load. The IR drop rests on the macros' power estimates.
+
+Changes shared with the released levels
+  The derivative's settings reach the shared scripts through variables
+  whose defaults are the released values: the macro kinds of the
+  constraints, synthesis, the flow and the gate-level models
+  (``MACRO_KINDS``), row B's columns and the register port box of the
+  density bands, the west pin pitch, the spares' cover distance and the
+  step back of a spare place that rounds past its interval. Two scripts
+  now find their reference among a kind of macro: the tree script puts the
+  unit gates under the lowest column macro, and the pin script keeps the
+  west pins below the lowest macro of the west half. Both give the
+  released levels the same places as before, since there the lowest macro
+  is a column macro of the west half. The views script fills a constraint
+  setting of several words in as one list. The power monitor's select
+  counters, the select count and the power units are taken from the
+  design's macros. The released levels' layouts and reports come out as
+  before (run 33).
+
+Gate checker at every level
+  The gate checker and its gating mutants ran only on release 1.1's RTL
+  and bench before. They now run at every level on its own patched
+  sources: ECO 1, the speed grade and the base with the released checker,
+  and ECO 2 and the derivative with a checker that also holds the three
+  counter gates closed once their counts stop at all ones, with eight new
+  gating mutants (two more at six columns). The speed grade reads ECO 1's
+  sources, so its runs repeat ECO 1's cycle for cycle under its own name.
+
+Weaknesses found and not changed
+  - The mutant check catches 23 of 30 at the derivative against 26
+    (signoff/pending). Four survivors (3, 5, 7 and 27) only open a clock
+    gate in a cycle without work, which no port shows and which the gate
+    checker's own mutant cases at the same terms catch. Three (2, 15 and
+    25) lie in ingress's header window and lane merge at lanes 14 to 31,
+    which a header of at most 14 bytes never reads at six columns: a header
+    that starts in a new beat starts at lane 0, and one that wraps from the
+    previous beat reaches lane 12 at most. That logic served eight columns
+    and is redundant at six. It was left in the design, since a survivor
+    is answered with a test and never with a change of the design, and the
+    outline was frozen by then.
+  - The derivative's full-load throughput is 958 permille against 950,
+    955 to 963 over four seeds, with the ten read-ahead slots that it
+    needed (942 with eight).
+  - The pin-fed gates lead their registers by up to 158.2 ps against the
+    160 ps limit, and the core tree stands 207.2 ps behind the lite tree
+    against the target's 200 ps floor. Both are checked by the tree stage,
+    which stops on a miss.
+  - The worst static drop of the derivative lies on VSS beside column 4's
+    pin edge and reads 0.88% at idle, so it comes from a weak stretch of
+    rail rather than from load. It is within the limit.
+  - The synthesized count is 10.6% above the plan's 42,000, as release
+    1.1's was above its plan. The plan was kept in the specification beside
+    the measured count.
+  - The review of the derivative's specification and change took place
+    after the trial placements and before the full layout, not before all
+    layout work.
+  - The base's spare islands were placed without the step back, so the
+    places that rounding pushed past an interval's end were lost there.
+    The base is kept as released, and its furthest cell still lies
+    22.0 um from an island against its 22 um reach.
+
 Release 1.4.1
 -------------
 

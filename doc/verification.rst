@@ -141,6 +141,56 @@ check caught 25 of 30 over all modules in one run, with the survivors 7,
 not a survivor. Both drew two mutants inside the ECO's logic and caught
 them.
 
+Six-column bench
+----------------
+
+The derivative's bench is ECO 2's with the patches in eco/c6 (model and
+testbench), and its model has six columns, ID 0x52324310, FIELDS reset
+to 6 with the column count in bits 11:8, no code 2, and offsets rows of
+six words padded with zeros to 32 bytes. It keeps the twelve runs and
+adds these cases.
+
+=============  ===============================================================
+Run            What the patch adds
+=============  ===============================================================
+``workload``   Six-column records of 64 to 512 bytes, 600 records, so the
+               offsets ring wraps, and a check that the job holds more than
+               256 records
+every run      Every offsets row checked whole at the write port: all 32
+               strobes, six offsets, bytes 24 to 31 zero
+``registers``  FIELDS bits 11:8 read 6 and ignore writes, the reset value 6,
+               the registers of columns 6 and 7 reading 0 and answering OKAY
+               idle and while BUSY, COLUMN_BYTES[6] and [7] 0 after each
+               job, and columns 0 to 5 still answering SLVERR while BUSY
+``errors``     CONFIG for FIELDS 0, 7, 8 and 15, code 1 for records of 13
+               and 15 bytes, and 22 jobs whose last record is cut by TLAST
+               inside the header (code 5) or after it with a wrong field sum
+               (code 3 wins)
+=============  ===============================================================
+
+Each new check was seen to fail on a deliberately wrong copy of the
+derivative's RTL, none of them committed: ID revision 0x03, FIELDS reset
+to 8, the column count reading 0 or taking writes, CONFIG only above 8,
+columns 6 and 7 unmapped or answering SLVERR while BUSY, COLUMN_BYTES[6]
+not 0, a base register of column 5 taking a write while BUSY, bytes 24 to
+31 not zero, word 5 of an offsets row zeroed, a row with 24 strobes, code
+2 for a 15-byte record, and a workload of 200 records.
+
+On the derivative's sources the bench passes its twelve runs at
+958 permille, and the sign-off command's coverage check reads 99.55% of
+the lines and 99.24% of the branches (run 32). Its mutant check catches
+23 of 30 against 26, and 18 of 20 in control logic. The records cut by
+TLAST caught mutant 26, which had survived the first draw. Of the seven
+survivors, 3, 5, 7 and 27 and the control survivors 93 and 104 only open
+a clock gate in a cycle without work, and the gate checker's mutant cases
+at the same terms catch them (see Mutants below). Survivors 2, 15 and
+25 lie in ingress's header window and lane merge at lanes 14 to 31. A
+header of at most 14 bytes that starts in a new beat starts at lane 0, and
+one that wraps from the previous beat reaches lane 12 at most, so at six
+columns nothing reads those lanes there and no test at the ports can show
+the change. The mutant check stays open at the derivative with this cause
+(signoff/pending).
+
 Clock gate checks
 -----------------
 
