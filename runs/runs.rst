@@ -34,6 +34,8 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 27   (y)      ECO, sign-off (aa)  +11.8 (d)  0        +15.1 (d)             0    45,854 (58%)
 28   1e73422  GDS, sign-off (ab)  +11.8 (d)  0        +15.1 (d)  13 (t)     0    45,854 (58%)
 30   3963515  GDS, sign-off (ac)  +11.8 (d)  0        +15.1 (d)  13 (t)     0    45,854 (58%)
+31   (ad)     global route (ae)   +11.2      0        +14.0      6 (t)           35,406 (59%)
+32   88e5748  GDS, sign-off (af)  +14.1 (d)  0        +14.9 (d)  6 (t)      0    35,406 (60%)
 ===  =======  ==================  =========  =======  =========  =========  ===  ==========================
 
 (a) Ideal clocks and no wire load; placement repair closes it.
@@ -97,6 +99,12 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 (ac) Clean make signoff of release 1.4.1 in a fresh clone, all five
      levels; SIGNOFF PASS at each, with only partial-load power open. The
      layouts are run 28's bit for bit; the slack is ECO 2's.
+(ad) The working checkout on commits 6a5e65d to d28c5ad, with each
+     trial's settings given in its record.
+(ae) Six-column derivative, level ``saponite_r2c_c6``, at 889 ps: five
+     trials to global route, the last one's figures given.
+(af) Six-column derivative to GDS and its whole sign-off, SIGNOFF OPEN
+     with its mutant check listed; the area is its own frozen core.
 
 Each run has its record in this folder under its number and title. Runs
 5 to 7 and 29 are analyses without a flow run of their own, so they have
