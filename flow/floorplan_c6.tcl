@@ -1,61 +1,14 @@
 # Six-column outline and macro placement
 
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$tech getDbUnitsPerMicron]
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-
-proc microns {value} {
-  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+source [file dirname [info script]]/floorplan_common.tcl
+if {[llength $column_macros] != 6 || [llength $offset_macros] != 2} {
+  utl::error FLW 722 "Expected 6 column and 2 offsets macros, found [llength $column_macros] and [llength $offset_macros]."
 }
-
-# Sum cell and macro areas of the netlist
-set cell_area 0.0
-set macro_area 0.0
-set column_macros {}
-set offset_macros {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master getType] ne "BLOCK"} {
-    set cell_area [expr {$cell_area + $area}]
-    continue
-  }
-  set macro_area [expr {$macro_area + $area}]
-  set name [$inst getName]
-  if {[$master getName] eq "fakeram7_64x256" && [regexp {g_column\\?\[(\d+)\\?\]} $name -> column]} {
-    lappend column_macros [list $column $inst]
-  } elseif {[$master getName] eq "fakeram_256x128" && [string match *u_offsets_low* $name]} {
-    set offsets_low $inst
-  } elseif {[$master getName] eq "fakeram_256x64" && [string match *u_offsets_high* $name]} {
-    set offsets_high $inst
-  } else {
-    utl::error FLW 721 "Macro $name ([$master getName]) has no place in the floorplan."
-  }
+set offsets_low [lindex $offset_macros 0 1]
+set offsets_high [lindex $offset_macros 1 1]
+if {[[$offsets_low getMaster] getName] ne "fakeram_256x128" || [[$offsets_high getMaster] getName] ne "fakeram_256x64"} {
+  utl::error FLW 721 "Expected the 256x128 as the offsets' low half and the 256x64 as their high half."
 }
-set column_macros [lsort -integer -index 0 $column_macros]
-if {[llength $column_macros] != 6 || ![info exists offsets_low] || ![info exists offsets_high]} {
-  utl::error FLW 722 "Expected 6 column macros and the 256x128 and 256x64 offsets pair."
-}
-
-# Read the frozen outline
-set core [$block getCoreArea]
-set die [$block getDieArea]
-set core_x0 [microns [$core xMin]]
-set core_y0 [microns [$core yMin]]
-set core_x1 [microns [$core xMax]]
-set core_y1 [microns [$core yMax]]
-set core_width [expr {$core_x1 - $core_x0}]
-set core_height [expr {$core_y1 - $core_y0}]
-set die_x1 [microns [$die xMax]]
-set die_y1 [microns [$die yMax]]
-
-utl::info FLW 723 [format "Cells %.1f um2, macros %.1f um2, starting utilization %.2f%%." \
-  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-utl::info FLW 724 [format "Die %.3f x %.3f um, ratio %.4f, core %.3f x %.3f um." \
-  $die_x1 $die_y1 [expr {$die_x1 / $die_y1}] $core_width $core_height]
 
 # Split the width between the two channels
 # Channel 1 serves columns 0, 1, 3 and 4 (4 x 3,500 instances) and
@@ -118,21 +71,5 @@ place_macro -macro_name [$offsets_high getName] \
   -location [list $offsets_x [expr {$core_y1 - $low_height - $row_gap - $high_height}]] -orientation R0
 utl::info FLW 726 [format "Channel 1 %.3f um, channel 2 %.3f um." $channel_1 $channel_2]
 
-# Keep room for hold buffers at the pins
-# The band runs on past the macro's lower corner, where the wires of the
-# lowest pins turn into the channel's mouth.
-foreach inst [concat [lmap entry $column_macros {lindex $entry 1}] $offsets_low $offsets_high] {
-  $inst setPlacementStatus FIRM
-  set box [$inst getBBox]
-  set x0 [microns [$box xMin]]
-  set y0 [microns [$box yMin]]
-  set x1 [microns [$box xMax]]
-  set y1 [microns [$box yMax]]
-  set band_y0 [expr {$y0 - $hold_band}]
-  if {[$inst getOrient] eq "MY"} {
-    create_blockage -region [list $x1 $band_y0 [expr {$x1 + $hold_band}] $y1] -soft
-  } else {
-    create_blockage -region [list [expr {$x0 - $hold_band}] $band_y0 $x0 $y1] -soft
-  }
-  utl::info FLW 727 [format "%s %s at %.3f %.3f." [$inst getName] [$inst getOrient] $x0 $y0]
-}
+# Fix the macros and keep room for hold buffers at their pins
+fix_with_hold_bands [concat $column_macros $offset_macros] $hold_band
