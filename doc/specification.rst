@@ -2155,8 +2155,12 @@ Testbench, twelve runs          ``workload`` with FIELDS 6 past record 256,
                                 and BUSY, every offsets row checked over 32
                                 bytes
 Mutants, coverage               The patched RTL, without the header check
-Equivalence, gate simulation    Synthesized and routed netlists, with the gate
-                                checker bound in the bench
+Equivalence, gate simulation    Synthesized and routed netlists, by the sign-off
+                                command
+Gate checker and its mutants    Every run with the checker at six columns (nine
+                                unit and 85 bank gates, the counter gates held
+                                closed at saturation), and the released, ECO 2
+                                and six-column gating mutants
 Scan flush                      Every chain, the spare flops included
 Four-state simulation           No control output unknown after reset
 Floorplan and spare checks      Ratio, 53%, die area, macro places, pin sides,
