@@ -1881,13 +1881,14 @@ Spare cells                    about 850      About 2% of the cells, as on the
 Release 1.1 synthesized 55,733 cells for a plan of 50,000, 11% over, so
 about 47,000 cells was the likely count here. The first synthesis of the
 derivative gave 46,448 cells, 10.6% over the plan, with ten read-ahead
-slots (45,226 with eight, see Read-ahead at six columns below). The plan
-is kept as the estimate, and the measured count is the one that the
-outline was frozen on. The specification's ceiling is 84,000 cells, twice
-the plan.
+slots (45,226 with eight, see Read-ahead at six columns below), so the
+planned size is corrected to about 46,500 cells, split by unit as below,
+and the outline was frozen on the measured netlist. The specification's
+ceiling stays 84,000 cells, twice the first plan.
 
 A synthesis that keeps the units as modules, and so counts some cells
-twice at their borders, gives this split against ECO 2's sources.
+twice at their borders, gives this split against ECO 2's sources. Egress
+and the front end hold most of the difference from the first plan.
 
 =============================  ===========  ==================
 Unit                           Derivative   ECO 2, 8 columns
