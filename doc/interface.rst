@@ -275,57 +275,60 @@ and ignores it.
 Requests that meet
 ------------------
 
-=============================================  ==========================================
-Case                                           Outcome
-=============================================  ==========================================
-Write to FIELDS or a base register while BUSY  Ignored, answered with SLVERR
-START while BUSY                               Ignored, answered with SLVERR, the running
-                                               job is unchanged
-START with FIELDS 0 or above 8                 The job starts and ends with code 7
-Write of 1 to IRQ_STATUS bit 0 in the cycle    The job end wins, and bit 0 stays set
-in which a job ends
-Write of 1 to IRQ_STATUS bit 1 in the cycle    The job end wins when the job ends with
-in which a job ends                            an error, and bit 1 stays set. When it
-                                               ends without one, bit 1 is cleared
-Write to IRQ_ENABLE in the cycle in which a    The new enables and the new status bits
-job ends                                       are both taken, and ``irq`` follows
-                                               them as for any change of the two
-Write response error on the job's last burst   ERROR_CODE is 6 before DONE is set, and
-                                               IRQ_STATUS bit 1 is set with bit 0
-START after a job that ended with an error,    ERROR_CODE is cleared and IRQ_STATUS
-before the handler has run                     bit 1 stays set, so the failed job's
-                                               code is lost
-``core_rst_n`` alone at the end of a job       The reset wins. Whether the job ended
-                                               just before the reset took effect or
-                                               was aborted by it, IRQ_STATUS and
-                                               IRQ_ENABLE are 0 after the reset.
-                                               ``irq`` can pulse for one ``lite_clk``
-                                               cycle after the pin falls, and is low
-                                               from the third ``lite_clk`` edge after
-                                               it
-``lite_rst_n`` alone while a job ends          The job ends and sets IRQ_STATUS as
-                                               usual. ``irq`` is low from the third
-                                               ``lite_clk`` edge after the pin falls,
-                                               and follows IRQ_STATUS and IRQ_ENABLE
-                                               again from the fifth ``lite_clk`` edge
-                                               after it rises
-Read of a counter while BUSY                   The value at one core cycle during the
-                                               access, each register read on its own
-A write and a read both waiting on the         The write is carried out first
-AXI4-Lite port in the same ``lite_clk`` cycle
-AW and W of one write arrive in different      The write is carried out when both have
-cycles                                         arrived, and each channel takes at most
-                                               one transfer until the response
-A column write and an egress read of the same  The write takes the macro, because nothing
-staging macro in one cycle                     after the stream handshake may stall. The
-                                               read of another macro's row can be done
-                                               instead, and the order of the W beats is
-                                               unchanged
-A record ends and the offsets pair is read in  As for a column macro
-one cycle
-An error while a previous error's job is       Only the first code is kept
-still draining
-=============================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Write to FIELDS or a base register while BUSY
+     - Ignored, answered with SLVERR
+   * - START while BUSY
+     - Ignored, answered with SLVERR, the running job is unchanged
+   * - START with FIELDS 0 or above 8
+     - The job starts and ends with code 7
+   * - Write of 1 to IRQ_STATUS bit 0 in the cycle in which a job ends
+     - The job end wins, and bit 0 stays set
+   * - Write of 1 to IRQ_STATUS bit 1 in the cycle in which a job ends
+     - The job end wins when the job ends with an error, and bit 1 stays
+       set. When it ends without one, bit 1 is cleared
+   * - Write to IRQ_ENABLE in the cycle in which a job ends
+     - The new enables and the new status bits are both taken, and ``irq``
+       follows them as for any change of the two
+   * - Write response error on the job's last burst
+     - ERROR_CODE is 6 before DONE is set, and IRQ_STATUS bit 1 is set with
+       bit 0
+   * - START after a job that ended with an error, before the handler has
+       run
+     - ERROR_CODE is cleared and IRQ_STATUS bit 1 stays set, so the failed
+       job's code is lost
+   * - ``core_rst_n`` alone at the end of a job
+     - The reset wins. Whether the job ended just before the reset took
+       effect or was aborted by it, IRQ_STATUS and IRQ_ENABLE are 0 after
+       the reset. ``irq`` can pulse for one ``lite_clk`` cycle after the
+       pin falls, and is low from the third ``lite_clk`` edge after it
+   * - ``lite_rst_n`` alone while a job ends
+     - The job ends and sets IRQ_STATUS as usual. ``irq`` is low from the
+       third ``lite_clk`` edge after the pin falls, and follows IRQ_STATUS
+       and IRQ_ENABLE again from the fifth ``lite_clk`` edge after it rises
+   * - Read of a counter while BUSY
+     - The value at one core cycle during the access, each register read on
+       its own
+   * - A write and a read both waiting on the AXI4-Lite port in the same
+       ``lite_clk`` cycle
+     - The write is carried out first
+   * - AW and W of one write arrive in different cycles
+     - The write is carried out when both have arrived, and each channel
+       takes at most one transfer until the response
+   * - A column write and an egress read of the same staging macro in one
+       cycle
+     - The write takes the macro, because nothing after the stream
+       handshake may stall. The read of another macro's row can be done
+       instead, and the order of the W beats is unchanged
+   * - A record ends and the offsets pair is read in one cycle
+     - As for a column macro
+   * - An error while a previous error's job is still draining
+     - Only the first code is kept
 
 ECO 2 (release 1.4)
 -------------------
