@@ -43,6 +43,12 @@ Mutants caught                 23 of 30 (open)
 Cell power is measured at TT, and partial load and idle are shares of full
 load. The IR drop rests on the macros' power estimates.
 
+Run 33, a clean ``make signoff`` of the release commit, gave SIGNOFF PASS
+at the five released levels and SIGNOFF OPEN at the derivative, open only
+on its mutant check, with every own check passing but partial-load power.
+It built the five released layouts bit for bit as run 28 and the
+derivative's as run 32.
+
 Changes shared with the released levels
   The derivative's settings reach the shared scripts through variables
   whose defaults are the released values: the macro kinds of the

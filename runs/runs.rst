@@ -36,6 +36,7 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 30   3963515  GDS, sign-off (ac)  +11.8 (d)  0        +15.1 (d)  13 (t)     0    45,854 (58%)
 31   (ad)     global route (ae)   +11.2      0        +14.0      6 (t)           35,406 (59%)
 32   88e5748  GDS, sign-off (af)  +14.1 (d)  0        +14.9 (d)  6 (t)      0    35,406 (60%)
+33   4c3c7da  GDS, sign-off (ag)  +14.1 (d)  0        +14.9 (d)  6 (t)      0    35,406 (60%)
 ===  =======  ==================  =========  =======  =========  =========  ===  ==========================
 
 (a) Ideal clocks and no wire load; placement repair closes it.
@@ -105,6 +106,10 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
      trials to global route, the last one's figures given.
 (af) Six-column derivative to GDS and its whole sign-off, SIGNOFF OPEN
      with its mutant check listed; the area is its own frozen core.
+(ag) Clean make signoff of release 1.5 in a fresh clone, all six levels;
+     SIGNOFF PASS at the five released levels and OPEN at the derivative
+     on its listed mutant check. The released layouts are run 28's bit for
+     bit; the slack and area are the derivative's.
 
 Each run has its record in this folder under its number and title. Runs
 5 to 7 and 29 are analyses without a flow run of their own, so they have
