@@ -105,9 +105,9 @@ Address    Name                Access  Reset        Description
 0x084      BEATS_IN            RO      0            Stream beats accepted in the job
 0x088      WRITE_BEATS         RO      0            W beats sent in the job
 0x08C      BURSTS              RO      0            AW transfers sent in the job
-0x090      STALL_CYCLES        RO      0            Core cycles of the job with TVALID
-                                                    high and TREADY low
-0x094      JOB_CYCLES          RO      0            Core cycles from START to DONE
+0x090      STALL_CYCLES        RO      0            BUSY cycles after the first with
+                                                    TVALID high and TREADY low
+0x094      JOB_CYCLES          RO      0            Core cycles in which BUSY is 1
 0x0C0+4c   COLUMN_BYTES[c]     RO      0            Bytes written to column c in the job,
                                                     c = 0 to 7
 =========  ==================  ======  ===========  =====================================
@@ -120,6 +120,11 @@ the first cycle after DONE, because the stall is registered before it is
 counted. From release 1.4, STALL_CYCLES and JOB_CYCLES stop at 0xFFFFFFFF
 instead (see ECO 2 (release 1.4)). STATUS.ERROR is 1 exactly when
 ERROR_CODE is not 0.
+
+BEATS_IN, WRITE_BEATS and BURSTS count a transfer one core cycle after it.
+RECORDS and COLUMN_BYTES count a record and its bytes when the front end
+takes them, so during a job they run ahead of the W channel, and at DONE
+every byte and row that they count has been written.
 
 The ID register gives the revision of the register map in its low byte.
 Release 1.1 reads 0x52324301 and has bit 0 alone in IRQ_ENABLE and
@@ -205,12 +210,14 @@ Code  Name               Cause
 After an error, the offsets rows of exactly the records that ended before
 the record with the error are written, and each column holds at least
 the bytes that those rows give. Bytes of the failing record can also be
-written, up to its last accepted byte. Code 7 is set at START, and no
+written, up to its last accepted byte, and with code 4 no byte at or
+after the bad beat's first null byte. Code 7 is set at START, and no
 record is processed. With code 4, the failing record is the one in
 progress at the bad beat's first byte, so no record that ends in that
 beat is counted. After code 6 the block still completes every burst
 that it has started and waits for every response, and which later rows
-are written is not specified.
+are written is not specified, and RECORDS and COLUMN_BYTES count the
+offsets rows and column bytes that are written.
 
 Output layout
 -------------
@@ -251,11 +258,11 @@ both sides and no response is owed after it. While the core reset is
 active inside the block, ``s_axis_tready``, ``m_axi_awvalid``,
 ``m_axi_wvalid`` and ``m_axi_bready`` are low, and from the first
 ``lite_clk`` edge after it takes effect the AXI4-Lite port holds
-AWREADY, WREADY and ARREADY low. An AXI4-Lite access that the port
-accepted before the core reset and has not answered is answered with
-SLVERR (RDATA 0) and has no effect. The register port accepts a new
-access only after both the core reset has ended and no access is left
-to answer.
+AWREADY, WREADY and ARREADY low. An AXI4-Lite access that the port has
+not answered when the core reset takes effect is answered with SLVERR
+(RDATA 0) and has no effect. One answered before then is answered as
+usual. The register port accepts a new access only after both the core
+reset has ended and no access is left to answer.
 
 ``lite_rst_n`` alone returns the AXI4-Lite port and ``irq`` to reset
 (every READY and VALID output low while it is active) and cancels an
@@ -285,6 +292,8 @@ Requests that meet
      - Ignored, answered with SLVERR
    * - START while BUSY
      - Ignored, answered with SLVERR, the running job is unchanged
+   * - Write to CONTROL while BUSY without START (bit 0 or WSTRB[0] is 0)
+     - No effect, answered with OKAY
    * - START with FIELDS 0 or above 8
      - The job starts and ends with code 7
    * - Write of 1 to IRQ_STATUS bit 0 in the cycle in which a job ends

@@ -81,13 +81,14 @@ already accepted is written before DONE.
 Throughput
 ----------
 
-Egress sends one write beat in every cycle. Ingress accepts one beat in every
-cycle while egress keeps up. The record-start loop takes one step for each
-beat, and one more for each record header that starts after the beat's
-byte 0 and ends in the same beat. A header that runs past the end of its
-beat is read in the first step of the next beat, together with that beat's
-bytes, so it costs no cycle of its own. The ideal cycle count of a stream is
-the larger of two counts:
+Egress can send one write beat in every cycle. W can idle while rows are held
+when a column write takes the macro of the current burst (see Read-ahead).
+Ingress accepts one beat in every cycle while egress keeps up. The
+record-start loop takes one step for each beat, and one more for each record
+header that starts after the beat's byte 0 and ends in the same beat. A header
+that runs past the end of its beat is read in the first step of the next beat,
+together with that beat's bytes, so it costs no cycle of its own. The ideal
+cycle count of a stream is the larger of two counts:
 
 - the ingress cycles, which are the sum over all beats of one plus the
   number of record headers that start after the beat's byte 0 and end in
@@ -128,12 +129,17 @@ and one read of it. A column that receives a share f of the stream's bytes
 for longer than its staging can buffer needs 2f accesses a cycle at one beat
 a cycle. When f is above one half, ingress slows to 1 / (2f) beats a cycle,
 which is one beat per two cycles as f nears 1. One-field records of 512
-bytes at full rate, for example, need 31.9 accesses of column 0 in 17 cycles,
-and would give a throughput figure of about 535. The offsets pair has the
-same limit per record: each record costs a write and a read of the pair, so
-records shorter than 32 bytes are held to about one record per two cycles.
-At full load each column's share is about 0.12 and each record has 9.44
-cycles for its two offsets accesses, so neither limit applies.
+bytes at full rate, for example, need 31.75 accesses of column 0 for 16.875
+write beats, and would give a throughput figure of about 531. The offsets
+pair has the same limit per record: each record costs a write and a read of
+the pair, so records shorter than 32 bytes are held to about one record per
+two cycles. At full load each column's share is about 0.12 and each record
+has 9.44 cycles for its two offsets accesses, so neither limit applies.
+
+These are upper bounds. Because W beats leave in burst order and the
+read-ahead keeps the current burst's slots, the design reaches less than
+them wherever a column or the offsets pair is busy in most cycles; only the
+full-load figure is held.
 
 Power workloads
 ~~~~~~~~~~~~~~~
@@ -569,7 +575,9 @@ Throughput). Egress therefore reads one row in every cycle into a read-ahead
 of eight rows with reorder slots in front of the W channel. In a cycle in
 which the current burst's macro is written, egress reads a row of the next
 burst from another macro into the slot of its place in the W order, so the W
-beats keep their order.
+beats keep their order. This hides most such writes, not all: when the
+current burst's next row is not yet read because its macro was written, W
+idles in that cycle although rows of later bursts are held.
 
 Rows read ahead for the next burst must never take the slots that the
 current burst needs, counting the reads in flight. W beats leave in order, so
