@@ -719,15 +719,34 @@ slvt:
 # For each level the sign-off command judges the GDS and everything
 # before it, then the project's own checks run, and the hand-off views are
 # written and read back. The command's step passes when it ends without
-# FAIL or ERROR. An own check whose failure has its key in signoff/pending
-# is reported as open; check_floorplan reads that list itself, item by
-# item.
+# FAIL or ERROR. The power and floorplan checks judge each of their items
+# on their own and report a failed item whose key stands in
+# signoff/pending as open, adding its key to the file that OPEN_ITEMS
+# names. An own check that ends without failure is counted as open when it
+# added a key there, else as passed; one that fails is counted as failed.
 OWN_CHECKS      := scan_flush four_state gate_checks gate_mutants check_floorplan power sram_selects slvt \
                    release_views release_views_check
 ECO1_OWN_CHECKS := eco1_scan_flush eco1_four_state eco1_gate_checks eco1_gate_mutants eco1_check_floorplan \
                    eco1_power eco1_sram_selects eco1_slvt eco1_views eco1_views_check
-OPEN_KEYS := power=partial_power eco1_power=partial_power speed1200_power=partial_power \
-             base1200b_power=partial_power eco2_power=partial_power c6_power=partial_power
+OPEN_ITEMS_FILE  = $(BUILD_DIR)/signoff/open_items
+
+# Run own checks and count them
+# $(1) checks
+define count_checks
+for check in $(1); do \
+  echo "signoff: $$check"; \
+  : > $(OPEN_ITEMS_FILE); \
+  if OPEN_ITEMS=$(OPEN_ITEMS_FILE) $(MAKE) --no-print-directory $$check; then \
+    if [ -s $(OPEN_ITEMS_FILE) ]; then \
+      echo "signoff: $$check open, listed as $$(sort -u $(OPEN_ITEMS_FILE) | paste -sd ' ')"; open=$$((open + 1)); \
+    else \
+      passed=$$((passed + 1)); \
+    fi; \
+  else \
+    echo "signoff: $$check failed"; failed=$$((failed + 1)); \
+  fi; \
+done
+endef
 
 # $(1) configuration, $(2) level, $(3) own checks
 define level_signoff
@@ -737,20 +756,18 @@ if signoff run $(1) --out $(BUILD_DIR)/signoff/$(2) -j $(THREADS) | tee $(BUILD_
 else \
   echo "signoff: $(2): the sign-off command failed"; failed=$$((failed + 1)); \
 fi; \
-for check in $(3); do \
-  echo "signoff: $$check"; \
-  if $(MAKE) --no-print-directory $$check; then \
-    passed=$$((passed + 1)); \
-  else \
-    key=; for pair in $(OPEN_KEYS); do [ "$${pair%%=*}" = $$check ] && key=$${pair#*=}; done; \
-    if [ -n "$$key" ] && grep -q "^$$key " signoff/pending; then \
-      echo "signoff: $$check open, listed as $$key"; open=$$((open + 1)); \
-    else \
-      echo "signoff: $$check failed"; failed=$$((failed + 1)); \
-    fi; \
-  fi; \
-done
+$(call count_checks,$(3))
 endef
+
+# Run the own checks that CHECKS names and count them as above
+.PHONY: own_checks
+own_checks:
+	@passed=0; failed=0; open=0; \
+	mkdir -p $(BUILD_DIR)/signoff; \
+	cd $(DESIGN_HOME); \
+	$(call count_checks,$(CHECKS)); \
+	echo "signoff: $$passed passed, $$open open, $$failed failed"; \
+	[ $$failed = 0 ]
 
 .PHONY: signoff
 signoff: gds eco1_gds speed1200_gds base1200b_gds eco2_gds c6_gds

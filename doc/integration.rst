@@ -472,10 +472,15 @@ detailed route, which judges and mends timing in the ``func`` and
 release 1.2 into ``build/eco1/power/`` and of release 1.1 into
 ``build/power/``. The power report gives cell power by unit and class for
 the three workloads, the macros' estimates, and the ratios against full
-load. The IR report gives the static drop per rail at 1.25 times each
-workload's power, with the worst spots. The power and IR figures come
-from ``make signoff``, which runs the sign-off and the project's own power
-checks, and from ``make power``, not from ``make views``.
+load, and judges each budget, each workload's share of simulated pins
+against the 95% floor and each workload's split as an item of its own. A
+failed item whose key stands in signoff/pending (only ``partial_power``,
+the partial-load budget) is reported as open; any other failed item fails
+the report. The IR report gives the static drop per rail at 1.25 times
+each workload's power, with the worst spots, and fails on any drop over
+the limit. The power and IR figures come from ``make signoff``, which runs
+the sign-off and the project's own power checks, and from ``make power``,
+not from ``make views``.
 
 What the views rest on
 ----------------------

@@ -1,27 +1,14 @@
 # Floorplan and scan check
 
-# Read the open items
-# An item whose key stands in the project's pending list is reported as
-# open and not counted, so a known miss keeps its figure without hiding a
-# new one.
-set pending {}
-set pending_file [file normalize [file dirname [info script]]/../signoff/pending]
-if {[file exists $pending_file]} {
-  set handle [open $pending_file]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^([A-Za-z0-9_]+)\s} $line -> key]} {
-      lappend pending $key
-    }
-  }
-  close $handle
-}
-
 # Report one item and count its failure
+# An item whose key stands in the project's pending list is reported as
+# open and not counted.
+source [file normalize [file dirname [info script]]/../scripts/pending.tcl]
 set failures 0
 proc check {condition message {key ""}} {
   if {[uplevel 1 [list expr $condition]]} {
     puts "  ok    $message"
-  } elseif {$key ne "" && $key in $::pending} {
+  } elseif {[pending_item $key]} {
     puts "  OPEN  $message (pending: $key)"
   } else {
     puts "  FAIL  $message"

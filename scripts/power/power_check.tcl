@@ -5,10 +5,23 @@ set full_load $::env(POWER_FULL_LOAD)
 set budgets $::env(POWER_BUDGETS)
 set activity_min $::env(POWER_ACTIVITY_MIN)
 set stage [expr {[info exists ::env(POWER_STAGE)] ? $::env(POWER_STAGE) : "final"}]
-set failures {}
+set items {}
 set units {ingress parser offsets egress regs control reset_sync clock_tree unconnected}
 set classes {clock_above clock_below registers logic leakage}
 set split_tolerance 0.001
+
+# Items and the pending list
+# Each budget, each workload's activity floor and each workload's split is
+# an item of its own with its own key: a budget's is the workload's name
+# and _power (partial_power, idle_power), the floor's _activity and the
+# split's _split. A failed item whose key stands in signoff/pending is
+# open, any other failed item fails the check.
+source [file normalize [file dirname [info script]]/../pending.tcl]
+
+# Judge one item
+proc item {passed key message} {
+  lappend ::items [list $passed $key $message]
+}
 
 # Report a failure that leaves nothing to judge
 proc fail {message} {
@@ -123,13 +136,12 @@ foreach workload $workloads {
   lappend lines [format "%-10s %9.1f %9.3f %9.3f %9.4f %9.3f %6.1f%% %7s %8.2f%% %8.2f%%" $workload \
                    [dict get $values window_ns] [dict get $values internal_mw] [dict get $values switching_mw] \
                    [dict get $values leakage_mw] [dict get $values total_mw] $share $limit $simulated $unknown]
-  if {[dict exists $budgets $workload] && $share > [dict get $budgets $workload]} {
-    lappend failures [format "%s at %.1f%% of full-load power, limit %s" $workload $share $limit]
+  if {[dict exists $budgets $workload]} {
+    item [expr {$share <= [dict get $budgets $workload]}] ${workload}_power \
+      [format "%s at %.1f%% of full-load power, limit %s" $workload $share $limit]
   }
-  if {$simulated < $activity_min} {
-    lappend failures [format "%s has activity from the simulation on %.2f%% of the pins, limit %s%%" $workload \
-                        $simulated $activity_min]
-  }
+  item [expr {$simulated >= $activity_min}] ${workload}_activity \
+    [format "%s has activity from the simulation on %.2f%% of the pins, floor %s%%" $workload $simulated $activity_min]
 }
 lappend lines ""
 lappend lines "Simulated counts the pins whose net the simulation recorded, unknown those whose"
@@ -176,9 +188,8 @@ foreach workload $workloads {
                    [dict get $counted port]]
   lappend lines [format "output pin, %d by fan-out, %d by fan-in, %d driving nothing." [dict get $counted fanout] \
                    [dict get $counted fanin] [dict get $counted unconnected]]
-  if {abs($sum - $total) > $split_tolerance * $total} {
-    lappend failures [format "%s split adds up to %.4f mW against the total of %.4f mW" $workload $sum $total]
-  }
+  item [expr {abs($sum - $total) <= $split_tolerance * $total}] ${workload}_split \
+    [format "%s split adds up to %.4f mW against the total of %.4f mW" $workload $sum $total]
 }
 
 # Tabulate each unit against full load
@@ -268,17 +279,31 @@ foreach workload $workloads {
   lappend lines [format "  %-10s %9.3f" $workload [dict get $figures $workload macro_liberty_mw]]
 }
 
-# Judge the budgets
+# Judge each item
 lappend lines ""
-if {[llength $failures] == 0} {
-  lappend lines "power: PASS"
-} else {
-  foreach failure $failures {
-    lappend lines "power: FAIL $failure"
+set failed 0
+set open 0
+foreach entry $items {
+  lassign $entry passed key message
+  if {$passed} {
+    lappend lines "power: ok    $message"
+  } elseif {[pending_item $key]} {
+    lappend lines "power: OPEN  $message (pending: $key)"
+    incr open
+  } else {
+    lappend lines "power: FAIL  $message"
+    incr failed
   }
+}
+if {$failed > 0} {
+  lappend lines "power: FAIL, $failed item(s) failed and $open open"
+} elseif {$open > 0} {
+  lappend lines "power: OPEN, $open item(s) open and listed"
+} else {
+  lappend lines "power: PASS"
 }
 set file [open $folder/power.rpt w]
 puts $file [join $lines \n]
 close $file
 puts [join $lines \n]
-exit [expr {[llength $failures] > 0}]
+exit [expr {$failed > 0}]
