@@ -451,7 +451,7 @@ signoff_early: place_views eco1_synth speed1200_synth base1200b_synth eco2_synth
 # Continuous integration
 # Every step runs after a failed one too, but those that read the placed
 # design are counted as failed without running when placement failed.
-CI_STEPS := signoff_function gate_checks check_place equiv signoff_early check_floorplan
+CI_STEPS := signoff_function gate_checks select_proof check_place equiv signoff_early check_floorplan
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for step in $(CI_STEPS); do \
@@ -564,6 +564,18 @@ gate_checks:
 gate_mutants:
 	@$(GATE_ENV) $(DESIGN_HOME)/scripts/gate_checks/gate_mutants.sh $(GATE_SOURCES) $(CELL_MODEL_DIR) \
 	  $(GATE_MUTANTS_DIR) $(GATE_MUTANT_CASES)
+
+# One-hot slot selects of the ingress window
+# The proof stands in for the sign-off command on mutant 13, whose own proof
+# stops at its time limit (signoff/pending). With at most one slot selected
+# in a lane, the value ORed in ahead of the selected slot is zero, so holding
+# one of its bits at zero changes nothing. ECO 1, the speed grade, the base
+# and ECO 2 change neither of the two files that it reads.
+.PHONY: select_proof
+SELECT_PROOF_DIR ?= $(BUILD_DIR)/select_proof
+select_proof:
+	@$(DESIGN_HOME)/scripts/select_proof/select_proof.sh $(DESIGN_HOME) $(DESIGN_HOME)/tests/cases/select_proof \
+	  $(SELECT_PROOF_DIR)
 
 # Gate checks of the other levels
 # A target LEVEL_gate_checks or LEVEL_gate_mutants runs the targets above
@@ -724,8 +736,8 @@ slvt:
 # signoff/pending as open, adding its key to the file that OPEN_ITEMS
 # names. An own check that ends without failure is counted as open when it
 # added a key there, else as passed; one that fails is counted as failed.
-OWN_CHECKS      := scan_flush four_state gate_checks gate_mutants check_floorplan power sram_selects slvt \
-                   release_views release_views_check
+OWN_CHECKS      := scan_flush four_state gate_checks gate_mutants select_proof check_floorplan power sram_selects \
+                   slvt release_views release_views_check
 ECO1_OWN_CHECKS := eco1_scan_flush eco1_four_state eco1_gate_checks eco1_gate_mutants eco1_check_floorplan \
                    eco1_power eco1_sram_selects eco1_slvt eco1_views eco1_views_check
 OPEN_ITEMS_FILE  = $(BUILD_DIR)/signoff/open_items

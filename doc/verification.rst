@@ -533,6 +533,22 @@ the one-hot pointer, and the data path is not in use in scan shift. The
 same change written as a patch passes all twelve runs of ``make
 gate_mutants``, which then reports it as a survivor and fails.
 
+``make select_proof`` proves the premise of that argument, and stands in
+for the sign-off command, whose own proof of mutant 13 runs under a 20 s
+CPU limit and ends in time in some runs only (signoff/pending). A checker
+bound into ``r2c_ingress`` asserts that each lane's ``window_current``,
+``new_select`` and ``held_select`` have at most one bit set (96
+assertions), and an induction proof by sby (abc pdr) holds them in every
+state reachable from all registers at zero, the sign-off command's own
+start, with every input free and the kit's clock gate modelled as a latch
+and an AND. It then proves the same of two patched copies in
+tests/cases/select_proof/, one whose reset loads two bits into every
+pointer and one that selects the held and the current slot together, and
+fails unless both are caught. ECO 1, the speed grade, the base and ECO 2
+change neither ``r2c_ingress.sv`` nor ``r2c_clock_gate.sv``, so the proof
+covers all five levels. It is one of release 1.1's own checks and a step
+of CI.
+
 On commit adad713 the sign-off command caught 26 of 30 mutants over all
 modules and 19 of 20 in control logic, after setting aside a constant in
 a column macro's write enable that changes only the macro's idle pins.

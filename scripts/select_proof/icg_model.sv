@@ -1,0 +1,22 @@
+// Model of the kit's integrated clock gate for the select proof: the
+// enable or the test enable is latched while the clock is low, and the
+// clock passes while the latch is open.
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic open_q;
+
+  always_latch begin
+    if (!CLK) begin
+      open_q = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open_q;
+
+endmodule
