@@ -570,12 +570,18 @@ gate_mutants:
 # stops at its time limit (signoff/pending). With at most one slot selected
 # in a lane, the value ORed in ahead of the selected slot is zero, so holding
 # one of its bits at zero changes nothing. ECO 1, the speed grade, the base
-# and ECO 2 change neither of the two files that it reads.
-.PHONY: select_proof
+# and ECO 2 change neither of the two files that it reads. The six-column
+# derivative's patched ingress draws the same mutant, and c6_select_proof
+# proves its own copy.
+.PHONY: select_proof c6_select_proof
+SELECT_SOURCES   ?= $(DESIGN_HOME)
 SELECT_PROOF_DIR ?= $(BUILD_DIR)/select_proof
 select_proof:
-	@$(DESIGN_HOME)/scripts/select_proof/select_proof.sh $(DESIGN_HOME) $(DESIGN_HOME)/tests/cases/select_proof \
+	@$(DESIGN_HOME)/scripts/select_proof/select_proof.sh $(SELECT_SOURCES) $(DESIGN_HOME)/tests/cases/select_proof \
 	  $(SELECT_PROOF_DIR)
+
+c6_select_proof: c6_sources
+	@$(MAKE) --no-print-directory SELECT_SOURCES=$(C6_SOURCES) SELECT_PROOF_DIR=$(C6_DIR)/select_proof select_proof
 
 # Gate checks of the other levels
 # A target LEVEL_gate_checks or LEVEL_gate_mutants runs the targets above
@@ -911,8 +917,9 @@ C6_PATCHES  := $(sort $(wildcard $(DESIGN_HOME)/eco/c6/*.patch))
 C6_RESULTS  := $(FLOW_DIR)/results/asap7/saponite_r2c/c6
 C6_CONFIG   := signoff/saponite_r2c_c6.toml
 
-C6_OWN_CHECKS := c6_scan_flush c6_four_state c6_gate_checks c6_gate_mutants c6_check_floorplan c6_check_spares \
-                 c6_saturation c6_power c6_sram_selects c6_slvt c6_clock_slew c6_views c6_views_check
+C6_OWN_CHECKS := c6_scan_flush c6_four_state c6_gate_checks c6_gate_mutants c6_select_proof c6_check_floorplan \
+                 c6_check_spares c6_saturation c6_power c6_sram_selects c6_slvt c6_clock_slew c6_views \
+                 c6_views_check
 
 # Copy ECO 2's sources and apply the derivative's patches
 .PHONY: c6_sources

@@ -546,7 +546,9 @@ tests/cases/select_proof/, one whose reset loads two bits into every
 pointer and one that selects the held and the current slot together, and
 fails unless both are caught. ECO 1, the speed grade, the base and ECO 2
 change neither ``r2c_ingress.sv`` nor ``r2c_clock_gate.sv``, so the proof
-covers all five levels. It is one of release 1.1's own checks and a step
+covers all five levels. The six-column derivative's patched ingress draws
+the same mutant, and ``make c6_select_proof`` proves its copy in the same
+way. Both are own checks of their levels, and ``select_proof`` is a step
 of CI.
 
 On commit adad713 the sign-off command caught 26 of 30 mutants over all
