@@ -823,7 +823,7 @@ weak stretch of rail rather than loaded. It is within the limit.
 Open items
 ----------
 
-Two items are open at sign-off:
+Three items are open at sign-off:
 
 - Partial load draws 54.3% of full-load standard-cell power at the three
   released levels, 54.8% on the spare-cell base, 54.9% on ECO 2 and 55.8%
@@ -835,11 +835,18 @@ Two items are open at sign-off:
   end's slot select and egress's source state between beats (run 9, 54.6%)
   were the measured attempts, and what remains follows the beat rate in
   the front end and egress.
-- The sign-off command's mutant check catches 23 of 30 at the six-column
-  derivative against 26 (run 32). Four survivors only open a clock gate in
-  a cycle without work, which the project's gate checker catches, and
-  three sit in ingress logic that a header of at most 14 bytes never
-  reads. The release notes give each.
+- The sign-off command's mutant check catches 25 of 30 at the five
+  released levels against 26 (run 34). Mutant 13 changes no output, since
+  it holds a bit at zero in an OR whose one-hot select leaves only one term,
+  but the command's time-limited proof of that ends in some runs only;
+  ``make select_proof`` proves the one-hot selects. The other four
+  survivors only open a clock gate in a cycle without work.
+- The same check catches 22 of 30 at the six-column derivative against 26
+  (run 34; 23 in run 32). Mutant 13 is the same as above
+  (``make c6_select_proof``), four survivors only open a clock gate in a
+  cycle without work, which the project's gate checker catches, and three
+  sit in ingress logic that a header of at most 14 bytes never reads. The
+  release notes give each.
 
 Hold inside the block is +6.7 ps at FF (runs 16 and 18), on a column
 register's path to its macro's write data, and at least 22.5 ps on the

@@ -1,6 +1,31 @@
 Saponite-R2C release notes
 ==========================
 
+After release 1.5
+-----------------
+
+No level's function or layout has changed since release 1.5. The checks
+and documents have:
+
+- The power check judges each budget, each workload's activity floor and
+  split as an item of its own, and only the partial-load budget is open
+  under its pending key. A missed idle budget, activity floor or IR limit
+  now fails the level and ``make signoff``, which counted any failure of
+  the power check as the listed partial-load miss before.
+- The mutant check is open again at the five released levels
+  (signoff/pending): its proof of mutant 13, an OR operand that a one-hot
+  select holds at zero, runs under a 20 s CPU limit and did not end in run
+  34, so that check caught 25 of 30 against 26 there. The same happened at
+  the derivative, which caught 22 of 30 in run 34 (23 in runs 32 and 33). ``make select_proof`` and ``make
+  c6_select_proof`` prove the one-hot selects that make mutant 13 change
+  nothing.
+- The specification marks the single-port rates as upper bounds, corrects
+  the one-field example to about 531, and says when W can idle while rows
+  are held; the interface settles the register answer at a core reset, a
+  CONTROL write while BUSY without START, which cycles JOB_CYCLES and
+  STALL_CYCLES count, when the counters count during a job, the counters
+  after code 6 and the bytes written with code 4.
+
 Release 1.5
 -----------
 

@@ -179,7 +179,8 @@ not 0, a base register of column 5 taking a write while BUSY, bytes 24 to
 On the derivative's sources the bench passes its twelve runs at
 958 permille, and the sign-off command's coverage check reads 99.55% of
 the lines and 99.24% of the branches (run 32). Its mutant check catches
-23 of 30 against 26, and 18 of 20 in control logic. The records cut by
+23 of 30 against 26 (22 in run 34, where the proof of mutant 13 did not
+end; see below), and 18 of 20 in control logic. The records cut by
 TLAST caught mutant 26, which had survived the first draw. Of the seven
 survivors, 3, 5, 7 and 27 and the control survivors 93 and 104 only open
 a clock gate in a cycle without work, and the gate checker's mutant cases

@@ -37,6 +37,7 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
 31   (ad)     global route (ae)   +11.2      0        +14.0      6 (t)           35,406 (59%)
 32   88e5748  GDS, sign-off (af)  +14.1 (d)  0        +14.9 (d)  6 (t)      0    35,406 (60%)
 33   4c3c7da  GDS, sign-off (ag)  +14.1 (d)  0        +14.9 (d)  6 (t)      0    35,406 (60%)
+34   c629fed  GDS, sign-off (ah)  +14.1 (d)  0        +14.9 (d)  6 (t)      0    35,406 (60%)
 ===  =======  ==================  =========  =======  =========  =========  ===  ==========================
 
 (a) Ideal clocks and no wire load; placement repair closes it.
@@ -110,6 +111,11 @@ Run  Commit   Stage reached       WNS        TNS      Hold       Overflow   DRC 
      SIGNOFF PASS at the five released levels and OPEN at the derivative
      on its listed mutant check. The released layouts are run 28's bit for
      bit; the slack and area are the derivative's.
+(ah) Clean make signoff of commit c629fed, all six levels, with the
+     layouts built from an empty build folder by a first attempt at
+     72d4652 whose layout inputs are the same; SIGNOFF OPEN at every level
+     on its listed mutant check, and every power check open on the
+     partial-load budget alone. The slack and area are the derivative's.
 
 Each run has its record in this folder under its number and title. Runs
 5 to 7 and 29 are analyses without a flow run of their own, so they have
